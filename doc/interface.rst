@@ -55,14 +55,14 @@ bits     content
 A word whose bits 7:0 are 8'h80 is a control word. A sample byte of -128 in
 bits 31:8 is taken as -127.
 
-=======  ==============  ========================================
-bits     marker          configuration write
-=======  ==============  ========================================
-7:0      8'h80           8'h80
-15:8     8'h00           8'h01
-23:16    timeslot number register address
-31:24    ignored         value
-=======  ==============  ========================================
+=======  ================  ========================================
+bits     marker            configuration write
+=======  ================  ========================================
+7:0      8'h80             8'h80
+15:8     8'h00             8'h01
+23:16    timeslot number   register address
+31:24    ignored           value
+=======  ================  ========================================
 
 A control word of any other kind (bits 15:8) is dropped. Configuration
 registers:
@@ -110,12 +110,13 @@ that holds:
    same way.
 3. All four partitions hold a complete timeslot, and the four numbers are
    equal: the timeslot is processed, carrier 0 first, and released after its
-   carrier 1 has finished its trellis.
+   carrier 1 has finished its trellis. The dropped number is forgotten.
 4. All four partitions hold a complete timeslot, and the numbers differ: every
    one whose number is behind another's is released. Number a is behind b when
    (b - a) mod 256 lies in 1 to 127.
 
-A timeslot that is released without processing gives no soft output. The
+After reset there is no dropped number. A timeslot that is released without
+processing gives no soft output. The
 working copies of ``code0``, ``code1`` and ``bias`` are loaded from stream 0's
 configuration of a timeslot when its carrier 0 burst starts, so no working
 register changes while a timeslot is processed.

@@ -125,7 +125,7 @@ Branch metrics
 
 A trellis step n adds symbol n. Every transition T of a step gets one metric:
 
-    metric = min((eI^2 + eQ^2) >> 3, 262143)
+    metric = (eI^2 + eQ^2) >> 3
 
 an 18-bit value. Batch i of a step, lane L (0 to 2M - 1) computes transition
 T = 2M i + L, and a lane with no transition gives 0.
@@ -150,9 +150,10 @@ in bits 0 to 3, and b is s(n-4). With v(bit) = +1 for 0 and -1 for 1:
 * e = r(n) - sum over i = 0 to 4 of v(s(n-i)) h(i), with r(n) the
   GMSK-derotated sample
 
-The largest 8PSK value of eI^2 + eQ^2 is 2 x 1,027^2, so the limit can bind
-only at the corner of the range. Every GMSK metric, and every 8PSK metric of
-samples and taps inside a 127 magnitude, lies below it.
+No limit is needed. The magnitude of e is at most 179.6 + 5 x 180.3, about
+1,081, because a sample and every product hc(k, m) lie within a magnitude of
+about 180, so the metric stays below 146,200 and fits 18 bits. The two
+components can never both reach their own bound of 1,027 at once.
 
 Trellis
 ~~~~~~~
@@ -232,18 +233,18 @@ it, and a step takes 12 cycles. With 12 units a step has three batches and with
 the partitions. Its 32 transitions take two issue cycles and the radix-2 ACS
 closes in one, so a step takes 3 cycles.
 
-========================================  ======  ======
-burst phase, cycles                       8PSK    GMSK
-========================================  ======  ======
-midamble read, estimate, residual         90      90
-residual sum, modulation decision         10      10
-table build                               20      20
-segment 0 forward                         732     186
-segment 1 forward, or segment 0 traceback 732     195
-segment 1 traceback, last soft write      260     195
-total                                     1,844   696
-requirement                               1,900   800
-========================================  ======  ======
+==========================================  ======  ======
+burst phase, cycles                         8PSK    GMSK
+==========================================  ======  ======
+midamble read, estimate, residual           90      90
+residual sum, modulation decision           10      10
+table build                                 20      20
+segment 0 forward                           732     186
+segment 1 forward, or segment 0 traceback   732     195
+segment 1 traceback, last soft write        260     195
+total                                       1,844   696
+requirement                                 1,900   800
+==========================================  ======  ======
 
 Memories
 --------
@@ -284,3 +285,103 @@ SRAM output goes straight into a register placed at the macro's pin edge. The
 inputs need up to 1.1 ns of hold at slow and 0.41 ns at fast, and get hold
 padding budgeted per pin. A_BM is tied high, since every write is a full word,
 A_DLY is tied to 1, and the BIST pins are tied inactive.
+
+Clock, reset and test
+---------------------
+
+There is one clock. The top's tree starts at the ``clk`` pin on the west edge,
+runs along the band's centreline and branches as an H to the four partition
+``clk`` pins and to the top's own sinks. Each partition builds its own tree,
+and its ``clk`` pin sits at the middle of its band-facing edge.
+
+==========================================  ========
+clock budget                                ns
+==========================================  ========
+insertion delay, any flop or SRAM pin       5.1 max
+partition tree                              about 1.5
+top trunk to partition pins                 about 1.5
+skew within one tree                        0.35
+skew between the levels                     0.15
+SRAM clock offset, early                    0.2 max
+total skew                                  0.7
+==========================================  ========
+
+The top aims the partition ``clk`` pins so that partition and top port
+registers arrive within 0.15 ns of each other, because every partition-to-top
+path is a hold risk.
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer in the top. The synchronizer output drives every partition's
+``rst_n`` pin, and each partition retimes it in one register before its reset
+tree. The top retimes it in a twin register, so both levels leave reset at the
+same edge. In ``test_mode`` the synchronizer and both retiming registers are
+bypassed, so shifting a chain never resets a partition. The reset's crossing
+entry covers ``func``, and ``scan_shift`` has its own.
+
+Every flop is a scan flop. Clock gates (sg13g2_slgcp_1 behind the
+``clock_gate`` wrapper) gate each unit's registers, and ``scan_en`` forces them
+on in shift. The ``scan_shift`` mode holds ``scan_en`` and ``test_mode`` at 1
+by case analysis, and ``func`` holds them at 0. Chains are stitched by
+location at each level and never cross a level, so no lockup latch sits at a
+partition boundary. A partition has four chains and the top four.
+
+Floorplan
+---------
+
+The block is a 2:1 rectangle. Two partitions sit in the north half and two in
+the south, and the top's logic and SRAMs fill the central band.
+
+::
+
+  +---------------------------------------+----+---------------------------------------+
+  | [SRAM 256x64] [SRAM 256x64]      R0   | ch | MY   [SRAM 256x64] [SRAM 256x64]      |
+  |   u_branch0              loop pins -> |    | <- loop pins              u_branch1  |
+  +---------------------------------------+----+---------------------------------------+
+  | rx slices  cfg  sequencer  SUM ACS [surv x2]  traceback  soft  [soft x2]   out     |
+  +---------------------------------------+----+---------------------------------------+
+  |   u_branch2              loop pins -> |    | <- loop pins              u_branch3  |
+  | [SRAM 256x64] [SRAM 256x64]      MX   | ch | R180 [SRAM 256x64] [SRAM 256x64]      |
+  +---------------------------------------+----+---------------------------------------+
+
+* The partition's width is set by its two 784.48 x 118.78 um SRAMs side by
+  side: 20 + 784.48 + 40 + 784.48 + 20 = 1,649 um.
+* Its height follows from 52% starting utilization, defined as (standard-cell
+  area after scan replacement + SRAM area) / core area. The floorplan script
+  derives it from the synthesized area.
+* The SRAMs sit on the block's outer edge with their pin edges facing the
+  band, and the partition's logic lies between them and the band.
+* All partition pins are on the band-facing edge, on Metal4. The ``surv_`` and
+  ``bm_`` groups sit at the partition's inner end, so the four loop pin groups
+  meet at the block's vertical centreline, where the adder and the ACS are
+  placed. The mirrored placements put the same pins there.
+* The partitions sit flush with the block's outer edges. The channel between
+  the two north partitions, and between the two south ones, is 30 um at most.
+* The survivor SRAMs sit back to back just east of the ACS, and the
+  soft-output SRAMs back to back near the east edge.
+
+Power grid
+----------
+
+Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5
+(horizontal, crossing the SRAMs' Metal4 supply pins) and TopMetal1 (vertical
+straps that are also the partition's supply pins). The top routes signals up
+to TopMetal1, with its grid on TopMetal1 and TopMetal2, and joins each
+partition from TopMetal2 by a macro grid. The 3% static IR drop is shared as
+1.5% in each partition and 1.5% at the top, since the drops add.
+
+Timing budgets
+--------------
+
+* Functional clock 7.14 ns, setup uncertainty 0.2 ns, hold 0.05 ns, 5%
+  derates early and late. Scan shift at 40 ns with the same uncertainty.
+* The sample streams have 3.2 ns of external delay (min 0) in and out, and the
+  decoder stream 2.9 ns (min 0), counted from the mean clock arrival at the
+  registers. In ``scan_shift`` every block port gets 50% of the 40 ns period.
+* Partition ports are registered on both sides. The top's part of each
+  boundary path, which includes the band crossing, gets about 60% of the
+  period, and the hold budget allows 0.15 ns of skew between the levels. The
+  budgets are met in all four placements in flat timing.
+* Long paths are broken in the RTL until placed timing at the slow corner,
+  with scan flops, clock gates, OCV and uncertainty, is within about 5% of the
+  period.
+* Hold buffers stay under 8% of the standard-cell area at each level.

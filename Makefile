@@ -1,0 +1,116 @@
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+
+NUM_CORES ?= 6
+LEVELS := $(foreach level,eq_branch redonda_eq,$(if $(wildcard rtl/$(level).sv),$(level)))
+
+.PHONY: all
+all: $(addprefix check-,$(LEVELS))
+
+# ORFS AND OWN STAGES
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
+	WORK_HOME=build/$(1) NUM_CORES=$(NUM_CORES)
+synth_results = build/$(1)/results/ihp-sg13g2/$(1)/base
+design_files = $(shell $(call orfs,$(1)) -s print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p')
+run_tcl = BUILD_DIR=build/$(1) $(call orfs,$(1)) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))
+
+# A stage runs again only when the content of its inputs changes. The hash of
+# the inputs is kept beside the output, and the next stage hashes that file.
+# $(call stage,OUTPUT,INPUTS,COMMAND)
+define stage
+	@mkdir -p $(dir $(1))
+	@hash=$$(sha256sum $(2) | sha256sum | cut -d' ' -f1) || exit 1; \
+	if [ -f $(1) ] && [ "$$(cat $(1).hash 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(1) is up to date"; \
+	else \
+	  rm -f $(1).hash; \
+	  start=$$(date +%s); \
+	  $(3) || exit 1; \
+	  echo "$(1) took $$(( $$(date +%s) - start )) s"; \
+	  echo $$hash > $(1).hash; \
+	fi
+endef
+
+STAGE_SCRIPTS = flow/util.tcl
+
+# PARTITION
+.PHONY: synth-eq_branch floorplan-eq_branch scan-eq_branch pdn-eq_branch place-eq_branch abstract-eq_branch
+
+synth-eq_branch:
+	$(call stage,$(call synth_results,eq_branch)/1_synth.odb,\
+	  $(call design_files,eq_branch) flow/eq_branch/config.mk,\
+	  $(call orfs,eq_branch) clean_synth && $(call orfs,eq_branch) synth)
+
+floorplan-eq_branch: synth-eq_branch
+	$(call stage,build/eq_branch/floorplan.odb,\
+	  $(call synth_results,eq_branch)/1_synth.odb.hash flow/eq_branch/floorplan.tcl $(STAGE_SCRIPTS) constraints/eq_branch.sdc,\
+	  $(call run_tcl,eq_branch,flow/eq_branch/floorplan.tcl))
+
+scan-eq_branch: floorplan-eq_branch
+	$(call stage,build/eq_branch/scan.odb,\
+	  build/eq_branch/floorplan.odb.hash flow/scan.tcl $(STAGE_SCRIPTS) constraints/eq_branch.sdc,\
+	  $(call run_tcl,eq_branch,flow/scan.tcl))
+
+pdn-eq_branch: scan-eq_branch
+	$(call stage,build/eq_branch/pdn.odb,\
+	  build/eq_branch/scan.odb.hash flow/eq_branch/pdn.tcl $(STAGE_SCRIPTS) constraints/eq_branch.sdc,\
+	  $(call run_tcl,eq_branch,flow/eq_branch/pdn.tcl))
+
+place-eq_branch: pdn-eq_branch
+	$(call stage,build/eq_branch/placed.odb,\
+	  build/eq_branch/pdn.odb.hash flow/place.tcl $(STAGE_SCRIPTS) constraints/eq_branch.sdc,\
+	  $(call run_tcl,eq_branch,flow/place.tcl))
+	$(call stage,build/eq_branch/reports/placed_timing.rpt,\
+	  build/eq_branch/placed.odb.hash flow/report_placed.tcl $(STAGE_SCRIPTS) constraints/eq_branch.sdc,\
+	  $(call run_tcl,eq_branch,flow/report_placed.tcl))
+
+# Each timing view is written in a session that loads only its own corner.
+abstract-eq_branch: place-eq_branch
+	$(call stage,build/eq_branch/eq_branch.lef,\
+	  build/eq_branch/placed.odb.hash flow/abstract.tcl $(STAGE_SCRIPTS) constraints/eq_branch.sdc,\
+	  $(call run_tcl,eq_branch,flow/abstract.tcl) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow && \
+	  $(call run_tcl,eq_branch,flow/abstract.tcl) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast)
+
+# TOP
+.PHONY: synth-redonda_eq floorplan-redonda_eq scan-redonda_eq pdn-redonda_eq place-redonda_eq
+
+synth-redonda_eq: abstract-eq_branch
+	$(call stage,$(call synth_results,redonda_eq)/1_synth.odb,\
+	  $(call design_files,redonda_eq) build/eq_branch/eq_branch.lef.hash flow/redonda_eq/config.mk,\
+	  $(call orfs,redonda_eq) clean_synth && $(call orfs,redonda_eq) synth)
+
+floorplan-redonda_eq: synth-redonda_eq
+	$(call stage,build/redonda_eq/floorplan.odb,\
+	  $(call synth_results,redonda_eq)/1_synth.odb.hash flow/redonda_eq/floorplan.tcl $(STAGE_SCRIPTS) constraints/redonda_eq.sdc,\
+	  $(call run_tcl,redonda_eq,flow/redonda_eq/floorplan.tcl))
+
+scan-redonda_eq: floorplan-redonda_eq
+	$(call stage,build/redonda_eq/scan.odb,\
+	  build/redonda_eq/floorplan.odb.hash flow/scan.tcl $(STAGE_SCRIPTS) constraints/redonda_eq.sdc,\
+	  $(call run_tcl,redonda_eq,flow/scan.tcl))
+
+pdn-redonda_eq: scan-redonda_eq
+	$(call stage,build/redonda_eq/pdn.odb,\
+	  build/redonda_eq/scan.odb.hash flow/redonda_eq/pdn.tcl $(STAGE_SCRIPTS) constraints/redonda_eq.sdc,\
+	  $(call run_tcl,redonda_eq,flow/redonda_eq/pdn.tcl))
+
+place-redonda_eq: pdn-redonda_eq
+	$(call stage,build/redonda_eq/placed.odb,\
+	  build/redonda_eq/pdn.odb.hash flow/place.tcl $(STAGE_SCRIPTS) constraints/redonda_eq.sdc,\
+	  $(call run_tcl,redonda_eq,flow/place.tcl))
+	$(call stage,build/redonda_eq/reports/placed_timing.rpt,\
+	  build/redonda_eq/placed.odb.hash flow/report_placed.tcl $(STAGE_SCRIPTS) constraints/redonda_eq.sdc,\
+	  $(call run_tcl,redonda_eq,flow/report_placed.tcl))
+
+# FLOORPLAN AND SCAN CHECK
+.PHONY: check-eq_branch check-redonda_eq
+
+check-eq_branch: place-eq_branch
+	openroad -python -exit flow/check_floorplan.py eq_branch
+
+check-redonda_eq: place-redonda_eq
+	openroad -python -exit flow/check_floorplan.py redonda_eq
+
+.PHONY: clean
+clean:
+	rm -rf build/eq_branch build/redonda_eq

@@ -1,0 +1,179 @@
+source flow/util.tcl
+
+read_corners
+read_db $::env(RESULTS_DIR)/1_synth.odb
+read_flow_constraints
+set block [ord::get_db_block]
+
+# NETLIST CLEANUP
+remove_buffers
+foreach {cell port} [list {*}$::env(TIELO_CELL_AND_PORT) {*}$::env(TIEHI_CELL_AND_PORT)] {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 5 $library/$cell/$port
+}
+
+# MACROS BY QUERY
+proc by_name {insts} {
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts]
+}
+set partitions {}
+set survivor_srams {}
+set soft_srams {}
+foreach inst [macros] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] eq "eq_branch"} {
+    lappend partitions $inst
+  } elseif {[string match *survivor* $name]} {
+    lappend survivor_srams $inst
+  } elseif {[string match *soft* $name]} {
+    lappend soft_srams $inst
+  } else {
+    error "macro $name has no place in the floorplan"
+  }
+}
+set partitions [by_name $partitions]
+set survivor_srams [by_name $survivor_srams]
+set soft_srams [by_name $soft_srams]
+if {[llength $partitions] != 4 || [llength $survivor_srams] != 2 || [llength $soft_srams] != 2} {
+  error "expected 4 partitions, 2 survivor and 2 soft-output SRAMs"
+}
+
+# SIZE
+# The block is two partitions wide plus a channel of at most 30 um. The band
+# between the north and south partitions holds the top's cells and SRAMs at
+# 52% utilization, counting the scan flops of the next stage.
+set site [[lindex [[ord::get_db] getLibs] 0] findSite $::env(PLACE_SITE)]
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+set partition_master [[lindex $partitions 0] getMaster]
+set partition_width [microns [$partition_master getWidth]]
+set partition_height [microns [$partition_master getHeight]]
+set sram_master [[lindex $survivor_srams 0] getMaster]
+set sram_width [microns [$sram_master getWidth]]
+set sram_height [microns [$sram_master getHeight]]
+set sram_area [expr {4 * [master_area $sram_master]}]
+
+set channel [snap_down 30.0 $site_width]
+set width [expr {2 * $partition_width + $channel}]
+
+lassign [cell_areas] cell_area flops scan_growth
+set utilization 0.52
+set band_area [expr {($cell_area + $scan_growth + $sram_area) / $utilization}]
+set band_for_area [snap_up [expr {$band_area / $width}] $row_height]
+
+# The SRAM pairs stand back to back across the band's centreline, with a
+# logic strip of at least 60 um on each pin edge.
+set strip 60.0
+set band_for_srams [snap_up [expr {2 * ($sram_height + $strip)}] $row_height]
+set band [expr {max($band_for_area, $band_for_srams)}]
+set height [expr {2 * $partition_height + $band}]
+
+puts "BLOCK SIZE"
+puts [format "  cells          %8d instances, %d flops" [llength [$block getInsts]] $flops]
+puts [format "  cell area      %10.0f um2 after synthesis" $cell_area]
+puts [format "  scan growth    %10.0f um2 (%d flops to scan twins)" $scan_growth $flops]
+puts [format "  SRAM area      %10.0f um2 (4 x %.2f x %.2f)" $sram_area $sram_width $sram_height]
+puts [format "  partition      %10.2f x %.2f um" $partition_width $partition_height]
+puts [format "  width          %10.2f um = 2 x %.2f + %.2f channel" $width $partition_width $channel]
+puts [format "  band by area   %10.2f um = %.0f um2 at %.0f%% / width" $band_for_area $band_area [expr {100 * $utilization}]]
+puts [format "  band by SRAMs  %10.2f um = 2 x (%.2f + %.0f)" $band_for_srams $sram_height $strip]
+puts [format "  band           %10.2f um" $band]
+puts [format "  height         %10.2f um = 2 x %.2f + %.2f, aspect %.2f" $height $partition_height $band [expr {$width / $height}]]
+puts [format "  band use       %10.1f %%" [expr {100 * ($cell_area + $scan_growth + $sram_area) / ($width * $band)}]]
+
+# The core sits a site and a row inside the die, so that the cell rails
+# and their vias to TopMetal1 stay inside the outline. The partitions are
+# flush with the die.
+set core_x $site_width
+set core_y $row_height
+initialize_floorplan -die_area [list 0 0 $width $height] \
+  -core_area [list $core_x $core_y [expr {$width - $core_x}] [expr {$height - $core_y}]] -site $::env(PLACE_SITE)
+
+# TRACKS
+# The cells sit on a 0.48 x 0.42 um grid, which the kit's own tracks miss.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# PARTITIONS
+# Flush with the outer edges. The master's south pin edge faces the band in
+# every orientation, and its east end, which holds the loop pins, lands on
+# the block's vertical centreline.
+set partition_halo 5.0
+set north [expr {$height - $partition_height}]
+set east [expr {$width - $partition_width}]
+foreach inst $partitions location [list [list 0 $north] [list $east $north] {0 0} [list $east 0]] orient {R0 MY MX R180} {
+  place_macro -macro_name [$inst getName] -location $location -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  set margin [dbu $partition_halo]
+  odb::dbBox_create $inst $margin $margin $margin $margin
+}
+
+# SRAMS
+# Each pair stands back to back on the band's centreline: the upper SRAM is
+# mirrored (MX) so that its pins face the north strip, the lower one faces
+# the south strip. Survivors sit just east of the centre, soft outputs near
+# the east edge.
+set sram_halo 10.0
+set centreline [snap_down [expr {$partition_height + $band / 2}] $row_height]
+set survivor_x [snap_up [expr {$width / 2 + 100.0}] $site_width]
+set soft_x [snap_down [expr {$width - $sram_width - 100.0}] $site_width]
+foreach pair [list $survivor_srams $soft_srams] x [list $survivor_x $soft_x] {
+  lassign $pair upper lower
+  place_macro -macro_name [$upper getName] -location [list $x $centreline] -orientation MX -exact
+  place_macro -macro_name [$lower getName] -location [list $x [expr {$centreline - $sram_height}]] -orientation R0 -exact
+  foreach inst $pair {
+    $inst setPlacementStatus FIRM
+    set margin [dbu $sram_halo]
+    odb::dbBox_create $inst $margin $margin $margin $margin
+  }
+}
+check_macros
+cut_rows
+
+# PINS
+# All block pins are on Metal3. clk is on the west edge at the band's
+# centreline, the sample streams, reset and test ports on the west edge
+# around it, and the decoder stream on the east edge.
+proc place_column {names x first step} {
+  set y $first
+  foreach name $names {
+    place_pin -pin_name $name -layer Metal3 -location [list $x $y] -pin_size {1.0 0.2} -force_to_die_boundary -placed_status
+    set y [expr {$y + $step}]
+  }
+}
+
+set west_upper {}
+set west_lower {}
+set east_pins {}
+foreach term [$block getBTerms] {
+  if {[[$term getNet] getSigType] in {POWER GROUND}} continue
+  set name [$term getName]
+  switch -glob -- $name {
+    clk {}
+    soft_* { lappend east_pins $name }
+    rx0_* - rx1_* { lappend west_upper $name }
+    default { lappend west_lower $name }
+  }
+}
+set west_upper [lsort -dictionary $west_upper]
+set west_lower [lsort -dictionary $west_lower]
+set east_pins [lsort -dictionary $east_pins]
+
+set track 0.42
+set room [expr {$band / 2 - 10.0}]
+set count [expr {max([llength $west_upper], [llength $west_lower])}]
+set pitch [snap_down [expr {min(4 * $track, $room / $count)}] $track]
+if {$pitch < 2 * $track} {
+  error "$count pins do not fit on half the band's west edge"
+}
+place_pin -pin_name clk -layer Metal3 -location [list 0.5 $centreline] -pin_size {1.0 0.2} -force_to_die_boundary -placed_status
+place_column $west_upper 0.5 [expr {$centreline + 4 * $pitch}] $pitch
+place_column $west_lower 0.5 [expr {$centreline - 4 * $pitch}] -$pitch
+place_column $east_pins [expr {$width - 0.5}] [expr {$centreline - [llength $east_pins] / 2 * $pitch}] $pitch
+puts [format "pins: clk at y %.2f um, %d west above, %d west below, %d east, pitch %.2f um" \
+  $centreline [llength $west_upper] [llength $west_lower] [llength $east_pins] $pitch]
+
+write_stage floorplan

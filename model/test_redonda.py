@@ -1,0 +1,457 @@
+import importlib.util
+import itertools
+import math
+import re
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+import redonda as r
+
+ROOT = Path(__file__).resolve().parents[1]
+
+
+# HELPERS
+
+def send(rng, psk, code, channels, noise):
+    bits = [int(b) for b in rng.integers(0, 2, 348 if psk else 116)]
+    symbols = r.burst_symbols(r.data_bits_to_symbols(bits, psk), code, psk)
+    samples = [r.transmit(rng, symbols, psk, channel, noise) for channel in channels]
+    return bits, samples
+
+
+def bit_errors(burst, bits):
+    return sum(a != b for a, b in zip(r.soft_bits(burst), bits))
+
+
+def signed6(value):
+    value &= 63
+    return value - 64 if value & 32 else value
+
+
+def sequence_metric(received, tables, sequence, first):
+    """Summed metric of steps first..end for symbols sequence[n]."""
+    total = 0
+    for n in range(first, len(sequence)):
+        for sample, table in zip(received, tables):
+            e_i, e_q = sample[n]
+            for k in range(5):
+                e_i -= table[k][sequence[n - k]][0]
+                e_q -= table[k][sequence[n - k]][1]
+            total += r.branch_metric(e_i, e_q)
+    return total
+
+
+def brute_force(received, tables, first, before, end, free):
+    """Smallest summed metric over every choice of the free symbols."""
+    count = 8 ** free
+    grid = np.array(list(itertools.product(range(8), repeat=free)), dtype=np.int64)
+    symbols = np.concatenate([np.tile(np.array(before), (count, 1)), grid,
+                              np.full((count, 1), end)], axis=1)
+    offset = first - 4
+    total = np.zeros(count, dtype=np.int64)
+    for sample, table in zip(received, tables):
+        table_i = np.array([[c[0] for c in row] for row in table])
+        table_q = np.array([[c[1] for c in row] for row in table])
+        for n in range(first, first + free + 1):
+            e_i = np.full(count, sample[n][0])
+            e_q = np.full(count, sample[n][1])
+            for k in range(5):
+                index = symbols[:, n - k - offset]
+                e_i = e_i - table_i[k][index]
+                e_q = e_q - table_q[k][index]
+            total += np.minimum((e_i * e_i + e_q * e_q) >> 3, r.METRIC_MAX)
+    return int(total.min())
+
+
+def single_tap_problem(tap, seed, free=5, noise=4):
+    rng = np.random.default_rng(seed)
+    first = 10
+    last = first + free
+    sent = [0] * first + [int(v) for v in rng.integers(0, 8, free + 1)]
+    received, tables = [], []
+    for _ in range(4):
+        taps = [(0, 0)] * 5
+        taps[tap] = (int(rng.integers(30, 90)), int(rng.integers(-60, 60)))
+        table = r.psk_table(taps)
+        sample = {}
+        for n in range(last + 1):
+            i = sum(table[k][sent[n - k]][0] for k in range(5) if n >= k)
+            q = sum(table[k][sent[n - k]][1] for k in range(5) if n >= k)
+            sample[n] = (i + int(rng.integers(-noise, noise + 1)), q + int(rng.integers(-noise, noise + 1)))
+        received.append(sample)
+        tables.append(table)
+    return received, tables, sent, first, last
+
+
+def decode_short(received, tables, sent, first, last):
+    before = tuple(sent[first - 4:first])
+    steps, path = r.psk_forward(received, tables, first, last, before)
+    found = r.psk_traceback(steps, first, last, sent[last], first)
+    decoded = list(sent[:first]) + [found[n][0] for n in range(first, last)] + [sent[last]]
+    return decoded, path[sent[last]]
+
+
+# 8PSK TRELLIS AGAINST SEQUENCE SEARCH
+
+@pytest.mark.parametrize("tap", [
+    0,
+    1,
+    pytest.param(2, marks=pytest.mark.xfail(strict=True, reason="8-state trellis decides s(n-2) before h2 sees it")),
+    pytest.param(3, marks=pytest.mark.xfail(strict=True, reason="8-state trellis decides s(n-3) before h3 sees it")),
+    pytest.param(4, marks=pytest.mark.xfail(strict=True, reason="8-state trellis decides s(n-4) before h4 sees it")),
+])
+def test_single_tap_matches_brute_force(tap):
+    received, tables, sent, first, last = single_tap_problem(tap, 40 + tap)
+    decoded, _ = decode_short(received, tables, sent, first, last)
+    best = brute_force(received, tables, first, tuple(sent[first - 4:first]), sent[last], last - first)
+    assert sequence_metric(received, tables, decoded, first) == best
+
+
+@pytest.mark.parametrize("tap", range(5))
+def test_survivor_metric_is_sequence_metric(tap):
+    # Feedback from the survivor's own history must score its path exactly.
+    received, tables, sent, first, last = single_tap_problem(tap, 50 + tap)
+    decoded, path = decode_short(received, tables, sent, first, last)
+    assert path == sequence_metric(received, tables, decoded, first)
+
+
+def test_every_survivor_metric_is_its_sequence_metric():
+    # Noise keeps the survivors apart, so a history taken from the wrong
+    # survivor changes some state's metric.
+    rng = np.random.default_rng(13)
+    first, last = 10, 40
+    sent = [int(v) for v in rng.integers(0, 8, last + 1)]
+    received, tables = [], []
+    for _ in range(4):
+        taps = [(int(rng.integers(-70, 70)), int(rng.integers(-70, 70))) for _ in range(5)]
+        table = r.psk_table(taps)
+        sample = {}
+        for n in range(first, last + 1):
+            i = sum(table[k][sent[n - k]][0] for k in range(5)) + int(rng.integers(-60, 61))
+            q = sum(table[k][sent[n - k]][1] for k in range(5)) + int(rng.integers(-60, 61))
+            sample[n] = (i, q)
+        received.append(sample)
+        tables.append(table)
+    before = tuple(sent[first - 4:first])
+    assert len(set(before[1:])) == 3
+    steps, path = r.psk_forward(received, tables, first, last, before)
+    for end in range(8):
+        found = r.psk_traceback(steps, first, last, end, first)
+        decoded = list(sent[:first]) + [found[n][0] for n in range(first, last)] + [end]
+        assert path[end] == sequence_metric(received, tables, decoded, first)
+
+
+def test_late_taps_decode_without_noise():
+    rng = np.random.default_rng(11)
+    channels = [[70 * c, 0.5 * c, 30j * c, -28 * c, 25 * (1 - 1j) * c]
+                for c in (1, 1j, -1, (1 - 1j) / math.sqrt(2))]
+    bits, samples = send(rng, True, 4, channels, 0)
+    burst = r.process_burst(samples, 0, 4, 0, 0)
+    assert burst.psk
+    assert bit_errors(burst, bits) == 0
+
+
+# PER-BIT MARGINS
+
+def test_psk_per_bit_margins():
+    # Winner 0 (Gray 000) at 1000, then 1 (001) +200, 3 (010) +700, 7 (100) +900.
+    path = [0] * 8
+    metrics = [[5000] * 8 for _ in range(8)]
+    metrics[2][0], metrics[2][1], metrics[2][3], metrics[2][7] = 1000, 1200, 1700, 1900
+    step, new_path = r.psk_acs(path, metrics)
+    assert step.decisions[2] == 0
+    assert new_path[2] == 1000
+    assert [step.margins[j][2] for j in range(3)] == [3, 10, 14]
+    assert [step.margins[j][0] for j in range(3)] == [0, 0, 0]
+
+
+def test_psk_margin_limit_and_tie():
+    path = [0, 0, 10 ** 5, 10 ** 5, 10 ** 5, 10 ** 5, 10 ** 5, 10 ** 5]
+    metrics = [[0] * 8 for _ in range(8)]
+    step, _ = r.psk_acs(path, metrics)
+    # States 0 and 1 tie: the lower index wins and bit 0 has no margin.
+    assert step.decisions == [0] * 8
+    assert [step.margins[j][5] for j in range(3)] == [0, 15, 15]
+
+
+def test_psk_soft_signs_follow_gray_bits():
+    step = r.Step([6] * 8, [[3] * 8, [5] * 8, [7] * 8])
+    found = r.psk_traceback([step], 9, 9, 0, 9)
+    # g(6) = 101
+    assert found[8] == (6, (-6, 10, -14))
+
+
+def test_gmsk_margins():
+    path = [0] * 16
+    metrics = [0] * 32
+    metrics[2 * 5], metrics[2 * 5 + 1] = 9000, 6900
+    metrics[2 * 6], metrics[2 * 6 + 1] = 100, 100 + 20000
+    step, new_path = r.gmsk_acs(path, metrics)
+    assert (step.decisions[5], step.margins[5], new_path[5]) == (1, 8, 6900)
+    assert (step.decisions[6], step.margins[6]) == (0, 31)
+    assert (step.decisions[0], step.margins[0]) == (0, 0)
+
+
+def test_gmsk_tail_start():
+    assert r.gmsk_tail_start([700] + [0] * 7 + [700] + [0] * 7) == (0, (0, 0))
+    assert r.gmsk_tail_start([1000] + [0] * 7 + [700] + [0] * 7) == (8, (1, -1))
+    assert r.gmsk_tail_start([0] * 8 + [9000] + [0] * 7) == (0, (0, 31))
+
+
+def test_path_spread_limit():
+    r.check_spread([0, (1 << 23) - 1])
+    with pytest.raises(AssertionError):
+        r.check_spread([0, 1 << 23])
+
+
+# RESIDUAL SCALE AND DEROTATION
+
+def test_residuals_agree_in_scale():
+    # With real taps the wrong-hypothesis residuals of a GMSK and an 8PSK
+    # burst are mirror images, so E_G of one must equal 2 E_P of the other.
+    rng = np.random.default_rng(21)
+    channels = []
+    for _ in range(4):
+        taps = r.random_channel(rng, 90)
+        channels.append([abs(t) * (1 if t.real >= 0 else -1) for t in taps])
+    _, gmsk = send(rng, False, 2, channels, 0)
+    _, psk = send(rng, True, 2, channels, 0)
+    gmsk_burst = r.process_burst(gmsk, 0, 2, 0, 0)
+    psk_burst = r.process_burst(psk, 0, 2, 0, 0)
+    wrong_psk = 2 * gmsk_burst.energy_psk
+    wrong_gmsk = psk_burst.energy_gmsk
+    assert 0.98 < wrong_gmsk / wrong_psk < 1.02
+    assert gmsk_burst.energy_gmsk < wrong_psk / 1000
+    assert 2 * psk_burst.energy_psk < wrong_gmsk / 1000
+
+
+@pytest.mark.parametrize("corner", [(127, 127), (-127, 127), (-127, -127), (127, -127)])
+def test_corner_derotation_fits_8_bits(corner):
+    for n in range(16):
+        i, q = r.derotate_psk_raw(corner, n)
+        assert -127 <= i <= 127 and -127 <= q <= 127
+        angle = -3 * math.pi * n / 8
+        ideal = complex(*corner) * complex(math.cos(angle), math.sin(angle)) * 181 / 256
+        assert abs(i - ideal.real) <= 1 and abs(q - ideal.imag) <= 1
+
+
+def test_rotation_tables():
+    assert r.ROTATION_COS[:5] == (181, 167, 128, 69, 0)
+    assert r.ROTATION_SIN[:5] == (0, 69, 128, 167, 181)
+
+
+def test_decision_threshold():
+    assert not r.choose_psk(512, 0, 2)
+    assert r.choose_psk(513, 0, 2)
+    assert r.choose_psk(1, 300, -3)
+    assert not r.choose_psk(0, 384, -3)
+
+
+# METRIC WIDTH
+
+def test_saturation_case():
+    rows = [((110, 0), 120), ((-15, 0), 40), ((-15, 0), 40), ((0, 0), 40)]
+    totals = {}
+    for bit in (0, 1):
+        total = 0
+        for sample, h0 in rows:
+            taps = [(h0, 0), (0, 0), (0, 0), (0, 0), (0, 0)]
+            total += r.gmsk_transition_metric(sample, taps, bit, 0)
+        totals[bit] = total
+    assert totals == {0: 12 + 378 + 378 + 200, 1: 6612 + 78 + 78 + 200}
+    assert totals[0] < totals[1]
+
+
+def test_metric_limit():
+    assert r.branch_metric(1448, 0) == 1448 * 1448 >> 3
+    assert r.branch_metric(1449, 1) == r.METRIC_MAX
+
+
+# TRAINING
+
+@pytest.mark.parametrize("code", range(8))
+def test_training_is_cyclic(code):
+    bits = r.training_bits(code)
+    assert bits[0:5] == bits[16:21]
+    assert bits[21:26] == bits[5:10]
+
+
+def test_training_matches_package():
+    text = (ROOT / "rtl" / "redonda_pkg.sv").read_text()
+    table = re.search(r"TRAINING\s*\[8\]\s*=\s*'\{(.*?)\};", text, re.S)
+    assert table, "TRAINING table not found in redonda_pkg"
+    entries = re.findall(r"26'b([01]{26})", table.group(1))
+    assert len(entries) == 8
+    for code, entry in enumerate(entries):
+        assert entry[::-1] == r.TRAINING[code]
+
+
+# INTAKE
+
+def words_of(samples):
+    return [r.sample_word(s, s) for s in samples]
+
+
+def test_intake_lengths_and_bytes():
+    filler = [(1, 2)] * 147
+    stream = [r.sample_word((3, 3), (3, 3))]
+    stream += [r.marker(1)] + words_of(filler)
+    stream += [r.marker(2)] + words_of(filler + [(1, 2)])
+    stream += [r.marker(3)] + words_of([(5, -128)] * 300)
+    stream += [r.marker(4), 0x80 | 0x07 << 8, r.sample_word((1, 1), (-128, -128))]
+    stream += [r.marker(5)]
+    closed = r.intake(stream, True)
+    assert [(t.number, t.bad, len(t.samples)) for t in closed] == [
+        (1, True, 147), (2, False, 148), (3, True, 256), (4, True, 1)]
+    assert closed[2].samples[0] == (5, -127, 5, -127)
+    assert closed[3].samples[0] == (1, 1, -127, -127)
+
+
+def test_intake_configuration():
+    stream = [r.config_write(0, 0xF3), r.marker(1), r.config_write(2, 0xF0), r.config_write(3, 9)]
+    stream += [r.marker(2), r.config_write(1, 6), r.marker(3)]
+    closed = r.intake(stream, True)
+    assert [t.config for t in closed] == [(3, 0, -16), (3, 6, -16)]
+    assert [t.config for t in r.intake(stream, False)] == [r.RESET_CONFIG] * 2
+
+
+# RELEASE RULES
+
+def slots(*items):
+    return [r.Timeslot(abs(n), bad=n < 0) for n in items]
+
+
+def test_bad_timeslot_released_in_all_four():
+    queues = [slots(5, 6), slots(5, 6), slots(-5, 6), slots(5, 6)]
+    processed, log = r.schedule(queues)
+    assert [t[0].number for t in processed] == [6]
+    assert sorted(entry[:2] for entry in log if entry[2] == 5) == [
+        ("bad", 2), ("dropped", 0), ("dropped", 1), ("dropped", 3)]
+
+
+def test_late_branch():
+    queues = [slots(5, 6, 7), slots(5, 6, 7), slots(5, 6, 7), slots(6, 7)]
+    processed, log = r.schedule(queues)
+    assert [t[0].number for t in processed] == [6, 7]
+    assert [entry for entry in log if entry[0] == "behind"] == [
+        ("behind", 0, 5), ("behind", 1, 5), ("behind", 2, 5)]
+
+
+def test_dropped_number_completing_later():
+    releaser = r.Releaser()
+    for b in range(4):
+        releaser.close(b, r.Timeslot(8))
+    releaser.settle()
+    releaser.close(1, r.Timeslot(9, bad=True))
+    releaser.close(0, r.Timeslot(9))
+    releaser.settle()
+    assert [entry[:2] for entry in releaser.log[1:]] == [("bad", 1), ("dropped", 0)]
+    for b in (2, 3):
+        releaser.close(b, r.Timeslot(9))
+        releaser.settle()
+    assert releaser.log[-1] == ("dropped", 3, 9)
+    for b in range(4):
+        releaser.close(b, r.Timeslot(10))
+    releaser.settle()
+    assert [t[0].number for t in releaser.processed] == [8, 10]
+
+
+def test_number_wrap_is_not_behind():
+    queues = [slots(255, 0), slots(255, 0), slots(0), slots(255, 0)]
+    processed, _ = r.schedule(queues)
+    assert [t[0].number for t in processed] == [0]
+
+
+# CONFIGURATION AND TAG
+
+def test_configuration_from_dropped_timeslot():
+    rng = np.random.default_rng(31)
+    channels = [r.random_channel(rng, 80) for _ in range(4)]
+    _, first = send(rng, False, 1, channels, 3)
+    bits, second = send(rng, False, 6, channels, 3)
+    streams = [[] for _ in range(4)]
+    for b in range(4):
+        streams[b] += [r.marker(20)] + ([r.config_write(1, 6)] if b == 0 else [])
+        words = [r.sample_word(s, s) for s in first[b]]
+        streams[b] += words[:100] if b == 2 else words
+        streams[b] += [r.marker(21)] + [r.sample_word(s, s) for s in second[b]] + [r.marker(22)]
+    words, bursts, log = r.run(streams)
+    assert [entry[0] for entry in log] == ["bad", "dropped", "dropped", "dropped", "processed"]
+    assert [(b.number, b.code) for b in bursts] == [(21, 0), (21, 6)]
+    assert bit_errors(bursts[1], bits) == 0
+
+
+def test_tag_of_first_four_words():
+    rng = np.random.default_rng(41)
+    channels = [r.random_channel(rng, 80) for _ in range(4)]
+    _, samples = send(rng, True, 3, channels, 3)
+    burst = r.process_burst(samples, 1, 3, 0, 0b10_01_11_00)
+    tags = [(w >> 22) & 3 for w in burst.words]
+    assert tags[:4] == [0b00, 0b11, 0b01, 0b10]
+    assert not any(tags[4:])
+    assert [(w >> 20) & 3 for w in burst.words] == [1] + [0] * 114 + [2]
+    assert all((w >> 18) & 3 == 3 for w in burst.words)
+    for word, symbol in zip(burst.words, r.DATA_SYMBOLS):
+        assert [signed6(word >> 6 * j) for j in range(3)] == list(burst.softs[symbol])
+
+
+# END TO END
+
+@pytest.mark.parametrize("psk,limit", [(False, 2), (True, 14)])
+def test_noisy_bursts_decode(psk, limit):
+    # Noise 14 per component on channels of 80 summed magnitude is about 9 dB
+    # per branch. At this level seeds 100 to 111 gave no GMSK bit error and 0
+    # to 3 8PSK bit errors of 348 a burst, so the limits over seeds 100 to 103
+    # are 2 of 464 and 14 of 1,392 bits.
+    errors = 0
+    for seed in range(4):
+        rng = np.random.default_rng(100 + seed)
+        channels = [r.random_channel(rng, 80) for _ in range(4)]
+        bits, samples = send(rng, psk, 5, channels, 14)
+        burst = r.process_burst(samples, 1, 5, 0, 9)
+        assert burst.psk == psk
+        errors += bit_errors(burst, bits)
+    assert errors <= limit
+
+
+# GENERATED CASES
+
+def load_generator():
+    spec = importlib.util.spec_from_file_location("generate", ROOT / "tests" / "cases" / "generate.py")
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+@pytest.mark.parametrize("name", ["workload", "config", "markers", "corners", "reset"])
+def test_case_files_are_current(name):
+    generate = load_generator()
+    streams, words, _, _ = generate.build(name)
+    folder = ROOT / "tests" / "cases" / name
+    for b, stream in enumerate(streams):
+        assert r.read_hex(folder / f"rx{b}.hex", 32) == stream
+    assert r.read_hex(folder / "soft.hex", 24) == words
+
+
+@pytest.mark.parametrize("name", ["workload", "config", "markers", "corners", "reset"])
+def test_case_outcome_independent_of_arrival(name):
+    # Close each stream's timeslots in random interleavings, at most two
+    # waiting per stream, and settle the rules after every close.
+    generate = load_generator()
+    streams, _, _, _ = generate.build(name)
+    queues = [r.intake(words, b == 0) for b, words in enumerate(streams)]
+    reference, _ = r.schedule(queues)
+    expected = [t[0].number for t in reference]
+    rng = np.random.default_rng(61)
+    for _ in range(50):
+        releaser = r.Releaser()
+        pending = [list(q) for q in queues]
+        while any(pending):
+            ready = [b for b in range(4) if pending[b] and len(releaser.queues[b]) < 2]
+            assert ready, "every stream waits on a full buffer"
+            b = ready[int(rng.integers(len(ready)))]
+            releaser.close(b, pending[b].pop(0))
+            releaser.settle()
+        assert [t[0].number for t in releaser.processed] == expected

@@ -1,0 +1,385 @@
+// Add-compare-select unit for the 8-state 8PSK and 16-state GMSK trellises.
+module acs_unit
+  import redonda_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  psk,
+  input  logic                  segment_init,
+  input  logic [3:0]            start_state,
+  input  logic                  issue,
+  input  logic                  issue_first,
+  input  logic [2:0]            first_decision,
+  input  logic                  sum_valid,
+  input  logic [SUM_WIDTH-1:0]  sum_data [LANES],
+  output logic [23:0]           surv_dec,
+  output logic                  step_done,
+  output logic                  capture,
+  output logic [31:0]           survivor_word [4],
+  output logic [PATH_WIDTH-1:0] path_zero,
+  output logic [PATH_WIDTH-1:0] path_eight
+);
+
+  localparam int PSK_SLOTS = LANES / 8;
+  localparam int GMSK_SLOTS = LANES / 2;
+  localparam int BATCH_BITS = 2;
+  localparam int START_METRIC = 1 << 20;
+  localparam int LOOP_LIMIT = 8;
+  localparam int PSK_STEP_CYCLES = 8 + PSK_BATCHES;
+
+  typedef logic [PATH_WIDTH-1:0] path_t;
+
+  // Members of the four-state set whose Gray bit `bit_index` equals `value`
+  function automatic int gray_member(int bit_index, int value, int position);
+    int found = 0;
+    for (int k = 0; k < 8; k++) begin
+      if ((((k ^ (k >> 1)) >> bit_index) & 1) == value) begin
+        if (found == position) begin
+          return k;
+        end
+        found++;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Predecessor of GMSK lane `lane` in batch `batch`
+  function automatic int gmsk_predecessor(int batch, int lane);
+    int state = GMSK_SLOTS * batch + lane / 2;
+    return ((state >> 1) + 8 * (lane % 2)) % 16;
+  endfunction
+
+  path_t path [16];
+  path_t path_next [16];
+
+  logic [BATCH_BITS-1:0] batch;
+  path_t                 operand [LANES];
+  path_t                 candidate_sum [LANES];
+  path_t                 gmsk_compare [GMSK_SLOTS];
+
+  // 8PSK pipeline
+  logic                  add_valid;
+  logic [BATCH_BITS-1:0] add_batch;
+  path_t                 candidate [LANES];
+
+  logic                  compare_valid;
+  logic [BATCH_BITS-1:0] compare_batch;
+  logic [2:0]            winner [PSK_SLOTS];
+  path_t                 set_min [PSK_SLOTS][3][2];
+
+  logic                  select_valid;
+  logic [BATCH_BITS-1:0] select_batch;
+  logic [2:0]            psk_decision [8];
+  logic [3:0]            psk_margin [8][3];
+
+  // GMSK pipeline
+  logic                  gmsk_valid;
+  logic [BATCH_BITS-1:0] gmsk_batch;
+  path_t                 gmsk_difference [GMSK_SLOTS];
+  logic                  gmsk_decision [16];
+  logic                  margin_valid;
+  logic [BATCH_BITS-1:0] margin_batch;
+  logic [4:0]            gmsk_margin [16];
+
+  // BATCH COUNTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      batch <= '0;
+    end else if (segment_init) begin
+      batch <= '0;
+    end else if (sum_valid) begin
+      if (psk) begin
+        batch <= (batch == BATCH_BITS'(PSK_BATCHES - 1)) ? '0 : batch + 1'b1;
+      end else begin
+        batch <= (batch == BATCH_BITS'(GMSK_BATCHES - 1)) ? '0 : batch + 1'b1;
+      end
+    end
+  end
+
+  // ADD
+  // GMSK reads the path metrics straight from path_next. A step's two
+  // batches are read before the next step's first batch overwrites them, so
+  // the 3-cycle GMSK step needs no copy in between.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      operand[lane] = path[lane % 8];
+      if (!psk) begin
+        for (int b = 0; b < GMSK_BATCHES; b++) begin
+          if (batch == BATCH_BITS'(b)) begin
+            operand[lane] = path_next[gmsk_predecessor(b, lane)];
+          end
+        end
+      end
+      candidate_sum[lane] = operand[lane] + PATH_WIDTH'(sum_data[lane]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      add_valid <= 1'b0;
+    end else begin
+      add_valid <= sum_valid;
+    end
+  end
+
+  // C(1) - C(0) of each GMSK state
+  always_comb begin
+    for (int slot = 0; slot < GMSK_SLOTS; slot++) begin
+      gmsk_compare[slot] = candidate[2*slot + 1] - candidate[2*slot];
+    end
+  end
+
+  // Pipeline data registers load every cycle and are qualified by the valid bits.
+  always_ff @(posedge clk) begin
+    add_batch <= batch;
+    candidate <= candidate_sum;
+  end
+
+  // COMPARE
+  // Every pair is compared once, the earlier index winning a tie, so the
+  // winner and each Gray set minimum reduce to AND terms of the pair bits.
+  always_ff @(posedge clk) begin
+    compare_batch <= add_batch;
+    for (int slot = 0; slot < PSK_SLOTS; slot++) begin
+      logic earlier_wins [8][8];
+      logic is_min;
+      path_t value;
+      for (int a = 0; a < 8; a++) begin
+        for (int b = 0; b < 8; b++) begin
+          path_t difference;
+          difference = candidate[8*slot + b] - candidate[8*slot + a];
+          earlier_wins[a][b] = ~difference[PATH_WIDTH-1];
+        end
+      end
+
+      winner[slot] <= '0;
+      for (int k = 0; k < 8; k++) begin
+        is_min = 1'b1;
+        for (int j = 0; j < 8; j++) begin
+          if (j < k) begin
+            is_min = is_min & ~earlier_wins[j][k];
+          end else if (j > k) begin
+            is_min = is_min & earlier_wins[k][j];
+          end
+        end
+        if (is_min) begin
+          winner[slot] <= 3'(k);
+        end
+      end
+
+      for (int bit_index = 0; bit_index < 3; bit_index++) begin
+        for (int v = 0; v < 2; v++) begin
+          value = '0;
+          for (int p = 0; p < 4; p++) begin
+            is_min = 1'b1;
+            for (int r = 0; r < 4; r++) begin
+              if (r < p) begin
+                is_min = is_min & ~earlier_wins[gray_member(bit_index, v, r)][gray_member(bit_index, v, p)];
+              end else if (r > p) begin
+                is_min = is_min & earlier_wins[gray_member(bit_index, v, p)][gray_member(bit_index, v, r)];
+              end
+            end
+            value = value | ({PATH_WIDTH{is_min}} & candidate[8*slot + gray_member(bit_index, v, p)]);
+          end
+          set_min[slot][bit_index][v] <= value;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_valid <= 1'b0;
+      select_valid <= 1'b0;
+    end else begin
+      compare_valid <= add_valid & psk;
+      select_valid <= compare_valid;
+    end
+  end
+
+  // SELECT
+  // Each Gray set holds the winner or its best competitor, so the margin is
+  // the distance between the two set minima.
+  always_ff @(posedge clk) begin
+    if (compare_valid) begin
+      select_batch <= compare_batch;
+      for (int slot = 0; slot < PSK_SLOTS; slot++) begin
+        int state;
+        logic [2:0] gray;
+        state = PSK_SLOTS * int'(compare_batch) + slot;
+        gray = winner[slot] ^ (winner[slot] >> 1);
+        if (state < 8) begin
+          psk_decision[state] <= winner[slot];
+          path_next[state] <= gray[0] ? set_min[slot][0][1] : set_min[slot][0][0];
+          for (int bit_index = 0; bit_index < 3; bit_index++) begin
+            path_t forward;
+            path_t backward;
+            path_t margin;
+            forward = set_min[slot][bit_index][0] - set_min[slot][bit_index][1];
+            backward = set_min[slot][bit_index][1] - set_min[slot][bit_index][0];
+            margin = forward[PATH_WIDTH-1] ? backward : forward;
+            psk_margin[state][bit_index] <= (margin[PATH_WIDTH-1:10] != '0) ? 4'd15 : margin[9:6];
+          end
+        end
+      end
+    end
+
+    // GMSK RADIX-2 COMPARE AND SELECT
+    if (add_valid && !psk) begin
+      for (int slot = 0; slot < GMSK_SLOTS; slot++) begin
+        int state;
+        state = GMSK_SLOTS * int'(add_batch) + slot;
+        if (state < 16) begin
+          gmsk_decision[state] <= gmsk_compare[slot][PATH_WIDTH-1];
+          path_next[state] <= gmsk_compare[slot][PATH_WIDTH-1] ? candidate[2*slot + 1] : candidate[2*slot];
+        end
+      end
+    end
+    gmsk_difference <= gmsk_compare;
+
+    // Segment start values, read by the first GMSK step
+    if (segment_init) begin
+      for (int state = 0; state < 16; state++) begin
+        path_next[state] <= (4'(state) == start_state) ? '0 : PATH_WIDTH'(START_METRIC);
+      end
+    end
+
+    // GMSK MARGIN
+    if (gmsk_valid) begin
+      for (int slot = 0; slot < GMSK_SLOTS; slot++) begin
+        int state;
+        path_t magnitude;
+        state = GMSK_SLOTS * int'(gmsk_batch) + slot;
+        magnitude = gmsk_difference[slot][PATH_WIDTH-1] ? -gmsk_difference[slot] : gmsk_difference[slot];
+        if (state < 16) begin
+          gmsk_margin[state] <= (magnitude[PATH_WIDTH-1:13] != '0) ? 5'd31 : magnitude[12:8];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gmsk_valid <= 1'b0;
+      margin_valid <= 1'b0;
+      gmsk_batch <= '0;
+      margin_batch <= '0;
+    end else begin
+      gmsk_valid <= add_valid & ~psk;
+      margin_valid <= gmsk_valid;
+      if (add_valid) begin
+        gmsk_batch <= add_batch;
+      end
+      if (gmsk_valid) begin
+        margin_batch <= gmsk_batch;
+      end
+    end
+  end
+
+  // STEP COMPLETION
+  always_comb begin
+    if (psk) begin
+      step_done = select_valid && select_batch == BATCH_BITS'(PSK_BATCHES - 1);
+      capture = step_done;
+    end else begin
+      step_done = gmsk_valid && gmsk_batch == BATCH_BITS'(GMSK_BATCHES - 1);
+      capture = margin_valid && margin_batch == BATCH_BITS'(GMSK_BATCHES - 1);
+    end
+  end
+
+  // PATH METRICS
+  always_ff @(posedge clk) begin
+    if (segment_init) begin
+      for (int state = 0; state < 16; state++) begin
+        path[state] <= (4'(state) == start_state) ? '0 : PATH_WIDTH'(START_METRIC);
+      end
+    end else if (step_done) begin
+      path <= path_next;
+    end
+  end
+
+  assign path_zero = path[0];
+  assign path_eight = path[8];
+
+  // DECISION REGISTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      surv_dec <= '0;
+    end else if (issue) begin
+      for (int state = 0; state < 8; state++) begin
+        if (!psk) begin
+          surv_dec[3*state +: 3] <= 3'd0;
+        end else if (issue_first) begin
+          surv_dec[3*state +: 3] <= first_decision;
+        end else begin
+          surv_dec[3*state +: 3] <= psk_decision[state];
+        end
+      end
+    end
+  end
+
+  // SURVIVOR WORDS
+  always_comb begin
+    logic [95:0] gmsk_word;
+    for (int w = 0; w < 4; w++) begin
+      survivor_word[w] = '0;
+    end
+    gmsk_word = '0;
+    if (psk) begin
+      for (int state = 0; state < 8; state++) begin
+        survivor_word[0][3*state +: 3] = psk_decision[state];
+        for (int bit_index = 0; bit_index < 3; bit_index++) begin
+          survivor_word[1 + bit_index][4*state +: 4] = psk_margin[state][bit_index];
+        end
+      end
+    end else begin
+      for (int state = 0; state < 16; state++) begin
+        gmsk_word[state] = gmsk_decision[state];
+        gmsk_word[16 + 5*state +: 5] = gmsk_margin[state];
+      end
+      survivor_word[0] = gmsk_word[31:0];
+      survivor_word[1] = gmsk_word[63:32];
+      survivor_word[2] = gmsk_word[95:64];
+    end
+  end
+
+`ifndef SYNTHESIS
+  // LOOP LATENCY CHECKS
+  // Every summed 8PSK metric must be registered within LOOP_LIMIT cycles of
+  // the decision register load it depends on, and an 8PSK step repeats every
+  // PSK_STEP_CYCLES cycles (12 with 8 units).
+  logic [4:0] since_issue;
+  logic       step_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_issue <= '0;
+      step_open <= 1'b0;
+    end else begin
+      if (issue) begin
+        since_issue <= '0;
+        step_open <= 1'b1;
+      end else if (since_issue != '1) begin
+        since_issue <= since_issue + 1'b1;
+      end
+      if (segment_init) begin
+        step_open <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && psk && sum_valid) begin
+      assert (step_open && since_issue <= 5'(LOOP_LIMIT))
+        else $error("acs_unit: summed metric registered %0d cycles after its decision, limit %0d",
+                    since_issue, LOOP_LIMIT);
+    end
+    if (rst_n && psk && issue && !issue_first) begin
+      assert (step_open && since_issue + 5'd1 == 5'(PSK_STEP_CYCLES))
+        else $error("acs_unit: 8PSK step took %0d cycles, expected %0d",
+                    since_issue + 5'd1, PSK_STEP_CYCLES);
+    end
+  end
+`endif
+
+endmodule

@@ -1,0 +1,309 @@
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
+import redonda as model  # noqa: E402
+
+HERE = Path(__file__).resolve().parent
+CORNERS = ((127, 127), (-127, 127), (-127, -127), (127, -127))
+CORNER_RUNS = (8, 24, 90, 110)  # 16 symbols each, so every 8PSK phase 3n mod 16 is hit
+
+
+@dataclass
+class Carrier:
+    psk: bool
+    code: int
+    gain: float = 80.0
+    noise: float = 3.0
+    corners: bool = False
+    bits: list = None
+
+
+SENT = {}
+
+
+def antenna_samples(rng, carrier):
+    bits = [int(b) for b in rng.integers(0, 2, 348 if carrier.psk else 116)]
+    carrier.bits = bits
+    symbols = model.burst_symbols(model.data_bits_to_symbols(bits, carrier.psk), carrier.code, carrier.psk)
+    samples = []
+    for _ in range(4):
+        channel = model.random_channel(rng, carrier.gain * rng.uniform(0.6, 1.0))
+        received = model.transmit(rng, symbols, carrier.psk, channel, carrier.noise)
+        if carrier.corners:
+            for run, corner in zip(CORNER_RUNS, CORNERS):
+                received[run:run + 16] = [corner] * 16
+        samples.append(received)
+    return samples
+
+
+def timeslot(rng, number, carriers, writes=()):
+    """Words of one timeslot on each stream: marker, stream 0 writes, 156 samples."""
+    c0, c1 = (antenna_samples(rng, c) for c in carriers)
+    for index, carrier in enumerate(carriers):
+        SENT[number, index] = (carrier.psk, carrier.bits)
+    streams = []
+    for b in range(4):
+        words = [model.marker(number)]
+        if b == 0:
+            words += [model.config_write(a, v) for a, v in writes]
+        words += [model.sample_word(s0, s1) for s0, s1 in zip(c0[b], c1[b])]
+        streams.append(words)
+    return streams
+
+
+def noise_words(rng, count):
+    """Sample words with bits 7:0 never 8'h80."""
+    words = []
+    for _ in range(count):
+        values = [int(v) for v in rng.integers(-40, 41, 4)]
+        words.append(model.sample_word(values[:2], values[2:]))
+    return words
+
+
+def append(streams, block):
+    for stream, words in zip(streams, block):
+        stream += words
+
+
+def close(streams, number):
+    for stream in streams:
+        stream.append(model.marker(number))
+
+
+# CASES
+
+def workload():
+    rng = np.random.default_rng(1001)
+    streams = [[] for _ in range(4)]
+    plan = [
+        (253, (True, True), [(0, 3), (1, 6), (2, 4)]),
+        (254, (False, False), []),
+        (255, (True, False), []),
+        (0, (False, True), [(0, 5), (1, 2)]),
+        (1, (True, True), []),
+        (2, (False, False), []),
+    ]
+    codes = [3, 6]
+    for number, modulations, writes in plan:
+        for address, value in writes:
+            if address < 2:
+                codes[address] = value
+        carriers = [Carrier(psk, code, gain=rng.uniform(60, 100), noise=5.0)
+                    for psk, code in zip(modulations, codes)]
+        append(streams, timeslot(rng, number, carriers, writes))
+    close(streams, 3)
+    expected = [(n, m) for n, m, _ in plan]
+    return streams, expected
+
+
+def config():
+    rng = np.random.default_rng(1002)
+    streams = [[] for _ in range(4)]
+
+    append(streams, timeslot(rng, 40, [Carrier(True, 1), Carrier(False, 2)],
+                             [(0, 1), (1, 2), (2, -5)]))
+
+    block = timeslot(rng, 41, [Carrier(False, 4), Carrier(True, 5)], [(0, 4), (1, 5), (2, 7)])
+    block[1][1:1] = [model.config_write(0, 7), model.config_write(2, 100)]
+    append(streams, block)
+
+    # Stream 2 gets 100 words only, so 42 is dropped with its code1 write.
+    block = timeslot(rng, 42, [Carrier(True, 3), Carrier(True, 6)], [(1, 6)])
+    block[2] = block[2][:101]
+    append(streams, block)
+
+    block = timeslot(rng, 43, [Carrier(True, 7), Carrier(True, 6)], [(0, 7), (2, 20), (3, 5)])
+    append(streams, block)
+
+    # The bias that flips carrier 1 of 44 is written after its last sample.
+    weak = Carrier(True, 0, gain=9.0, noise=2.0)
+    while True:
+        block = timeslot(rng, 44, [Carrier(False, 2), weak], [(0, 2), (1, 0), (2, -20)])
+        flip = flip_bias(block, 1, 0, -20)
+        if flip is not None and flip <= 60:
+            break
+    block[0].append(model.config_write(2, flip + 3))
+    append(streams, block)
+
+    append(streams, timeslot(rng, 45, [Carrier(False, 5), Carrier(True, 3)],
+                             [(0, 5), (1, 3), (2, -128)]))
+    close(streams, 46)
+    expected = [(40, (True, False)), (41, (False, True)), (43, (True, True)),
+                (44, (False, False)), (45, (False, True))]
+    return streams, expected
+
+
+def flip_bias(block, carrier, code, bias):
+    """Smallest positive bias that turns the carrier's 8PSK decision into GMSK."""
+    samples = [[(s[2 * carrier], s[2 * carrier + 1]) for s in intake_samples(words)] for words in block]
+    energies = []
+    for psk in (False, True):
+        total = 0
+        for part in samples:
+            rotate = model.derotate_psk if psk else model.derotate_gmsk
+            total += model.estimate([rotate(s, n) for n, s in enumerate(part[:148])], code)[1]
+        energies.append(total)
+    gap = energies[0] - 2 * energies[1]
+    if not model.choose_psk(energies[0], energies[1], bias) or gap <= 0:
+        return None
+    return gap // 256 + 1
+
+
+def intake_samples(words):
+    return model.intake(words + [model.marker(0)], False)[0].samples
+
+
+def markers():
+    # The release rules are applied by the hardware to whatever has closed so
+    # far, and by the model to each stream's complete queue of closed
+    # timeslots. The two agree here for these reasons.
+    # - Rules 3 and 4 need a closed timeslot in every partition and see only
+    #   the heads of the queues, which do not depend on arrival time.
+    # - Every fault timeslot (12, 14, 17) is followed by one that is processed
+    #   on all four streams (13, 16, 19). That one cannot start before every
+    #   earlier timeslot is released, and no later bad timeslot can reach the
+    #   head of a queue before it. So one dropped number is pending at a time,
+    #   and rule 2 releases the same timeslots whether they close before or
+    #   after the bad one.
+    # - Stream 3 begins at 11. Its queue is empty until 11 closes, so no rule
+    #   touches 10 on the other streams until rule 4 can compare 10 with 11.
+    # - The merged timeslots close at their 256th word while the other streams
+    #   may be stalled with both buffers full. Rule 1 frees stream 0 or 2 first
+    #   and rule 2 then frees the other three, which needs no word from them.
+    rng = np.random.default_rng(1003)
+    streams = [[] for _ in range(4)]
+    gmsk = [Carrier(False, 1), Carrier(False, 4)]
+
+    streams[0] += noise_words(rng, 20)
+    block = timeslot(rng, 10, gmsk, [(0, 1), (1, 4)])
+    block[3] = noise_words(rng, len(block[3]))
+    append(streams, block)
+
+    append(streams, timeslot(rng, 11, gmsk))
+
+    # Extra marker after 70 words splits 12 on stream 1 into two short parts.
+    block = timeslot(rng, 12, gmsk)
+    block[1].insert(71, model.marker(12))
+    append(streams, block)
+
+    block = timeslot(rng, 13, [Carrier(True, 1), Carrier(False, 4)])
+    block[3].insert(40, model.CONTROL_BYTE | 0x05 << 8 | 13 << 16)
+    append(streams, block)
+
+    # Missing marker of 15 on stream 0 merges 14 and 15 beyond 256 words.
+    first = timeslot(rng, 14, gmsk)
+    second = timeslot(rng, 15, gmsk)
+    second[0] = second[0][1:]
+    append(streams, first)
+    append(streams, second)
+
+    append(streams, timeslot(rng, 16, gmsk))
+
+    # Lost marker of 18 on stream 2.
+    first = timeslot(rng, 17, gmsk)
+    second = timeslot(rng, 18, gmsk)
+    second[2] = second[2][1:]
+    append(streams, first)
+    append(streams, second)
+
+    append(streams, timeslot(rng, 19, [Carrier(False, 1), Carrier(True, 4)]))
+    close(streams, 20)
+    expected = [(11, (False, False)), (13, (True, False)), (16, (False, False)), (19, (False, True))]
+    return streams, expected
+
+
+def corners():
+    rng = np.random.default_rng(1004)
+    streams = [[] for _ in range(4)]
+    append(streams, timeslot(rng, 0x70, [Carrier(False, 2, corners=True), Carrier(False, 7, corners=True)],
+                             [(0, 2), (1, 7)]))
+    append(streams, timeslot(rng, 0x71, [Carrier(True, 2, corners=True), Carrier(True, 7, corners=True)]))
+
+    # Overdriven 8PSK on carrier 0, and bytes of -128 outside bits 7:0.
+    block = timeslot(rng, 0x72, [Carrier(True, 2, gain=190.0), Carrier(False, 7, corners=True)])
+    for words in block:
+        for n in model.DATA_SYMBOLS[2::7]:
+            words[1 + n] = (words[1 + n] & 0xFF) | 0x808080 << 8
+    append(streams, block)
+    close(streams, 0x73)
+    expected = [(0x70, (False, False)), (0x71, (True, True)), (0x72, (True, False))]
+    return streams, expected
+
+
+def reset():
+    rng = np.random.default_rng(1005)
+    streams = [noise_words(rng, 40) for _ in range(4)]
+    append(streams, timeslot(rng, 0x9C, [Carrier(False, 0), Carrier(True, 4)], [(1, 4)]))
+    append(streams, timeslot(rng, 0x9D, [Carrier(True, 0), Carrier(False, 4)]))
+    close(streams, 0x9E)
+    expected = [(0x9C, (False, True)), (0x9D, (True, False))]
+    return streams, expected
+
+
+CASES = {
+    "workload": workload,
+    "config": config,
+    "markers": markers,
+    "corners": corners,
+    "reset": reset,
+}
+
+
+# OUTPUT
+
+def build(name):
+    SENT.clear()
+    streams, expected = CASES[name]()
+    words, bursts, log = model.run(streams)
+    found = []
+    for burst in bursts:
+        if burst.carrier == 0:
+            found.append((burst.number, [burst.psk]))
+        else:
+            found[-1][1].append(burst.psk)
+    found = [(n, tuple(m)) for n, m in found]
+    if found != expected:
+        raise SystemExit(f"{name}: processed {found}, planned {expected}")
+    return streams, words, bursts, log
+
+
+def summary(bursts, log, streams, words):
+    lines = ["timeslot  carrier  modulation  code  bias  S_G        S_P        bit errors"]
+    for burst in bursts:
+        psk, bits = SENT[burst.number, burst.carrier]
+        errors = "sent as " + ("8PSK" if psk else "GMSK")
+        if psk == burst.psk:
+            errors = f"{sum(a != b for a, b in zip(model.soft_bits(burst), bits))} of {len(bits)}"
+        lines.append(f"{burst.number:8d}  {burst.carrier:7d}  {'8PSK' if burst.psk else 'GMSK':10s}  "
+                     f"{burst.code:4d}  {burst.bias:4d}  {burst.energy_gmsk:<9d}  {burst.energy_psk:<9d}  {errors}")
+    lines.append("")
+    lines.append("release order")
+    for rule, partition, number in log:
+        where = "all" if partition is None else f"partition {partition}"
+        lines.append(f"  {number:3d}  {rule:9s}  {where}")
+    lines.append("")
+    lines.append("stream words " + " ".join(str(len(s)) for s in streams) + f", soft words {len(words)}")
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    names = sys.argv[1:] or list(CASES)
+    for name in names:
+        streams, words, bursts, log = build(name)
+        folder = HERE / name
+        folder.mkdir(exist_ok=True)
+        for b, stream in enumerate(streams):
+            model.write_hex(folder / f"rx{b}.hex", stream, 9, 32)
+        model.write_hex(folder / "soft.hex", words, 7, 24)
+        (folder / "bursts.txt").write_text(summary(bursts, log, streams, words))
+        modulations = sorted({"8PSK" if b.psk else "GMSK" for b in bursts})
+        print(f"{name}: stream words {max(len(s) for s in streams)}, bursts {len(bursts)}, "
+              f"soft words {len(words)}, {' and '.join(modulations)}")
+
+
+if __name__ == "__main__":
+    main()
