@@ -22,6 +22,9 @@ set period 40.0
 create_clock -name clk -period $period [ports clk]
 set_clock_uncertainty -setup 0.2 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
 
 # OCV
 set_timing_derate -early 0.95 -cell_delay

@@ -113,7 +113,8 @@ that holds:
    carrier 1 has finished its trellis. The dropped number is forgotten.
 4. All four partitions hold a complete timeslot, and the numbers differ: every
    one whose number is behind another's is released. Number a is behind b when
-   (b - a) mod 256 lies in 1 to 127.
+   (b - a) mod 256 lies in 1 to 127. If none is behind (numbers exactly 128
+   apart), all four are released.
 
 After reset there is no dropped number. A timeslot that is released without
 processing gives no soft output. The

@@ -476,7 +476,7 @@ class Releaser:
             return True
         stale = [b for b in range(4) if any(behind(numbers[b], other) for other in numbers)]
         if not stale:
-            raise ValueError(f"no timeslot is behind another: {numbers}")
+            stale = list(range(4))
         for b in stale:
             self.log.append(("behind", b, queues[b].pop(0).number))
         return True

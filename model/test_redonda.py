@@ -280,8 +280,8 @@ def test_training_is_cyclic(code):
 
 def test_training_matches_package():
     text = (ROOT / "rtl" / "redonda_pkg.sv").read_text()
-    table = re.search(r"TRAINING\s*\[8\]\s*=\s*'\{(.*?)\};", text, re.S)
-    assert table, "TRAINING table not found in redonda_pkg"
+    table = re.search(r"function automatic logic \[25:0\] training_sequence(.*?)endfunction", text, re.S)
+    assert table, "training_sequence not found in redonda_pkg"
     entries = re.findall(r"26'b([01]{26})", table.group(1))
     assert len(entries) == 8
     for code, entry in enumerate(entries):

@@ -57,11 +57,12 @@ module acs_unit
   path_t                 candidate_sum [LANES];
   path_t                 gmsk_compare [GMSK_SLOTS];
 
-  // 8PSK pipeline
+  // Shared add stage
   logic                  add_valid;
   logic [BATCH_BITS-1:0] add_batch;
   path_t                 candidate [LANES];
 
+  // 8PSK compare and select
   logic                  compare_valid;
   logic [BATCH_BITS-1:0] compare_batch;
   logic [2:0]            winner [PSK_SLOTS];
@@ -72,7 +73,7 @@ module acs_unit
   logic [2:0]            psk_decision [8];
   logic [3:0]            psk_margin [8][3];
 
-  // GMSK pipeline
+  // GMSK select and margin
   logic                  gmsk_valid;
   logic [BATCH_BITS-1:0] gmsk_batch;
   path_t                 gmsk_difference [GMSK_SLOTS];
@@ -344,6 +345,19 @@ module acs_unit
   end
 
 `ifndef SYNTHESIS
+  // CHECK ARMING
+  // Checks start after the first reset, since a simulation may begin with
+  // random register contents and the reset still high.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // LOOP LATENCY CHECKS
   // Every summed 8PSK metric must be registered within LOOP_LIMIT cycles of
   // the decision register load it depends on, and an 8PSK step repeats every
@@ -369,12 +383,12 @@ module acs_unit
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && psk && sum_valid) begin
+    if (reset_seen && rst_n && psk && sum_valid) begin
       assert (step_open && since_issue <= 5'(LOOP_LIMIT))
         else $error("acs_unit: summed metric registered %0d cycles after its decision, limit %0d",
                     since_issue, LOOP_LIMIT);
     end
-    if (rst_n && psk && issue && !issue_first) begin
+    if (reset_seen && rst_n && psk && issue && !issue_first) begin
       assert (step_open && since_issue + 5'd1 == 5'(PSK_STEP_CYCLES))
         else $error("acs_unit: 8PSK step took %0d cycles, expected %0d",
                     since_issue + 5'd1, PSK_STEP_CYCLES);

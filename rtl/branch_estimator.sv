@@ -73,7 +73,7 @@ module branch_estimator
   always_ff @(posedge gated_clk) begin
     if (start) begin
       carrier_q <= carrier;
-      training <= TRAINING[code];
+      training <= training_sequence(code);
     end
     tag_residual <= {tag_residual[READ_LATENCY-2:0], residual_read};
     tag_index[0] <= correlation_read ? 5'(cycle_q) : 5'(cycle_q - 6'(RESIDUAL_FIRST));
@@ -84,10 +84,11 @@ module branch_estimator
 
   // SAMPLE REGISTER
   // index 0 is the GMSK rotation, 1 the 8PSK rotation
-  logic                   sample_valid;
-  logic                   sample_residual;
-  logic [4:0]             sample_index;
-  logic [1:0][15:0]       sample;
+  logic             sample_valid;
+  logic             sample_residual;
+  logic [4:0]       sample_index;
+  logic [1:0][15:0] sample;
+  logic [4:0]       index;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -101,6 +102,23 @@ module branch_estimator
     sample_residual <= tag_residual[READ_LATENCY-1];
     sample_index <= tag_index[READ_LATENCY-1];
     sample <= carrier_q ? read_data[63:32] : read_data[31:0];
+  end
+
+  // TRAINING SIGNS
+  // correlation: t(5 + index - k) while 0 <= index - k <= 15
+  // residual: t(4 + index - k)
+  logic [4:0] correlation_use;
+  logic [4:0] correlation_negate;
+  logic [4:0] residual_negate;
+
+  assign index = tag_index[READ_LATENCY-1];
+
+  for (genvar tap = 0; tap < 5; tap++) begin : g_sign
+    always_ff @(posedge gated_clk) begin
+      correlation_use[tap] <= index >= 5'(tap) && index <= 5'(tap + 15);
+      correlation_negate[tap] <= training[5'd5 + index - 5'(tap)];
+      residual_negate[tap] <= training[5'd4 + index - 5'(tap)];
+    end
   end
 
   // TAP LOAD
@@ -134,43 +152,51 @@ module branch_estimator
     end
   end
 
-  // TRAINING SIGNS
-  // correlation: t(5 + index - k) while 0 <= index - k <= 15
-  // residual: t(4 + index - k)
-  logic [4:0] correlation_use;
-  logic [4:0] correlation_negate;
-  logic [4:0] residual_negate;
-
-  for (genvar tap = 0; tap < 5; tap++) begin : g_sign
-    assign correlation_use[tap] = sample_index >= 5'(tap) && sample_index <= 5'(tap + 15);
-    assign correlation_negate[tap] = training[5'd5 + sample_index - 5'(tap)];
-    assign residual_negate[tap] = training[5'd4 + sample_index - 5'(tap)];
-  end
-
   // HYPOTHESES
   // index 0 is the GMSK rotation, 1 the 8PSK rotation
   logic [1:0][4:0][15:0] taps;
   logic [1:0][20:0]      square_q;
 
+  // x^2 as the sum of x(i) 2^2i and x(i) x(j) 2^(i+j+1) for i < j
+  function automatic logic [20:0] square_row(input logic [9:0] value, input int row);
+    logic [20:0] wide;
+    wide = 21'(value);
+    return value[row] ? ((wide >> (row + 1)) << (2 * row + 2)) | (21'd1 << (2 * row)) : 21'd0;
+  endfunction
+
+  function automatic logic [20:0] sum_of_squares(input logic [9:0] first, input logic [9:0] second);
+    logic [20:0] total;
+    total = 21'd0;
+    for (int row = 0; row < 10; row++) begin
+      total = total + square_row(first, row) + square_row(second, row);
+    end
+    return total;
+  endfunction
+
   for (genvar hypothesis = 0; hypothesis < 2; hypothesis++) begin : g_hypothesis
-    logic [1:0][9:0] magnitude;
+    logic [1:0][9:0] magnitude_q;
 
     for (genvar part = 0; part < 2; part++) begin : g_part
       logic signed [7:0]  value;
       logic signed [11:0] acc [5];
-      logic signed [7:0]  tap_value [5];
+      logic [4:0][10:0]   kept;
+      logic [4:0][10:0]   flipped;
       logic signed [10:0] error;
-      logic signed [10:0] error_q;
+      logic signed [10:0] negated;
 
       assign value = sample[hypothesis][8*part +: 8];
 
       // correlation, acc(k) collects y(66 + i + k) t(5 + i) for i = 0 to 15
       for (genvar tap = 0; tap < 5; tap++) begin : g_tap
+        logic [11:0] addend;
+
+        assign addend = correlation_negate[tap] ? ~12'(value) : 12'(value);
+
         always_ff @(posedge gated_clk) begin
           if (start) begin
             acc[tap] <= 12'sd0;
           end else if (sample_valid && !sample_residual && correlation_use[tap]) begin
-            acc[tap] <= correlation_negate[tap] ? acc[tap] - 12'(value) : acc[tap] + 12'(value);
+            acc[tap] <= acc[tap] + $signed(addend) + 12'(correlation_negate[tap]);
           end
         end
 
@@ -181,31 +207,26 @@ module branch_estimator
           end
         end
 
-        assign tap_value[tap] = taps[hypothesis][tap][8*part +: 8];
+        // t = +1 subtracts h as ~h + 1, t = -1 adds it
+        assign kept[tap] = residual_negate[tap] ? 11'($signed(taps[hypothesis][tap][8*part +: 8])) : ~11'($signed(taps[hypothesis][tap][8*part +: 8]));
+        assign flipped[tap] = ~kept[tap];
       end
 
-      // residual, e(n) = y(n) - sum of h(k) t(n - 61 - k) with n = 65 + index
-      always_comb begin
-        error = 11'(value);
-        for (int tap = 0; tap < 5; tap++) begin
-          if (residual_negate[tap]) begin
-            error = error + 11'(tap_value[tap]);
-          end else begin
-            error = error - 11'(tap_value[tap]);
-          end
-        end
-      end
+      // residual, e(n) = y(n) - sum of h(k) t(n - 61 - k) with n = 65 + index,
+      // and -e(n) beside it so that the magnitude needs no second carry chain
+      assign error = 11'(value) + $signed(kept[0]) + $signed(kept[1]) + $signed(kept[2]) + $signed(kept[3]) + $signed(kept[4])
+                   + 11'(5 - $countones(residual_negate));
+      assign negated = ~11'(value) + $signed(flipped[0]) + $signed(flipped[1]) + $signed(flipped[2]) + $signed(flipped[3]) + $signed(flipped[4])
+                     + 11'(1 + $countones(residual_negate));
 
       always_ff @(posedge gated_clk) begin
-        error_q <= error;
+        magnitude_q[part] <= error < 0 ? negated[9:0] : error[9:0];
       end
-
-      assign magnitude[part] = 10'(error_q < 0 ? -error_q : error_q);
     end
 
     // squares
     always_ff @(posedge gated_clk) begin
-      square_q[hypothesis] <= 21'(magnitude[0] * magnitude[0]) + 21'(magnitude[1] * magnitude[1]);
+      square_q[hypothesis] <= sum_of_squares(magnitude_q[0], magnitude_q[1]);
     end
   end
 

@@ -213,7 +213,7 @@ module branch_metric_generator
   logic [2:0]      known1;
   logic [2:0]      known2;
 
-  assign training = TRAINING[code];
+  assign training = training_sequence(code);
   assign known1 = seg && training[84 - MIDAMBLE_FIRST] ? 3'd4 : 3'd0;
   assign known2 = seg && training[83 - MIDAMBLE_FIRST] ? 3'd4 : 3'd0;
 

@@ -7,13 +7,31 @@ module branch_metric_unit
   input  logic                      clk,
   input  logic [1:0]                batch,
   input  logic                      psk,
-  input  logic [23:0]               decision,
+  input  logic [5:0]                decision,     // D(k) of both lanes
   input  logic [7:0][19:0]          partial_table,
   input  logic [7:0][21:0]          feedback_table,
   input  logic [7:0][17:0]          symbol_table,
   input  logic [31:0][21:0]         gmsk_table,
   output logic [2*METRIC_WIDTH-1:0] metric
 );
+
+  // SQUARES
+  // x^2 is the sum of x(i) 2^2i and x(i) x(j) 2^(i+j+1) for i < j, which
+  // halves the partial products of a plain multiplier.
+  function automatic logic [21:0] square_rows(input logic [10:0] value, input int row);
+    logic [21:0] wide;
+    wide = 22'(value);
+    return value[row] ? ((wide >> (row + 1)) << (2 * row + 2)) | (22'd1 << (2 * row)) : 22'd0;
+  endfunction
+
+  function automatic logic [21:0] sum_of_squares(input logic [10:0] first, input logic [10:0] second);
+    logic [21:0] total;
+    total = 22'd0;
+    for (int row = 0; row < 11; row++) begin
+      total = total + square_rows(first, row) + square_rows(second, row);
+    end
+    return total;
+  endfunction
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     // Lane L always serves predecessor k = L mod 8, because a batch spans
@@ -61,7 +79,7 @@ module branch_metric_unit
 
     assign term = psk ? psk_term[batch] : gmsk_term[batch];
     assign active = psk ? psk_active[batch] : gmsk_active[batch];
-    assign feedback = feedback_table[decision[3*STATE +: 3]];
+    assign feedback = feedback_table[decision[3*lane +: 3]];
 
     for (genvar part = 0; part < 2; part++) begin : g_part
       logic signed [11:0] difference;
@@ -85,7 +103,7 @@ module branch_metric_unit
     logic [21:0] energy;
     logic [18:0] scaled;
 
-    assign energy = 22'(magnitude_q[0] * magnitude_q[0]) + 22'(magnitude_q[1] * magnitude_q[1]);
+    assign energy = sum_of_squares(magnitude_q[0], magnitude_q[1]);
     assign scaled = energy[21:3];
 
     always_ff @(posedge clk) begin

@@ -286,12 +286,14 @@ module burst_sequencer
             release_mask <= first_dropped;
             state <= HOLD;
           end else if (head_valid == '1 && heads_equal) begin
+            dropped_valid <= 1'b0;
             carrier <= 1'b0;
             burst_number <= queue_number[0][0];
             burst_active <= 1'b1;
             state <= WAIT_SOFT;
           end else if (head_valid == '1) begin
-            release_mask <= head_behind;
+            // Numbers exactly 128 apart leave none behind, so all four go.
+            release_mask <= (head_behind != '0) ? head_behind : 4'b1111;
             state <= HOLD;
           end
         end
@@ -307,7 +309,7 @@ module burst_sequencer
               code1 <= queue_config[0][5:3];
               bias <= queue_config[0][13:6];
             end
-            training <= TRAINING[next_code];
+            training <= training_sequence(next_code);
             burst_carrier <= carrier;
             burst_begin <= 1'b1;
             bst_start <= 1'b1;
@@ -406,9 +408,22 @@ module burst_sequencer
   assign pop = release_mask;
 
 `ifndef SYNTHESIS
+  // CHECK ARMING
+  // Checks start after the first reset, since a simulation may begin with
+  // random register contents and the reset still high.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // QUEUE CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       for (int b = 0; b < 4; b++) begin
         assert (!(ts_valid[b] && !pop[b] && queue_count[b] == 2'd2))
           else $error("burst_sequencer: timeslot queue %0d overflows", b);

@@ -259,7 +259,7 @@ module eq_branch (
       .clk(unit_clk),
       .batch(batch),
       .psk(psk),
-      .decision(surv_dec_q),
+      .decision(surv_dec_q[6*(unit%4) +: 6]),
       .partial_table(partial_table),
       .feedback_table(feedback_table),
       .symbol_table(psk_table[0]),

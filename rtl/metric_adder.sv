@@ -41,10 +41,23 @@ module metric_adder
   end
 
 `ifndef SYNTHESIS
+  // CHECK ARMING
+  // Checks start after the first reset, since a simulation may begin with
+  // random register contents and the reset still high.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // BRANCH ALIGNMENT CHECK
   // The four partitions are driven alike, so their batches must arrive together.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (input_valid == '0 || input_valid == '1)
         else $error("metric_adder: partition batches out of step (valid %b)", input_valid);
     end

@@ -210,9 +210,22 @@ module soft_output (
   assign active = burst_begin || busy != '0;
 
 `ifndef SYNTHESIS
+  // CHECK ARMING
+  // Checks start after the first reset, since a simulation may begin with
+  // random register contents and the reset still high.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // PORT CONFLICT CHECK
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       for (int s = 0; s < 2; s++) begin
         assert (!(ram_write[s] && read_issue && read_slot == 1'(s)))
           else $error("soft_output: drain read and soft write collide in slot %0d", s);

@@ -137,9 +137,22 @@ module survivor_memory
   end
 
 `ifndef SYNTHESIS
+  // CHECK ARMING
+  // Checks start after the first reset, since a simulation may begin with
+  // random register contents and the reset still high.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // PORT CONFLICT CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       for (int s = 0; s < 2; s++) begin
         assert (!(ram_write[s] && read_enable && read_segment == 1'(s)))
           else $error("survivor_memory: read and write collide on segment %0d", s);

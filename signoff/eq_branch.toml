@@ -10,6 +10,10 @@ gds = "build/eq_branch/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The top's survivor and soft SRAMs, for the bench that tests the partition in place
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/eq_branch.sdc"]
