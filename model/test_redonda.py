@@ -264,9 +264,19 @@ def test_saturation_case():
     assert totals[0] < totals[1]
 
 
-def test_metric_limit():
-    assert r.branch_metric(1448, 0) == 1448 * 1448 >> 3
-    assert r.branch_metric(1449, 1) == r.METRIC_MAX
+def test_metric_fits_18_bits():
+    corners = [(i, q) for i in (127, -127) for q in (127, -127)]
+    worst = 0
+    for tap in corners:
+        table = r.psk_table([tap] * 5)
+        for sample in corners:
+            for m in range(8):
+                e_i = sample[0] - sum(table[k][m][0] for k in range(5))
+                e_q = sample[1] - sum(table[k][m][1] for k in range(5))
+                worst = max(worst, r.branch_metric(e_i, e_q))
+    assert 1 << 17 < worst <= r.METRIC_MAX
+    with pytest.raises(AssertionError):
+        r.branch_metric(1449, 1)
 
 
 # TRAINING
