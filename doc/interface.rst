@@ -234,7 +234,9 @@ Sequence of one burst, all four partitions driven alike:
 2. ``bst_decide`` with ``bst_mod``. The partition builds its metric tables for
    that modulation and pulses ``est_ready``.
 3. ``bst_seg_start`` with ``bst_seg``, then one ``surv_valid`` per trellis
-   step. The partition counts steps from the segment's first symbol. For the
+   step, at least one cycle after ``bst_seg_start``. The partition counts
+   steps from the segment's first symbol and expects exactly the plan's
+   steps (8PSK 3 to 63 and 87 to 147, GMSK 3 to 64 and 87 to 147). For the
    first step of a segment ``surv_dec`` holds the known symbol before the
    segment in every entry.
 4. A ``surv_valid`` seen at the partition's input pins in cycle t gives batch

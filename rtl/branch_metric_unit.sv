@@ -98,16 +98,15 @@ module branch_metric_unit
       magnitude_q <= magnitude;
     end
 
-    // SQUARE AND LIMIT
-    // min((eI^2 + eQ^2) >> 3, 262143), into the bm_ output register
+    // SQUARE AND SCALE
+    // The magnitude of e stays below 1,082, so eI^2 + eQ^2 < 2^21 and the
+    // metric fits 18 bits without a limit.
     logic [21:0] energy;
-    logic [18:0] scaled;
 
     assign energy = sum_of_squares(magnitude_q[0], magnitude_q[1]);
-    assign scaled = energy[21:3];
 
     always_ff @(posedge clk) begin
-      metric[METRIC_WIDTH*lane +: METRIC_WIDTH] <= scaled[18] ? METRIC_WIDTH'(METRIC_MAX) : scaled[17:0];
+      metric[METRIC_WIDTH*lane +: METRIC_WIDTH] <= energy[20:3];
     end
   end
 

@@ -9,7 +9,6 @@ package redonda_pkg;
 
   // WIDTHS
   localparam int METRIC_WIDTH = 18;
-  localparam int METRIC_MAX = (1 << METRIC_WIDTH) - 1;
   localparam int SUM_WIDTH = 20;
   localparam int PATH_WIDTH = 24;
   localparam int RESIDUAL_WIDTH = 25;

@@ -33,6 +33,7 @@ export ABC_AREA = 1
 export TMPDIR = /tmp
 
 # PLACEMENT AND ROUTING
+export GPL_TIMING_DRIVEN = 1
 # Signals stay below TopMetal1, which carries the partition's supply pins.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

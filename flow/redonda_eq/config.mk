@@ -37,5 +37,6 @@ export ABC_AREA = 1
 export TMPDIR = /tmp
 
 # PLACEMENT AND ROUTING
+export GPL_TIMING_DRIVEN = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1

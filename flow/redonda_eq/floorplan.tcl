@@ -104,9 +104,18 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set partition_halo 5.0
 set north [expr {$height - $partition_height}]
 set east [expr {$width - $partition_width}]
+# They lie past the core, which place_macro refuses, so they are placed in
+# the database directly.
 foreach inst $partitions location [list [list 0 $north] [list $east $north] {0 0} [list $east 0]] orient {R0 MY MX R180} {
-  place_macro -macro_name [$inst getName] -location $location -orientation $orient -exact
+  lassign $location x y
+  $inst setOrient $orient
+  $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  if {[$box xMin] != [dbu $x] || [$box yMin] != [dbu $y]} {
+    error "[$inst getName] landed at [microns [$box xMin]] [microns [$box yMin]], not $x $y"
+  }
+  puts [format "partition %s %s at %.2f %.2f" [$inst getName] $orient $x $y]
   set margin [dbu $partition_halo]
   odb::dbBox_create $inst $margin $margin $margin $margin
 }

@@ -1,3 +1,5 @@
+import cmath
+import math
 import sys
 from dataclasses import dataclass
 from pathlib import Path
@@ -20,6 +22,7 @@ class Carrier:
     noise: float = 3.0
     corners: bool = False
     bits: list = None
+    channel: tuple = None  # fixed taps, turned by a random phase per antenna
 
 
 SENT = {}
@@ -31,7 +34,11 @@ def antenna_samples(rng, carrier):
     symbols = model.burst_symbols(model.data_bits_to_symbols(bits, carrier.psk), carrier.code, carrier.psk)
     samples = []
     for _ in range(4):
-        channel = model.random_channel(rng, carrier.gain * rng.uniform(0.6, 1.0))
+        if carrier.channel:
+            turn = cmath.exp(2j * math.pi * rng.uniform())
+            channel = [tap * turn for tap in carrier.channel]
+        else:
+            channel = model.random_channel(rng, carrier.gain * rng.uniform(0.6, 1.0))
         received = model.transmit(rng, symbols, carrier.psk, channel, carrier.noise)
         if carrier.corners:
             for run, corner in zip(CORNER_RUNS, CORNERS):
@@ -40,9 +47,11 @@ def antenna_samples(rng, carrier):
     return samples
 
 
-def timeslot(rng, number, carriers, writes=()):
+def timeslot(rng, number, carriers, writes=(), adjust=None):
     """Words of one timeslot on each stream: marker, stream 0 writes, 156 samples."""
     c0, c1 = (antenna_samples(rng, c) for c in carriers)
+    if adjust:
+        adjust(c0, c1)
     for index, carrier in enumerate(carriers):
         SENT[number, index] = (carrier.psk, carrier.bits)
     streams = []
@@ -155,6 +164,123 @@ def flip_bias(block, carrier, code, bias):
 
 def intake_samples(words):
     return model.intake(words + [model.marker(0)], False)[0].samples
+
+
+# DECISION THRESHOLD
+# Samples 65 and 86 enter the residual but neither the taps nor any trellis
+# step, so moving them sets the decision gap S_G - 2 S_P - 256 bias to any
+# value without touching the rest of the burst.
+
+VALUES = np.arange(-127, 128)
+GRID_I, GRID_Q = (axis.ravel() for axis in np.meshgrid(VALUES, VALUES, indexing="ij"))
+
+
+def residual_energies(parts, code):
+    totals = []
+    for rotate in (model.derotate_gmsk, model.derotate_psk):
+        totals.append(sum(model.estimate([rotate(s, n) for n, s in enumerate(part[:model.BURST_SYMBOLS])], code)[1]
+                          for part in parts))
+    return totals
+
+
+def decision_gap(parts, code, bias):
+    energy_gmsk, energy_psk = residual_energies(parts, code)
+    return energy_gmsk - 2 * energy_psk - 256 * bias
+
+
+def gmsk_grid(n):
+    return ((GRID_I, GRID_Q), (GRID_Q, -GRID_I), (-GRID_I, -GRID_Q), (-GRID_Q, GRID_I))[n % 4]
+
+
+def psk_grid(n):
+    c, s = model.ROTATION_COS[3 * n % 16], model.ROTATION_SIN[3 * n % 16]
+    return (np.clip((GRID_I * c + GRID_Q * s + 128) >> 8, -127, 127),
+            np.clip((GRID_Q * c - GRID_I * s + 128) >> 8, -127, 127))
+
+
+def residual_terms(part, code, n):
+    """eG(n)^2 - 2 eP(n)^2 for every value of sample n, with the burst's taps."""
+    t = [1 - 2 * b for b in model.training_bits(code)]
+    terms = 0
+    for weight, rotate, grid in ((1, model.derotate_gmsk, gmsk_grid), (-2, model.derotate_psk, psk_grid)):
+        taps, _ = model.estimate([rotate(s, m) for m, s in enumerate(part[:model.BURST_SYMBOLS])], code)
+        expected = [sum(taps[k][c] * t[n - 61 - k] for k in range(5)) for c in (0, 1)]
+        y_i, y_q = grid(n)
+        terms = terms + weight * ((y_i - expected[0]) ** 2 + (y_q - expected[1]) ** 2)
+    return terms
+
+
+def set_gap(parts, code, bias, gap, partition=0):
+    """Move samples 65 and 86 of one partition, as little as needed, to reach the gap."""
+    part = parts[partition]
+
+    def index(sample):
+        return (sample[0] + 127) * 255 + sample[1] + 127
+
+    def nearest(sample):
+        return np.argsort(np.abs(GRID_I - sample[0]) + np.abs(GRID_Q - sample[1]), kind="stable")
+
+    late = residual_terms(part, code, 86)
+    early = residual_terms(part, code, 65)
+    rest = decision_gap(parts, code, bias) - int(late[index(part[86])]) - int(early[index(part[65])])
+    closest = {}
+    for i in nearest(part[86])[::-1]:
+        closest[int(late[i])] = i
+    for j in nearest(part[65]):
+        i = closest.get(gap - rest - int(early[j]))
+        if i is not None:
+            part[86] = (int(GRID_I[i]), int(GRID_Q[i]))
+            part[65] = (int(GRID_I[j]), int(GRID_Q[j]))
+            assert decision_gap(parts, code, bias) == gap
+            return
+    raise SystemExit(f"no pair of samples gives the decision gap {gap}")
+
+
+def gaps(code0, code1, bias, gap0, gap1):
+    def adjust(c0, c1):
+        set_gap(c0, code0, bias, gap0)
+        set_gap(c1, code1, bias, gap1)
+    return adjust
+
+
+# RESIDUAL HIGH BITS
+# A midamble of full-scale samples whose signs fight the estimate drives the
+# residual energy far beyond any received burst. The signs are found by
+# flipping one at a time while the energy grows.
+
+def component_energy(values, t):
+    taps = [(sum(values[1 + i + k] * t[5 + i] for i in range(16)) + 8) >> 4 for k in range(5)]
+    return sum((values[n - 65] - sum(taps[k] * t[n - 61 - k] for k in range(5))) ** 2 for n in range(65, 87))
+
+
+def worst_midamble(rng, code):
+    t = [1 - 2 * b for b in model.training_bits(code)]
+    values = [127 * int(v) for v in rng.choice([-1, 1], 22)]
+    energy = component_energy(values, t)
+    improved = True
+    while improved:
+        improved = False
+        for i in range(22):
+            values[i] = -values[i]
+            trial = component_energy(values, t)
+            if trial > energy:
+                energy = trial
+                improved = True
+            else:
+                values[i] = -values[i]
+    return values
+
+
+def overdrive(rng, code):
+    """Raw samples 65 to 86 whose GMSK rotation is the worst midamble in I and in Q."""
+    def adjust(parts):
+        for part in parts:
+            values_i, values_q = worst_midamble(rng, code), worst_midamble(rng, code)
+            for n in range(65, 87):
+                wanted = (values_i[n - 65], values_q[n - 65])
+                part[n] = next((i, q) for i in (127, -127) for q in (127, -127)
+                               if model.derotate_gmsk((i, q), n) == wanted)
+    return adjust
 
 
 def markers():
