@@ -2,6 +2,7 @@ SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
 
 NUM_CORES ?= 6
+export QT_QPA_PLATFORM ?= offscreen
 LEVELS := $(foreach level,eq_branch redonda_eq,$(if $(wildcard rtl/$(level).sv),$(level)))
 
 .PHONY: all
@@ -39,7 +40,8 @@ STAGE_SCRIPTS = flow/util.tcl
 synth-eq_branch:
 	$(call stage,$(call synth_results,eq_branch)/1_synth.odb,\
 	  $(call design_files,eq_branch) flow/eq_branch/config.mk,\
-	  $(call orfs,eq_branch) clean_synth && $(call orfs,eq_branch) synth)
+	  $(call orfs,eq_branch) clean_synth && $(call orfs,eq_branch) synth && \
+	  cp $(call synth_results,eq_branch)/1_2_yosys.v build/eq_branch/synth.v)
 
 floorplan-eq_branch: synth-eq_branch
 	$(call stage,build/eq_branch/floorplan.odb,\
@@ -66,9 +68,10 @@ place-eq_branch: pdn-eq_branch
 
 # Each timing view is written in a session that loads only its own corner.
 abstract-eq_branch: place-eq_branch
-	$(call stage,build/eq_branch/eq_branch.lef,\
+	$(call stage,build/eq_branch/views/eq_branch.lef,\
 	  build/eq_branch/placed.odb.hash flow/abstract.tcl $(STAGE_SCRIPTS) constraints/eq_branch.sdc,\
 	  $(call run_tcl,eq_branch,flow/abstract.tcl) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow && \
+	  $(call run_tcl,eq_branch,flow/abstract.tcl) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ && \
 	  $(call run_tcl,eq_branch,flow/abstract.tcl) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast)
 
 # TOP
@@ -76,8 +79,9 @@ abstract-eq_branch: place-eq_branch
 
 synth-redonda_eq: abstract-eq_branch
 	$(call stage,$(call synth_results,redonda_eq)/1_synth.odb,\
-	  $(call design_files,redonda_eq) build/eq_branch/eq_branch.lef.hash flow/redonda_eq/config.mk,\
-	  $(call orfs,redonda_eq) clean_synth && $(call orfs,redonda_eq) synth)
+	  $(call design_files,redonda_eq) build/eq_branch/views/eq_branch.lef.hash flow/redonda_eq/config.mk,\
+	  $(call orfs,redonda_eq) clean_synth && $(call orfs,redonda_eq) synth && \
+	  cp $(call synth_results,redonda_eq)/1_2_yosys.v build/redonda_eq/synth.v)
 
 floorplan-redonda_eq: synth-redonda_eq
 	$(call stage,build/redonda_eq/floorplan.odb,\
@@ -110,6 +114,17 @@ check-eq_branch: place-eq_branch
 
 check-redonda_eq: place-redonda_eq
 	openroad -python -exit flow/check_floorplan.py redonda_eq
+
+# CONTINUOUS INTEGRATION
+# The partition through placement with its floorplan and scan check, the
+# top's synthesis, and sign-off's lock, design and bench checks and early
+# checks of both levels.
+.PHONY: ci
+ci: check-eq_branch synth-redonda_eq
+	signoff run signoff/eq_branch.toml --only lock,design,bench
+	signoff run signoff/redonda_eq.toml --only lock,design,bench
+	signoff run signoff/eq_branch.toml --early build/eq_branch/placed.odb
+	signoff run signoff/redonda_eq.toml --early build/redonda_eq/synth.v
 
 .PHONY: clean
 clean:

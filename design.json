@@ -52,7 +52,9 @@
       "+test=config +seed=1",
       "+test=markers",
       "+test=corners",
+      "+test=boundaries",
       "+test=reset +seed=3",
+      "+test=reset_config",
       "+test=reset_start +seed=5",
       "+test=stalls +seed=7"
     ]

@@ -22,13 +22,14 @@ set density [expr {min(0.9, $cell_area / $row_area + 0.1)}]
 puts [format "placement: %.0f um2 of cells in %.0f um2 of rows, target density %.2f" $cell_area $row_area $density]
 
 set timing_driven [expr {$::env(GPL_TIMING_DRIVEN) ? "-timing_driven" : ""}]
-global_placement -routability_driven {*}$timing_driven -density $density -pad_left 1 -pad_right 1
+global_placement -routability_driven {*}$timing_driven -density $density
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement
+check_macros
 
 # CHECKS
 foreach net {VDD VSS} {

@@ -52,6 +52,10 @@ proc macros {} {
   return $found
 }
 
+proc by_name {insts} {
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts]
+}
+
 proc master_area {master} {
   return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
@@ -116,20 +120,61 @@ proc check_macros {} {
   puts "macros: [llength $placed] placed inside the core or flush with the die, none overlapping"
 }
 
-# Every check_setup finding fails the run, except scan data inputs that are
-# still open before the chains are stitched. Those are counted, not hidden.
+# A block output that a partition's scan_out drives, through repair buffers
+# at most. The partition's view gives that pin no arc until its chains are
+# stitched.
+proc open_scan_output {name} {
+  set port [[ord::get_db_block] findBTerm $name]
+  if {$port eq "NULL" || ![string match scan_out* $name]} {
+    return 0
+  }
+  set net [$port getNet]
+  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return [string match scan_out* [[$driver getMTerm] getName]]
+    }
+    set inputs [lsearch -all -inline -not [lmap term [$inst getITerms] {
+      expr {[$term isInputSignal] ? [$term getNet] : ""}
+    }] ""]
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [lindex $inputs 0]
+  }
+  return 0
+}
+
+# Every check_setup finding fails the run, except scan data inputs and
+# partition scan outputs that stay open until the chains are stitched. Those
+# are counted, not hidden.
 proc check_constraints {} {
-  set open 0
+  set open_inputs 0
+  set open_outputs 0
   set findings 0
   foreach finding [sta::check_timing_cmd 1 1 1 1 1 1 1] {
     set message [lindex $finding 0]
     set kept {}
     foreach object [lrange $finding 1 end] {
       set pin [sta::find_pin $object]
-      if {[string match "*unconstrained endpoint*" $message] && $pin ne "NULL"
-          && [get_property $pin lib_pin_name] eq "SCD" && [get_nets -quiet -of_objects $pin] eq "NULL"} {
-        incr open
-        continue
+      if {[string match "*unconstrained endpoint*" $message] && $pin ne "NULL"} {
+        if {[get_property $pin lib_pin_name] eq "SCD" && [get_nets -quiet -of_objects $pin] eq "NULL"} {
+          incr open_inputs
+          continue
+        }
+        if {[open_scan_output $object]} {
+          incr open_outputs
+          continue
+        }
       }
       lappend kept $object
     }
@@ -141,7 +186,7 @@ proc check_constraints {} {
       incr findings [llength $kept]
     }
   }
-  puts "check_setup: $open open scan data inputs before stitching"
+  puts "check_setup: $open_inputs open scan data inputs and $open_outputs partition scan outputs before stitching"
   if {$findings} {
     error "check_setup: $findings findings"
   }

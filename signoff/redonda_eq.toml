@@ -20,6 +20,15 @@ gds = "build/eq_branch/final.gds"
 lib = { slow = "build/eq_branch/views/eq_branch_slow.lib", typical = "build/eq_branch/views/eq_branch_typ.lib", fast = "build/eq_branch/views/eq_branch_fast.lib" }
 report = "build/signoff/eq_branch/report.json"
 
+# Test and reset ports in the functional mode
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[mode]]
 name = "func"
 sdc = ["constraints/redonda_eq.sdc"]

@@ -19,7 +19,7 @@ foreach {cell port} [list {*}$::env(TIELO_CELL_AND_PORT) {*}$::env(TIEHI_CELL_AN
 set site [[lindex [[ord::get_db] getLibs] 0] findSite $::env(PLACE_SITE)]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [macros]]
+set srams [by_name [macros]]
 if {[llength $srams] != 2} {
   error "expected the two sample SRAMs, found [llength $srams] macros"
 }
@@ -67,8 +67,9 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # SAMPLE SRAMS
-# Both sit on the core's north edge, the outer edge of the master placement. Their
-# pins are on the bottom edge of the view, so R0 faces them south to the logic.
+# Both sit on the core's north edge, the outer edge of the master placement.
+# Their pins are on the bottom edge of the view, so R0 faces them south to the
+# logic.
 set sram_halo 20.0
 set x $edge_margin
 foreach sram $srams {
@@ -94,10 +95,6 @@ proc place_row {names first pitch} {
   }
 }
 
-proc natural {names} {
-  return [lsort -dictionary $names]
-}
-
 set loop {}
 set others {}
 foreach term [$block getBTerms] {
@@ -113,8 +110,8 @@ foreach term [$block getBTerms] {
 if {![llength $loop] || ![llength $others] || [$block findBTerm clk] eq "NULL"} {
   error "the partition's pin groups are incomplete"
 }
-set loop [concat [natural [lsearch -all -inline $loop surv_*]] [natural [lsearch -all -inline $loop bm_*]]]
-set others [natural $others]
+set loop [concat [lsort -dictionary [lsearch -all -inline $loop surv_*]] [lsort -dictionary [lsearch -all -inline $loop bm_*]]]
+set others [lsort -dictionary $others]
 
 set track 0.48
 set clock_x [snap_down [expr {$width / 2}] $track]

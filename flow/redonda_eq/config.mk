@@ -9,7 +9,7 @@ export SDC_FILE = constraints/redonda_eq.sdc
 # PARTITION AND SRAM VIEWS
 # The partition's views are written from its placed database, one corner a
 # session.
-PARTITION_VIEWS = build/eq_branch
+PARTITION_VIEWS = build/eq_branch/views
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
 export SYNTH_BLACKBOXES = eq_branch

@@ -13,9 +13,6 @@ foreach {cell port} [list {*}$::env(TIELO_CELL_AND_PORT) {*}$::env(TIEHI_CELL_AN
 }
 
 # MACROS BY QUERY
-proc by_name {insts} {
-  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts]
-}
 set partitions {}
 set survivor_srams {}
 set soft_srams {}
