@@ -32,6 +32,28 @@ sizing parameter                         ``METRIC_UNITS`` in ``redonda_pkg``
 must be 8, 12 or 16, because the 8-cycle loop needs at least 16 metrics a
 cycle, and an elaboration check rejects any other value.
 
+Size
+----
+
+The plan estimated 15,000 cells per partition and 14,000 at the top. The
+first synthesis of the full RTL gave far more, and ``METRIC_UNITS`` stays at
+8, the smallest value that keeps the loop, so the planned size is corrected
+instead.
+
+====================================  =======  ======  ====================================
+level                                 planned  cells   synthesis run
+====================================  =======  ======  ====================================
+``eq_branch``, first RTL              15,000   71,957  ORFS, slow Liberty, area script
+``eq_branch``, after timing rework    15,000   59,401  same
+``redonda_eq``, own cells             14,000   34,625  same, partitions as black boxes
+====================================  =======  ======  ====================================
+
+In the partition the 16 metric lanes take about half of the cells (two 11-bit
+squares each), and the estimator, the metric generator with its tables and
+the derotator most of the rest. The locked ceiling of 30,000 cells
+(45,000 logic cells at the 1.5 margin) is therefore missed, and the item is
+listed as open.
+
 Arithmetic
 ----------
 

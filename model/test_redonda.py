@@ -428,6 +428,9 @@ def test_noisy_bursts_decode(psk, limit):
 
 # GENERATED CASES
 
+CASE_NAMES = ["workload", "config", "markers", "corners", "reset", "boundaries"]
+
+
 def load_generator():
     spec = importlib.util.spec_from_file_location("generate", ROOT / "tests" / "cases" / "generate.py")
     module = importlib.util.module_from_spec(spec)
@@ -435,7 +438,7 @@ def load_generator():
     return module
 
 
-@pytest.mark.parametrize("name", ["workload", "config", "markers", "corners", "reset"])
+@pytest.mark.parametrize("name", CASE_NAMES)
 def test_case_files_are_current(name):
     generate = load_generator()
     streams, words, _, _ = generate.build(name)
@@ -445,7 +448,7 @@ def test_case_files_are_current(name):
     assert r.read_hex(folder / "soft.hex", 24) == words
 
 
-@pytest.mark.parametrize("name", ["workload", "config", "markers", "corners", "reset"])
+@pytest.mark.parametrize("name", CASE_NAMES)
 def test_case_outcome_independent_of_arrival(name):
     # Close each stream's timeslots in random interleavings, at most two
     # waiting per stream, and settle the rules after every close.
@@ -465,3 +468,75 @@ def test_case_outcome_independent_of_arrival(name):
             releaser.close(b, pending[b].pop(0))
             releaser.settle()
         assert [t[0].number for t in releaser.processed] == expected
+
+
+# BOUNDARY CASE CONTENT
+
+def case_queues(name):
+    streams, _, bursts, log = load_generator().build(name)
+    return [r.intake(words, b == 0) for b, words in enumerate(streams)], bursts, log
+
+
+def test_boundaries_lengths():
+    queues, _, _ = case_queues("boundaries")
+    lengths = {(b, t.number): (len(t.samples), t.bad) for b, queue in enumerate(queues) for t in queue}
+    assert lengths[0, 0x31] == (147, True)
+    assert all(lengths[b, 0x31] == (156, False) for b in (1, 2, 3))
+    assert all(lengths[b, 0xB1] == (148, False) for b in range(4))
+    assert lengths[0, 0xB2] == (255, False) and lengths[2, 0xB2] == (255, False)
+    assert lengths[1, 0xB3] == (256, True) and lengths[2, 0xB3] == (256, True)
+
+
+def test_boundaries_need_rule_2():
+    # Without the dropped number, rule 4 releases B1 with the late 31s.
+    queues, _, log = case_queues("boundaries")
+    assert [entry[:2] for entry in log if entry[2] == 0x31] == [
+        ("bad", 0), ("dropped", 1), ("dropped", 2), ("dropped", 3)]
+
+    class Forgetful(r.Releaser):
+        def apply(self):
+            self.dropped = None
+            return super().apply()
+
+    releaser = Forgetful()
+    for b, queue in enumerate(queues):
+        for timeslot in queue:
+            releaser.close(b, timeslot)
+    releaser.settle()
+    assert 0xB1 not in [t[0].number for t in releaser.processed]
+
+
+@pytest.mark.parametrize("name,gaps", [
+    ("boundaries", {(0x30, 0): 1, (0x30, 1): 0, (0xB2, 0): 0, (0xB2, 1): 1, (0xB4, 1): 1}),
+    ("reset", {(0x9C, 0): 0, (0x9C, 1): 1}),
+])
+def test_decisions_at_threshold(name, gaps):
+    _, bursts, _ = case_queues(name)
+    found = {(b.number, b.carrier): b.energy_gmsk - 2 * b.energy_psk - 256 * b.bias for b in bursts}
+    assert {key: found[key] for key in gaps} == gaps
+    for key, gap in gaps.items():
+        burst = next(b for b in bursts if (b.number, b.carrier) == key)
+        assert burst.psk == (gap > 0)
+
+
+def test_boundaries_bias_changes_decisions():
+    # A burst decided with the bias of the timeslot before it would flip.
+    _, bursts, _ = case_queues("boundaries")
+    biases = {b.number: b.bias for b in bursts}
+    numbers = list(biases)
+    for key in ((0xB2, 0), (0xB4, 1)):
+        burst = next(b for b in bursts if (b.number, b.carrier) == key)
+        previous = biases[numbers[numbers.index(burst.number) - 1]]
+        assert previous != burst.bias
+        assert r.choose_psk(burst.energy_gmsk, burst.energy_psk, previous) != burst.psk
+
+
+def test_boundaries_extremes():
+    _, bursts, _ = case_queues("boundaries")
+    strong = {b.carrier: b for b in bursts if b.number == 0xB1}
+    assert max(abs(v) for tap in strong[0].taps for v in tap[4]) >= 100
+    assert max(abs(v) for tap in strong[1].taps for v in tap[4]) >= 100
+    high = next(b for b in bursts if (b.number, b.carrier) == (0xB4, 0))
+    assert high.energy_gmsk >= 1 << 22
+    low = next(b for b in bursts if (b.number, b.carrier) == (0xB4, 1))
+    assert max(abs(v) for taps in low.taps for tap in taps for v in tap) < 8

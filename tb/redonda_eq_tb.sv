@@ -65,7 +65,8 @@ module redonda_eq_tb;
   real   period_ns = 7.14;
   logic [31:0] random_state = 32'h1;
 
-  typedef enum int {MODE_WORKLOAD, MODE_CONFIG, MODE_MARKERS, MODE_CORNERS, MODE_RESET, MODE_RESET_START, MODE_STALLS} mode_t;
+  typedef enum int {MODE_WORKLOAD, MODE_CONFIG, MODE_MARKERS, MODE_CORNERS, MODE_BOUNDARIES, MODE_RESET, MODE_RESET_START,
+                    MODE_STALLS} mode_t;
   mode_t mode = MODE_WORKLOAD;
 
   // CASE DATA
@@ -116,13 +117,14 @@ module redonda_eq_tb;
   int   gmsk_count = 0;
 
   // MID-TRAFFIC RESET
-  typedef enum int {TRIGGER_BURST, TRIGGER_DELAY, TRIGGER_MOVES, TRIGGER_DONE} trigger_t;
+  typedef enum int {TRIGGER_BURST, TRIGGER_DELAY, TRIGGER_MOVES, TRIGGER_BIAS_WRITE, TRIGGER_DONE} trigger_t;
   trigger_t trigger = TRIGGER_DONE;
   int   trigger_burst = 0;
   int   trigger_delay = 0;
   int   trigger_moves = 0;
   int   first_words_seen = 0;
   logic mid_traffic_reset = 1'b0;
+  logic bias_write_taken = 1'b0;
 
   // SOFT_READY STALLS
   int   stall_done = 0;
@@ -374,6 +376,7 @@ module redonda_eq_tb;
 
     // Streams
     taken = rx_valid & rx_ready;
+    bias_write_taken = taken[0] && rx_words[case_set][0][rx_index[0]][23:0] == 24'h02_0180;
     for (int stream = 0; stream < 4; stream++) begin
       if (mode == MODE_STALLS && stall_left > 0 && stall_left < STALL_WINDOW
           && rx_index[stream] <= last_marker[case_set][stream]) begin
@@ -429,6 +432,16 @@ module redonda_eq_tb;
 
     // Reset trigger
     case (trigger)
+      // Assert the reset while the bias write is still in the stream slice
+      // and the two writes ahead of it are in the intake, so all three must be lost.
+      TRIGGER_BIAS_WRITE: begin
+        if (bias_write_taken) begin
+          reset_request = 1'b1;
+          mid_traffic_reset = 1'b1;
+          trigger = TRIGGER_DONE;
+          $display("reset asserted after cycle %0d, with a bias write taken at the coming edge", cycle);
+        end
+      end
       TRIGGER_BURST: begin
         if (first_words_seen > trigger_burst)
           trigger = TRIGGER_DELAY;
@@ -575,7 +588,11 @@ module redonda_eq_tb;
         mode = MODE_CORNERS;
         load_case(0, "corners");
       end
-      "reset": begin
+      "boundaries": begin
+        mode = MODE_BOUNDARIES;
+        load_case(0, "boundaries");
+      end
+      "reset", "reset_config": begin
         mode = MODE_RESET;
         load_case(0, "workload");
         load_case(1, "reset");
@@ -595,7 +612,11 @@ module redonda_eq_tb;
 
     if (errors == 0) begin
       watchdog_cycles = STARTUP_CYCLES + RESET_CYCLES + DRAIN_CYCLES + case_budget(0);
-      if (mode == MODE_RESET) begin
+      if (mode == MODE_RESET && test_name == "reset_config") begin
+        watchdog_cycles += case_budget(1);
+        trigger = TRIGGER_BIAS_WRITE;
+        $display("reset point: first bias write taken on stream 0");
+      end else if (mode == MODE_RESET) begin
         watchdog_cycles += case_budget(1);
         trigger = TRIGGER_BURST;
         trigger_burst = draw(0, 2);

@@ -168,8 +168,8 @@ def intake_samples(words):
 
 # DECISION THRESHOLD
 # Samples 65 and 86 enter the residual but neither the taps nor any trellis
-# step, so moving them sets the decision gap S_G - 2 S_P - 256 bias to any
-# value without touching the rest of the burst.
+# step. Moving them sets the decision gap S_G - 2 S_P - 256 bias to an exact
+# value and leaves the rest of the burst as it was.
 
 VALUES = np.arange(-127, 128)
 GRID_I, GRID_Q = (axis.ravel() for axis in np.meshgrid(VALUES, VALUES, indexing="ij"))
@@ -210,16 +210,23 @@ def residual_terms(part, code, n):
     return terms
 
 
-def set_gap(parts, code, bias, gap, partition=0):
-    """Move samples 65 and 86 of one partition, as little as needed, to reach the gap."""
-    part = parts[partition]
-
+def set_gap(parts, code, bias, gap):
+    """Move samples 65 and 86 to reach the gap, partitions 3 to 1 towards it, partition 0 onto it."""
     def index(sample):
         return (sample[0] + 127) * 255 + sample[1] + 127
 
     def nearest(sample):
         return np.argsort(np.abs(GRID_I - sample[0]) + np.abs(GRID_Q - sample[1]), kind="stable")
 
+    for part in parts[:0:-1]:
+        for n in (86, 65):
+            terms = residual_terms(part, code, n)
+            order = nearest(part[n])
+            need = gap - decision_gap(parts, code, bias) + int(terms[index(part[n])])
+            best = order[np.argmin(np.abs(terms[order] - need), axis=0)]
+            part[n] = (int(GRID_I[best]), int(GRID_Q[best]))
+
+    part = parts[0]
     late = residual_terms(part, code, 86)
     early = residual_terms(part, code, 65)
     rest = decision_gap(parts, code, bias) - int(late[index(part[86])]) - int(early[index(part[65])])
@@ -245,8 +252,9 @@ def gaps(code0, code1, bias, gap0, gap1):
 
 # RESIDUAL HIGH BITS
 # A midamble of full-scale samples whose signs fight the estimate drives the
-# residual energy far beyond any received burst. The signs are found by
-# flipping one at a time while the energy grows.
+# residual energy far above that of a received burst. The signs are found by
+# flipping one at a time while the energy grows, which reaches about 1.2
+# million per partition, bit 20 of the 25-bit energy.
 
 def component_energy(values, t):
     taps = [(sum(values[1 + i + k] * t[5 + i] for i in range(16)) + 8) >> 4 for k in range(5)]
@@ -361,12 +369,65 @@ def corners():
 
 
 def reset():
+    # 9C decides one LSB either side of the threshold with the bias at its
+    # reset value, so a bias write that outlives a reset changes its output.
     rng = np.random.default_rng(1005)
     streams = [noise_words(rng, 40) for _ in range(4)]
-    append(streams, timeslot(rng, 0x9C, [Carrier(False, 0), Carrier(True, 4)], [(1, 4)]))
+    append(streams, timeslot(rng, 0x9C, [Carrier(False, 0, gain=12.0), Carrier(True, 4, gain=12.0)], [(1, 4)],
+                             adjust=gaps(0, 4, 0, 0, 1)))
     append(streams, timeslot(rng, 0x9D, [Carrier(True, 0), Carrier(False, 4)]))
     close(streams, 0x9E)
     expected = [(0x9C, (False, True)), (0x9D, (True, False))]
+    return streams, expected
+
+
+def boundaries():
+    # Release order, as in markers: the bad timeslots are 31 (stream 0) and B3
+    # (streams 1 and 2), each followed by one that is processed on all four
+    # streams, so one dropped number is pending at a time and the heads that
+    # rules 2 to 4 see do not depend on arrival time.
+    rng = np.random.default_rng(1006)
+    streams = [[] for _ in range(4)]
+    weak = dict(gain=12.0, noise=3.0)
+
+    # Bias at its reset value, decisions one LSB either side of the threshold
+    append(streams, timeslot(rng, 0x30, [Carrier(True, 0, **weak), Carrier(False, 0, **weak)],
+                             adjust=gaps(0, 0, 0, 1, 0)))
+
+    # 31 has 147 words on stream 0. The next number is 128 ahead, so rule 4
+    # would release B1 with the late 31s and only rule 2 gives the right order.
+    block = timeslot(rng, 0x31, [Carrier(False, 0), Carrier(True, 0)], [(0, 6), (1, 5)])
+    block[0] = block[0][:3 + 147]
+    append(streams, block)
+
+    # Exactly 148 words, strong channels with taps near full scale, h4 largest
+    block = timeslot(rng, 0xB1, [Carrier(False, 6, noise=2.0, channel=(60, 20, 20, 20, 170)),
+                                 Carrier(True, 5, noise=2.0, channel=(20, 10, 10, 10, 180))])
+    for b in range(4):
+        block[b] = block[b][:1 + 148]
+    append(streams, block)
+
+    # New bias, decisions again one LSB either side, 255 words on streams 0 and 2
+    block = timeslot(rng, 0xB2, [Carrier(False, 6, **weak), Carrier(True, 5, **weak)], [(2, 5)],
+                     adjust=gaps(6, 5, 5, 0, 1))
+    for b, length in ((0, 255), (1, 200), (2, 255)):
+        block[b] += noise_words(rng, length - 156)
+    append(streams, block)
+
+    # The 256th word closes B3 on streams 1 and 2, and stream 2 drops 12 more
+    block = timeslot(rng, 0xB3, [Carrier(True, 6), Carrier(False, 5)])
+    block[1] += noise_words(rng, 100)
+    block[2] += noise_words(rng, 112)
+    append(streams, block)
+
+    # Full-scale midamble for the residual's high bits, noise-free weak channel for its low bits
+    def extremes(c0, c1):
+        overdrive(rng, 6)(c0)
+        set_gap(c1, 5, -3, 1)
+    append(streams, timeslot(rng, 0xB4, [Carrier(False, 6, gain=120.0), Carrier(True, 5, gain=6.0, noise=0.0)],
+                             [(2, -3)], adjust=extremes))
+    close(streams, 0xB5)
+    expected = [(0x30, (True, False)), (0xB1, (False, True)), (0xB2, (False, True)), (0xB4, (True, True))]
     return streams, expected
 
 
@@ -376,6 +437,7 @@ CASES = {
     "markers": markers,
     "corners": corners,
     "reset": reset,
+    "boundaries": boundaries,
 }
 
 
