@@ -19,8 +19,6 @@ module branch_metric_generator
   output logic                  read_valid,
   output logic [7:0]            read_address,
   input  logic [63:0]           read_data,
-  output logic [1:0]            batch,
-  output logic                  psk,
   output logic                  unit_enable,
   output logic [7:0][19:0]      partial_table,
   output logic [7:0][21:0]      feedback_table,
@@ -32,6 +30,8 @@ module branch_metric_generator
   localparam int READ_LATENCY = 3;
   localparam int SEGMENT0_LAST_PSK = 63;
   localparam int SEGMENT0_LAST_GMSK = 64;
+
+  logic psk;
 
   assign psk = decide_psk;
 
@@ -130,6 +130,7 @@ module branch_metric_generator
   // BATCH ISSUE
   logic       batching_q;
   logic [1:0] batch_q;
+  logic [1:0] batch;
   logic [1:0] last_batch;
   logic       advance;
   logic       issue_q;

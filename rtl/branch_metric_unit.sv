@@ -5,15 +5,50 @@ module branch_metric_unit
   parameter int UNIT = 0
 ) (
   input  logic                      clk,
-  input  logic [1:0]                batch,
-  input  logic                      psk,
-  input  logic [5:0]                decision,     // D(k) of both lanes
+  input  logic                      datapath_clk,
+  input  logic                      reset_n,
+  input  logic                      surv_valid,   // from the pin
+  input  logic [5:0]                surv_dec,     // D(k) of both lanes, from the pin
+  input  logic                      decide,       // from the pin
+  input  logic                      decide_psk,   // from the pin
   input  logic [7:0][19:0]          partial_table,
   input  logic [7:0][21:0]          feedback_table,
   input  logic [7:0][17:0]          symbol_table,
   input  logic [31:0][21:0]         gmsk_table,
   output logic [2*METRIC_WIDTH-1:0] metric
 );
+
+  // INPUT REGISTERS
+  // Every unit keeps its own copy of the step controls, taken from the pins
+  // beside the partition's own input registers. A shared copy would reach all
+  // units through a long buffer tree ahead of the subtract.
+  logic                    psk_q;
+  logic [5:0]              decision_q;
+  logic [PSK_BATCHES-1:0]  psk_select_q;    // one-hot batch of an 8PSK step
+  logic [GMSK_BATCHES-1:0] gmsk_select_q;   // one-hot batch of a GMSK step
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      psk_q <= decide_psk;
+    end
+    if (surv_valid) begin
+      decision_q <= surv_dec;
+    end
+  end
+
+  // Batch 0 follows the step pulse, and each later batch the one before it.
+  // A step ends at its last batch because no later select exists. Steps
+  // closer than their batch count would select two batches at once, which
+  // the interface rules out.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      psk_select_q <= '0;
+      gmsk_select_q <= '0;
+    end else begin
+      psk_select_q <= PSK_BATCHES'({psk_select_q, surv_valid && psk_q});
+      gmsk_select_q <= GMSK_BATCHES'({gmsk_select_q, surv_valid && !psk_q});
+    end
+  end
 
   // SQUARES
   // x^2 is the sum of x(i) 2^2i and x(i) x(j) 2^(i+j+1) for i < j, which
@@ -40,12 +75,12 @@ module branch_metric_unit
     localparam int STATE = LANE % 8;
 
     // BATCH TERMS
-    logic [PSK_BATCHES-1:0][21:0] psk_term;
-    logic [PSK_BATCHES-1:0][21:0] gmsk_term;
-    logic [PSK_BATCHES-1:0]       psk_active;
-    logic [PSK_BATCHES-1:0]       gmsk_active;
+    logic [PSK_BATCHES-1:0][21:0]  psk_term;
+    logic [GMSK_BATCHES-1:0][21:0] gmsk_term;
+    logic [PSK_BATCHES-1:0]        psk_active;
+    logic [GMSK_BATCHES-1:0]       gmsk_active;
 
-    for (genvar index = 0; index < PSK_BATCHES; index++) begin : g_batch
+    for (genvar index = 0; index < PSK_BATCHES; index++) begin : g_psk_batch
       localparam int TRANSITION = LANES * index + LANE;
 
       if (TRANSITION < 64) begin : g_psk
@@ -58,6 +93,10 @@ module branch_metric_unit
         assign psk_term[index] = '0;
         assign psk_active[index] = 1'b0;
       end
+    end
+
+    for (genvar index = 0; index < GMSK_BATCHES; index++) begin : g_gmsk_batch
+      localparam int TRANSITION = LANES * index + LANE;
 
       if (TRANSITION < 32) begin : g_gmsk
         assign gmsk_term[index] = gmsk_table[TRANSITION];
@@ -68,33 +107,45 @@ module branch_metric_unit
       end
     end
 
-    // SELECT AND SUBTRACT
-    // e = W(k) - B(D(k)) - y, with its magnitude taken from whichever of
-    // the two differences is not negative
-    logic [21:0]        term;
-    logic               active;
-    logic [21:0]        feedback;
-    logic [1:0][10:0]   magnitude;
-    logic [1:0][10:0]   magnitude_q;
+    // BATCH SELECT
+    logic [21:0] term;
+    logic        active;
 
-    assign term = psk ? psk_term[batch] : gmsk_term[batch];
-    assign active = psk ? psk_active[batch] : gmsk_active[batch];
-    assign feedback = feedback_table[decision[3*lane +: 3]];
+    always_comb begin
+      term = '0;
+      for (int index = 0; index < PSK_BATCHES; index++) begin
+        term |= psk_select_q[index] ? psk_term[index] : 22'd0;
+      end
+      for (int index = 0; index < GMSK_BATCHES; index++) begin
+        term |= gmsk_select_q[index] ? gmsk_term[index] : 22'd0;
+      end
+    end
+
+    assign active = |(psk_select_q & psk_active) || |(gmsk_select_q & gmsk_active);
+
+    // SELECT AND SUBTRACT
+    // e = W(k) - y - B(D(k)). W(k) - y is formed while the feedback term is
+    // still being selected, and the magnitude is taken from whichever of the
+    // two final differences is not negative.
+    logic [21:0]      feedback;
+    logic [1:0][10:0] magnitude;
+    logic [1:0][10:0] magnitude_q;
+
+    assign feedback = feedback_table[decision_q[3*lane +: 3]];
 
     for (genvar part = 0; part < 2; part++) begin : g_part
+      logic signed [11:0] partial;
       logic signed [11:0] difference;
       logic signed [11:0] negated;
 
-      assign difference = 12'($signed(partial_table[STATE][10*part +: 10]))
-                        - 12'($signed(feedback[11*part +: 11]))
-                        - 12'($signed(term[11*part +: 11]));
-      assign negated = 12'($signed(feedback[11*part +: 11]))
-                     + 12'($signed(term[11*part +: 11]))
-                     - 12'($signed(partial_table[STATE][10*part +: 10]));
+      assign partial = 12'($signed(partial_table[STATE][10*part +: 10]))
+                     - 12'($signed(term[11*part +: 11]));
+      assign difference = partial - 12'($signed(feedback[11*part +: 11]));
+      assign negated = 12'($signed(feedback[11*part +: 11])) - partial;
       assign magnitude[part] = !active ? 11'd0 : difference < 0 ? negated[10:0] : difference[10:0];
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clk) begin
       magnitude_q <= magnitude;
     end
 
@@ -105,7 +156,7 @@ module branch_metric_unit
 
     assign energy = sum_of_squares(magnitude_q[0], magnitude_q[1]);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clk) begin
       metric[METRIC_WIDTH*lane +: METRIC_WIDTH] <= energy[20:3];
     end
   end

@@ -209,8 +209,6 @@ module eq_branch (
   );
 
   // METRIC GENERATOR
-  logic [1:0]       batch;
-  logic             psk;
   logic             unit_enable;
   logic [7:0][19:0] partial_table;
   logic [7:0][21:0] feedback_table;
@@ -233,8 +231,6 @@ module eq_branch (
     .read_valid(generator_read_valid),
     .read_address(generator_read_address),
     .read_data(read_data),
-    .batch(batch),
-    .psk(psk),
     .unit_enable(unit_enable),
     .partial_table(partial_table),
     .feedback_table(feedback_table),
@@ -256,10 +252,13 @@ module eq_branch (
     branch_metric_unit #(
       .UNIT(unit)
     ) u_metric_unit (
-      .clk(unit_clk),
-      .batch(batch),
-      .psk(psk),
-      .decision(surv_dec_q[6*(unit%4) +: 6]),
+      .clk(clk),
+      .datapath_clk(unit_clk),
+      .reset_n(reset_n),
+      .surv_valid(surv_valid),
+      .surv_dec(surv_dec[6*(unit%4) +: 6]),
+      .decide(bst_decide),
+      .decide_psk(bst_mod),
       .partial_table(partial_table),
       .feedback_table(feedback_table),
       .symbol_table(psk_table[0]),
