@@ -56,6 +56,7 @@ module acs_unit
   path_t                 operand [LANES];
   path_t                 candidate_sum [LANES];
   path_t                 gmsk_compare [GMSK_SLOTS];
+  logic                  gmsk_second [GMSK_SLOTS];
 
   // Shared add stage
   logic                  add_valid;
@@ -83,36 +84,55 @@ module acs_unit
   logic [4:0]            gmsk_margin [16];
 
   // BATCH COUNTER
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      batch <= '0;
-    end else if (segment_init) begin
-      batch <= '0;
+  logic [BATCH_BITS-1:0] batch_next;
+
+  always_comb begin
+    batch_next = batch;
+    if (segment_init) begin
+      batch_next = '0;
     end else if (sum_valid) begin
       if (psk) begin
-        batch <= (batch == BATCH_BITS'(PSK_BATCHES - 1)) ? '0 : batch + 1'b1;
+        batch_next = (batch == BATCH_BITS'(PSK_BATCHES - 1)) ? '0 : batch + 1'b1;
       end else begin
-        batch <= (batch == BATCH_BITS'(GMSK_BATCHES - 1)) ? '0 : batch + 1'b1;
+        batch_next = (batch == BATCH_BITS'(GMSK_BATCHES - 1)) ? '0 : batch + 1'b1;
       end
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      batch <= '0;
+    end else begin
+      batch <= batch_next;
+    end
+  end
+
   // ADD
+  // The path metric multiplexer ahead of the add takes a one-hot select
+  // decoded a cycle early from the next batch number, so the add starts from
+  // registers. Each lane holds its own copy to keep the fanout at 24, and the
+  // keep attribute stops synthesis from merging the copies back into one.
   // GMSK reads the path metrics straight from path_next. A step's two
   // batches are read before the next step's first batch overwrites them, so
   // the 3-cycle GMSK step needs no copy in between.
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      operand[lane] = path[lane % 8];
-      if (!psk) begin
-        for (int b = 0; b < GMSK_BATCHES; b++) begin
-          if (batch == BATCH_BITS'(b)) begin
-            operand[lane] = path_next[gmsk_predecessor(b, lane)];
-          end
-        end
-      end
-      candidate_sum[lane] = operand[lane] + PATH_WIDTH'(sum_data[lane]);
+  localparam int FROM_PATH = 0;
+  localparam int FROM_GMSK0 = 1;
+  localparam int FROM_GMSK1 = 2;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [2:0] operand_select;  // one-hot, indexed by FROM_*
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      operand_select[FROM_PATH] <= psk || batch_next >= BATCH_BITS'(GMSK_BATCHES);
+      operand_select[FROM_GMSK0] <= !psk && batch_next == BATCH_BITS'(0);
+      operand_select[FROM_GMSK1] <= GMSK_BATCHES > 1 && !psk && batch_next == BATCH_BITS'(1);
     end
+
+    assign operand[lane] = ({PATH_WIDTH{operand_select[FROM_PATH]}} & path[lane % 8])
+                         | ({PATH_WIDTH{operand_select[FROM_GMSK0]}} & path_next[gmsk_predecessor(0, lane)])
+                         | ({PATH_WIDTH{operand_select[FROM_GMSK1]}} & path_next[gmsk_predecessor(1, lane)]);
+    assign candidate_sum[lane] = operand[lane] + PATH_WIDTH'(sum_data[lane]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -123,17 +143,50 @@ module acs_unit
     end
   end
 
-  // C(1) - C(0) of each GMSK state
-  always_comb begin
-    for (int slot = 0; slot < GMSK_SLOTS; slot++) begin
-      gmsk_compare[slot] = candidate[2*slot + 1] - candidate[2*slot];
-    end
-  end
-
   // Pipeline data registers load every cycle and are qualified by the valid bits.
   always_ff @(posedge clk) begin
     add_batch <= batch;
     candidate <= candidate_sum;
+  end
+
+  // GMSK COMPARE
+  // C(1) - C(0) of each state for the margin, and its sign for the decision
+  for (genvar slot = 0; slot < GMSK_SLOTS; slot++) begin : g_gmsk_compare
+    path_subtract u_subtract (
+      .x(candidate[2*slot + 1]),
+      .y(candidate[2*slot]),
+      .difference(gmsk_compare[slot])
+    );
+
+    path_compare u_compare (
+      .x(candidate[2*slot + 1]),
+      .y(candidate[2*slot]),
+      .smaller(gmsk_second[slot])
+    );
+  end
+
+  // 8PSK PAIR COMPARE
+  // earlier_wins[slot][a][b] holds C(a) <= C(b) for a < b.
+  logic earlier_wins [PSK_SLOTS][8][8];
+
+  for (genvar slot = 0; slot < PSK_SLOTS; slot++) begin : g_psk_compare
+    for (genvar a = 0; a < 8; a++) begin : g_first
+      for (genvar b = 0; b < 8; b++) begin : g_second
+        if (a < b) begin : g_pair
+          logic later_smaller;
+
+          path_compare u_compare (
+            .x(candidate[8*slot + b]),
+            .y(candidate[8*slot + a]),
+            .smaller(later_smaller)
+          );
+
+          assign earlier_wins[slot][a][b] = ~later_smaller;
+        end else begin : g_none
+          assign earlier_wins[slot][a][b] = 1'b0;
+        end
+      end
+    end
   end
 
   // COMPARE
@@ -142,25 +195,17 @@ module acs_unit
   always_ff @(posedge clk) begin
     compare_batch <= add_batch;
     for (int slot = 0; slot < PSK_SLOTS; slot++) begin
-      logic earlier_wins [8][8];
       logic is_min;
       path_t value;
-      for (int a = 0; a < 8; a++) begin
-        for (int b = 0; b < 8; b++) begin
-          path_t difference;
-          difference = candidate[8*slot + b] - candidate[8*slot + a];
-          earlier_wins[a][b] = ~difference[PATH_WIDTH-1];
-        end
-      end
 
       winner[slot] <= '0;
       for (int k = 0; k < 8; k++) begin
         is_min = 1'b1;
         for (int j = 0; j < 8; j++) begin
           if (j < k) begin
-            is_min = is_min & ~earlier_wins[j][k];
+            is_min = is_min & ~earlier_wins[slot][j][k];
           end else if (j > k) begin
-            is_min = is_min & earlier_wins[k][j];
+            is_min = is_min & earlier_wins[slot][k][j];
           end
         end
         if (is_min) begin
@@ -175,9 +220,9 @@ module acs_unit
             is_min = 1'b1;
             for (int r = 0; r < 4; r++) begin
               if (r < p) begin
-                is_min = is_min & ~earlier_wins[gray_member(bit_index, v, r)][gray_member(bit_index, v, p)];
+                is_min = is_min & ~earlier_wins[slot][gray_member(bit_index, v, r)][gray_member(bit_index, v, p)];
               end else if (r > p) begin
-                is_min = is_min & earlier_wins[gray_member(bit_index, v, p)][gray_member(bit_index, v, r)];
+                is_min = is_min & earlier_wins[slot][gray_member(bit_index, v, p)][gray_member(bit_index, v, r)];
               end
             end
             value = value | ({PATH_WIDTH{is_min}} & candidate[8*slot + gray_member(bit_index, v, p)]);
@@ -195,6 +240,23 @@ module acs_unit
     end else begin
       compare_valid <= add_valid & psk;
       select_valid <= compare_valid;
+    end
+  end
+
+  // 8PSK SET DIFFERENCES
+  // set_difference[slot][bit][0] is the Gray set minimum for 0 less the one
+  // for 1, and [1] the reverse.
+  path_t set_difference [PSK_SLOTS][3][2];
+
+  for (genvar slot = 0; slot < PSK_SLOTS; slot++) begin : g_set_difference
+    for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_bit
+      for (genvar direction = 0; direction < 2; direction++) begin : g_direction
+        path_subtract u_subtract (
+          .x(set_min[slot][bit_index][direction]),
+          .y(set_min[slot][bit_index][1 - direction]),
+          .difference(set_difference[slot][bit_index][direction])
+        );
+      end
     end
   end
 
@@ -216,8 +278,8 @@ module acs_unit
             path_t forward;
             path_t backward;
             path_t margin;
-            forward = set_min[slot][bit_index][0] - set_min[slot][bit_index][1];
-            backward = set_min[slot][bit_index][1] - set_min[slot][bit_index][0];
+            forward = set_difference[slot][bit_index][0];
+            backward = set_difference[slot][bit_index][1];
             margin = forward[PATH_WIDTH-1] ? backward : forward;
             psk_margin[state][bit_index] <= (margin[PATH_WIDTH-1:10] != '0) ? 4'd15 : margin[9:6];
           end
@@ -231,8 +293,8 @@ module acs_unit
         int state;
         state = GMSK_SLOTS * int'(add_batch) + slot;
         if (state < 16) begin
-          gmsk_decision[state] <= gmsk_compare[slot][PATH_WIDTH-1];
-          path_next[state] <= gmsk_compare[slot][PATH_WIDTH-1] ? candidate[2*slot + 1] : candidate[2*slot];
+          gmsk_decision[state] <= gmsk_second[slot];
+          path_next[state] <= gmsk_second[slot] ? candidate[2*slot + 1] : candidate[2*slot];
         end
       end
     end
@@ -394,6 +456,155 @@ module acs_unit
                     since_issue + 5'd1, PSK_STEP_CYCLES);
     end
   end
+
+  // The registered operand select must equal the decode of the current batch
+  // in every add cycle.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_select_check
+    always_ff @(posedge clk) begin
+      if (reset_seen && rst_n && sum_valid) begin
+        assert (g_lane[lane].operand_select == {GMSK_BATCHES > 1 && !psk && batch == BATCH_BITS'(1),
+                                                !psk && batch == BATCH_BITS'(0),
+                                                psk || batch >= BATCH_BITS'(GMSK_BATCHES)})
+          else $error("acs_unit: lane %0d operand select %b does not match batch %0d", lane,
+                      g_lane[lane].operand_select, batch);
+      end
+    end
+  end
 `endif
+
+endmodule
+
+// Wrap-around order of two path metrics, the top bit of (x - y) mod 2^24.
+// The carry into bit 23 is x[22:0] >= y[22:0], taken from three segment
+// compares. Each segment is kept as its own hierarchy level, because the
+// mapper would otherwise fold the segments back into one 23-bit borrow
+// chain, which is too slow once placed.
+module path_compare
+  import redonda_pkg::*;
+(
+  input  logic [PATH_WIDTH-1:0] x,
+  input  logic [PATH_WIDTH-1:0] y,
+  output logic                  smaller
+);
+
+  logic [2:0] greater;
+  logic [2:0] equal;
+  logic       carry;
+
+  path_segment_compare #(.WIDTH(8)) u_low (
+    .x(x[7:0]),
+    .y(y[7:0]),
+    .greater(greater[0]),
+    .equal(equal[0])
+  );
+
+  path_segment_compare #(.WIDTH(8)) u_middle (
+    .x(x[15:8]),
+    .y(y[15:8]),
+    .greater(greater[1]),
+    .equal(equal[1])
+  );
+
+  path_segment_compare #(.WIDTH(PATH_WIDTH - 17)) u_high (
+    .x(x[PATH_WIDTH-2:16]),
+    .y(y[PATH_WIDTH-2:16]),
+    .greater(greater[2]),
+    .equal(equal[2])
+  );
+
+  assign carry = greater[2] | (equal[2] & (greater[1] | (equal[1] & (greater[0] | equal[0]))));
+  assign smaller = x[PATH_WIDTH-1] ^ ~y[PATH_WIDTH-1] ^ carry;
+
+endmodule
+
+// Unsigned compare of one path metric segment.
+(* keep_hierarchy *)
+module path_segment_compare #(
+  parameter int WIDTH = 8
+) (
+  input  logic [WIDTH-1:0] x,
+  input  logic [WIDTH-1:0] y,
+  output logic             greater,
+  output logic             equal
+);
+
+  always_comb begin
+    greater = 1'b0;
+    for (int i = 0; i < WIDTH; i++) begin
+      greater = (x[i] & ~y[i]) | (~(x[i] ^ y[i]) & greater);
+    end
+  end
+
+  assign equal = x == y;
+
+endmodule
+
+// Path metric difference x - y mod 2^24, built as a carry select of two
+// halves that are kept as separate hierarchy levels, as in path_compare.
+module path_subtract
+  import redonda_pkg::*;
+(
+  input  logic [PATH_WIDTH-1:0] x,
+  input  logic [PATH_WIDTH-1:0] y,
+  output logic [PATH_WIDTH-1:0] difference
+);
+
+  localparam int LOW = PATH_WIDTH / 2;
+  localparam int HIGH = PATH_WIDTH - LOW;
+
+  logic [LOW-1:0]  low;
+  logic            low_carry;
+  logic [HIGH-1:0] high_carry_in;
+  logic [HIGH-1:0] high_borrow_in;
+
+  path_segment_subtract #(.WIDTH(LOW)) u_low (
+    .x(x[LOW-1:0]),
+    .y(y[LOW-1:0]),
+    .carry_in(1'b1),
+    .difference(low),
+    .carry_out(low_carry)
+  );
+
+  path_segment_subtract #(.WIDTH(HIGH)) u_high_carry (
+    .x(x[PATH_WIDTH-1:LOW]),
+    .y(y[PATH_WIDTH-1:LOW]),
+    .carry_in(1'b1),
+    .difference(high_carry_in),
+    .carry_out()
+  );
+
+  path_segment_subtract #(.WIDTH(HIGH)) u_high_borrow (
+    .x(x[PATH_WIDTH-1:LOW]),
+    .y(y[PATH_WIDTH-1:LOW]),
+    .carry_in(1'b0),
+    .difference(high_borrow_in),
+    .carry_out()
+  );
+
+  assign difference = {low_carry ? high_carry_in : high_borrow_in, low};
+
+endmodule
+
+// Difference x - y of one path metric segment, formed as x + ~y + carry_in.
+(* keep_hierarchy *)
+module path_segment_subtract #(
+  parameter int WIDTH = 12
+) (
+  input  logic [WIDTH-1:0] x,
+  input  logic [WIDTH-1:0] y,
+  input  logic             carry_in,
+  output logic [WIDTH-1:0] difference,
+  output logic             carry_out
+);
+
+  always_comb begin
+    logic carry;
+    carry = carry_in;
+    for (int i = 0; i < WIDTH; i++) begin
+      difference[i] = x[i] ^ ~y[i] ^ carry;
+      carry = (x[i] & ~y[i]) | (carry & ~(x[i] ^ y[i]));
+    end
+    carry_out = carry;
+  end
 
 endmodule
