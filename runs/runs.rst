@@ -1,0 +1,67 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. WNS and TNS are
+setup at the slow corner in ``func`` mode with 5% derates and 0.2 ns of
+uncertainty, hold is at the fast corner, and area is the synthesized
+standard-cell and macro area. A dash means the run did not reach that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - p1
+     - eq_branch
+     - global placement
+     - -2.62
+     - n/a
+     - n/a
+     - n/a
+     - -
+     - n/a
+   * - p2
+     - eq_branch
+     - global placement
+     - -0.705
+     - -28.35
+     - -0.21 (ideal clock)
+     - 0.18 (diverged, reverted)
+     - -
+     - 878,695
+   * - p3
+     - eq_branch
+     - global placement
+     - -0.221
+     - -1.18
+     - n/a
+     - n/a
+     - -
+     - 878,679
+   * - t1
+     - redonda_eq
+     - global placement
+     - -1.131
+     - -111.16
+     - n/a
+     - n/a
+     - -
+     - n/a
+   * - t2
+     - redonda_eq
+     - global placement
+     - -1.447
+     - -304.76
+     - -0.21 (ideal clock)
+     - 0.195 (diverged, reverted)
+     - -
+     - n/a
+
+Records: placement.rst.
