@@ -53,6 +53,7 @@
       "+test=markers",
       "+test=corners",
       "+test=boundaries",
+      "+test=ties",
       "+test=reset +seed=3",
       "+test=reset_config",
       "+test=reset_start +seed=5",

@@ -3,7 +3,6 @@
   "files": [
     "rtl/redonda_pkg.sv",
     "rtl/sram_256x64.sv",
-    "rtl/sram_256x32.sv",
     "rtl/clock_gate.sv",
     "rtl/reset_sync.sv",
     "rtl/branch_intake.sv",
@@ -31,6 +30,7 @@
   "bench": {
     "top": "redonda_eq_tb",
     "files": [
+      "rtl/sram_256x32.sv",
       "rtl/stream_slice.sv",
       "rtl/burst_sequencer.sv",
       "rtl/modulation_detector.sv",
@@ -54,6 +54,7 @@
       "+test=markers",
       "+test=corners",
       "+test=boundaries",
+      "+test=ties",
       "+test=reset +seed=3",
       "+test=reset_config",
       "+test=reset_start +seed=5",

@@ -365,11 +365,19 @@ the south, and the top's logic and SRAMs fill the central band.
   | [SRAM 256x64] [SRAM 256x64]      MX   | ch | R180 [SRAM 256x64] [SRAM 256x64]      |
   +---------------------------------------+----+---------------------------------------+
 
-* The partition's width is set by its two 784.48 x 118.78 um SRAMs side by
-  side: 20 + 784.48 + 40 + 784.48 + 20 = 1,649 um.
-* Its height follows from 52% starting utilization, defined as (standard-cell
-  area after scan replacement + SRAM area) / core area. The floorplan script
-  derives it from the synthesized area.
+* The partition's core area follows from 52% starting utilization, defined
+  as (standard-cell area after scan replacement + SRAM area) / core area.
+* The band's area follows from the top's cells and its four SRAMs at the same
+  utilization.
+* The partition's width is then solved so that the block is 2:1: with Ap the
+  partition's core area, Ab the band's area and c the channel, W = 2 Wp + c,
+  H = 2 Ap / Wp + Ab / W and W = 2 H. The width may not fall below the
+  1,649 um (20 + 784.48 + 40 + 784.48 + 20) that the two 784.48 x 118.78 um
+  SRAMs need side by side. The floorplan script prints this derivation.
+* The partition came out far larger than planned (see Size), so the solved
+  width, about 2,088 um, is above the SRAMs' 1,649 um, and the partition is
+  about 858 um high. The block is about 4,205 x 2,102 um, with a band of
+  about 386 um.
 * The SRAMs sit on the block's outer edge with their pin edges facing the
   band, and the partition's logic lies between them and the band.
 * All partition pins are on the band-facing edge, on Metal4. The ``surv_`` and

@@ -428,7 +428,7 @@ def test_noisy_bursts_decode(psk, limit):
 
 # GENERATED CASES
 
-CASE_NAMES = ["workload", "config", "markers", "corners", "reset", "boundaries"]
+CASE_NAMES = ["workload", "config", "markers", "corners", "reset", "boundaries", "ties"]
 
 
 def load_generator():
@@ -540,3 +540,38 @@ def test_boundaries_extremes():
     assert high.energy_gmsk >= 1 << 22
     low = next(b for b in bursts if (b.number, b.carrier) == (0xB4, 1))
     assert max(abs(v) for taps in low.taps for tap in taps for v in tap) < 8
+
+
+# NEAR-TIE CASE CONTENT
+
+def tie_pairs(name, monkeypatch):
+    """(winner, runner-up, highest differing bit) at the best new state of every 8PSK step."""
+    found = []
+    plain = r.psk_acs
+
+    def recording(path, metrics):
+        candidates = [[path[k] + metrics[m][k] for k in range(8)] for m in range(8)]
+        best = min(range(8), key=lambda m: min(candidates[m]))
+        order = sorted(range(8), key=lambda k: (candidates[best][k], k))
+        top = (candidates[best][order[1]] ^ candidates[best][order[0]]).bit_length() - 1
+        found.append((best % 2, order[0], order[1], top))
+        return plain(path, metrics)
+
+    monkeypatch.setattr(r, "psk_acs", recording)
+    load_generator().build(name)
+    return found
+
+
+@pytest.mark.parametrize("target", [(1, 0, 5, 8, 13), (0, 5, 7, 2, 2)])
+def test_ties_decided_in_low_segments(target, monkeypatch):
+    parity, winner, runner, low, high = target
+    pairs = tie_pairs("ties", monkeypatch)
+    assert any(p[:3] == (parity, winner, runner) and low <= p[3] <= high for p in pairs)
+
+
+def test_ties_rounding_edge():
+    generate = load_generator()
+    _, bursts, _ = case_queues("ties")
+    taps = next(b for b in bursts if (b.number, b.carrier) == (0x60, 0)).taps[0]
+    assert any(h_i - h_q in generate.EDGE_DIFFERENCES for h_i, h_q in taps)
+    assert all((128 - 181 * d) % 256 == 254 for d in generate.EDGE_DIFFERENCES)

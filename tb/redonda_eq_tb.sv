@@ -65,8 +65,8 @@ module redonda_eq_tb;
   real   period_ns = 7.14;
   logic [31:0] random_state = 32'h1;
 
-  typedef enum int {MODE_WORKLOAD, MODE_CONFIG, MODE_MARKERS, MODE_CORNERS, MODE_BOUNDARIES, MODE_RESET, MODE_RESET_START,
-                    MODE_STALLS} mode_t;
+  typedef enum int {MODE_WORKLOAD, MODE_CONFIG, MODE_MARKERS, MODE_CORNERS, MODE_BOUNDARIES, MODE_TIES, MODE_RESET,
+                    MODE_RESET_START, MODE_STALLS} mode_t;
   mode_t mode = MODE_WORKLOAD;
 
   // CASE DATA
@@ -591,6 +591,10 @@ module redonda_eq_tb;
       "boundaries": begin
         mode = MODE_BOUNDARIES;
         load_case(0, "boundaries");
+      end
+      "ties": begin
+        mode = MODE_TIES;
+        load_case(0, "ties");
       end
       "reset", "reset_config": begin
         mode = MODE_RESET;

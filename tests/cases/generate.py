@@ -431,6 +431,164 @@ def boundaries():
     return streams, expected
 
 
+# NEAR TIES
+# The ACS orders two candidates through three segment compares of their path
+# metrics, so the highest bit in which a winner and its runner-up differ picks
+# the segment and the bit that decide the step. Received bursts seldom put the
+# runner-up of a state on a distant constellation point, or within a few LSB of
+# the winner. Data samples are therefore drawn at random, step by step, until
+# the state with the smallest new path metric shows the wanted pair, which
+# puts the pair on or near the path that the traceback follows.
+
+# State parity, winner, runner-up, and the range of the highest differing bit
+TIE_TARGETS = (
+    (1, 0, 5, 8, 13),
+    (0, 5, 7, 2, 2),
+    (1, 0, 5, 0, 7),
+    (0, 2, 6, 8, 15),
+)
+TIE_TRIALS = 8000
+
+
+def derotate_psk_grid(i, q, n):
+    c, s = model.ROTATION_COS[3 * n % 16], model.ROTATION_SIN[3 * n % 16]
+    return (np.clip((i * c + q * s + 128) >> 8, -127, 127),
+            np.clip((q * c - i * s + 128) >> 8, -127, 127))
+
+
+class PskTrellis:
+    """Forward 8PSK steps of one segment, as model.psk_forward, one step at a time."""
+
+    def __init__(self, tables, before):
+        x_3, x_2, x_1, x_0 = before
+        self.tables = [np.array(t) for t in tables]
+        self.path = [model.PATH_START_PENALTY] * 8
+        self.path[x_0] = 0
+        self.history1 = [x_2] * 8
+        self.history2 = [x_3] * 8
+        self.previous = [x_1] * 8
+
+    def offsets(self):
+        """hc(0, m) + hc(1, k) + B(D(k)) per partition, indexed [b][m][k][I or Q]."""
+        out = []
+        for t in self.tables:
+            feedback = np.array([t[2][p] + t[3][self.history1[p]] + t[4][self.history2[p]] for p in range(8)])
+            out.append(t[0][:, None, :] + (t[1] + feedback[self.previous])[None, :, :])
+        return np.array(out)
+
+    def candidates(self, r_i, r_q):
+        """C(k) of every new state m for derotated samples [trial][b], indexed [trial][m][k]."""
+        offsets = self.offsets()
+        e_i = r_i[:, :, None, None] - offsets[None, :, :, :, 0]
+        e_q = r_q[:, :, None, None] - offsets[None, :, :, :, 1]
+        return ((e_i * e_i + e_q * e_q) >> 3).sum(axis=1) + np.array(self.path)[None, None, :]
+
+    def advance(self, samples):
+        offsets = self.offsets()
+        metrics = [[sum(model.branch_metric(samples[b][0] - int(offsets[b][m][k][0]),
+                                            samples[b][1] - int(offsets[b][m][k][1])) for b in range(4))
+                    for k in range(8)] for m in range(8)]
+        step, self.path = model.psk_acs(self.path, metrics)
+        self.history1, self.history2 = list(self.previous), [self.history1[self.previous[k]] for k in range(8)]
+        self.previous = step.decisions
+
+
+def tie_trial(candidates, target):
+    """First trial whose best new state has the target pair as its two best candidates, or None."""
+    parity, winner, runner, low, high = target
+    best_state = candidates.min(axis=2).argmin(axis=1)
+    for m in range(parity, 8, 2):
+        c = candidates[:, m, :]
+        order = np.argsort(c * 8 + np.arange(8)[None, :], axis=1)
+        for t in np.nonzero((order[:, 0] == winner) & (order[:, 1] == runner) & (best_state == m))[0]:
+            top = (int(c[t, runner]) ^ int(c[t, winner])).bit_length() - 1
+            if low <= top <= high:
+                return t, m
+    return None
+
+
+def place_ties(rng, parts, code, segments):
+    """Overwrite data samples of an 8PSK carrier so that steps show the target pairs."""
+    tables = [model.psk_table(model.estimate([model.derotate_psk(s, n) for n, s in enumerate(part[:148])], code)[0])
+              for part in parts]
+
+    def x(n):
+        return model.known_symbol(n, code, True) if n >= 0 else 0
+
+    placed = []
+    for first, last, steps in segments:
+        trellis = PskTrellis(tables, (x(first - 4), x(first - 3), x(first - 2), x(first - 1)))
+        for n in range(first, last + 1):
+            if n in steps:
+                raw_i = rng.integers(-127, 128, (TIE_TRIALS, 4))
+                raw_q = rng.integers(-127, 128, (TIE_TRIALS, 4))
+                candidates = trellis.candidates(*derotate_psk_grid(raw_i, raw_q, n))
+                # The target placed least often so far is tried first
+                for target in sorted(TIE_TARGETS, key=lambda target: sum(p[2] == target for p in placed)):
+                    found = tie_trial(candidates, target)
+                    if found:
+                        t, m = found
+                        for b in range(4):
+                            parts[b][n] = (int(raw_i[t, b]), int(raw_q[t, b]))
+                        placed.append((n, m, target))
+                        break
+            trellis.advance([model.derotate_psk(parts[b][n], n) for b in range(4)])
+    return placed
+
+
+# ROUNDING EDGE
+# hc(k, 5) and hc(k, 7) take (128 - 181 (hI - hQ)) >> 8. For hI - hQ of -70 or
+# 186 that sum lies 2 below a multiple of 256, so a product short by 2 rounds
+# to another value. Partition 0's midamble is nudged until one 8PSK tap has
+# such a difference.
+
+EDGE_DIFFERENCES = (-70, 186)
+
+
+def edge_distance(part, code):
+    taps, _ = model.estimate([model.derotate_psk(s, n) for n, s in enumerate(part[:148])], code)
+    return min(abs(h_i - h_q - d) for h_i, h_q in taps for d in EDGE_DIFFERENCES)
+
+
+def nudge_to_edge(rng, part, code, tries=20000):
+    distance = edge_distance(part, code)
+    for _ in range(tries):
+        if distance == 0:
+            return
+        n = int(rng.integers(66, 86))
+        old = part[n]
+        part[n] = tuple(model.clip8(v + int(rng.integers(-6, 7))) for v in old)
+        trial = edge_distance(part, code)
+        if trial <= distance:
+            distance = trial
+        else:
+            part[n] = old
+    raise SystemExit(f"no tap reached a rounding edge in {tries} tries")
+
+
+def ties():
+    rng = np.random.default_rng(1007)
+    streams = [[] for _ in range(4)]
+
+    # Carrier 0 of 60 has a strong late tap, searched data samples in both
+    # segments and, in partition 0, a tap at a rounding edge. The other bursts
+    # are weak, so their small metrics tie often, and a bias of -128 keeps
+    # them 8PSK.
+    searched = Carrier(True, 1, noise=10.0, channel=(40, 30, 70, 20, 10))
+    segments = ((3, 63, set(range(8, 60))), (87, 147, set(range(90, 144))))
+
+    def shape(c0, c1):
+        nudge_to_edge(rng, c0[0], 1)
+        place_ties(rng, c0, 1, segments)
+
+    append(streams, timeslot(rng, 0x60, [searched, Carrier(True, 2, gain=4.0, noise=4.0)],
+                             [(0, 1), (1, 2), (2, -128)], adjust=shape))
+    append(streams, timeslot(rng, 0x61, [Carrier(True, 1, gain=6.0, noise=4.0), Carrier(True, 2, gain=3.0, noise=3.0)]))
+    close(streams, 0x62)
+    expected = [(0x60, (True, True)), (0x61, (True, True))]
+    return streams, expected
+
+
 CASES = {
     "workload": workload,
     "config": config,
@@ -438,6 +596,7 @@ CASES = {
     "corners": corners,
     "reset": reset,
     "boundaries": boundaries,
+    "ties": ties,
 }
 
 
