@@ -1,7 +1,7 @@
 SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
 
-NUM_CORES ?= 6
+NUM_CORES ?= 4
 export QT_QPA_PLATFORM ?= offscreen
 LEVELS := $(foreach level,eq_branch redonda_eq,$(if $(wildcard rtl/$(level).sv),$(level)))
 
@@ -43,9 +43,12 @@ synth-eq_branch:
 	  $(call orfs,eq_branch) clean_synth && $(call orfs,eq_branch) synth && \
 	  cp $(call synth_results,eq_branch)/1_2_yosys.v build/eq_branch/synth.v)
 
-floorplan-eq_branch: synth-eq_branch
+# The partition's outline is solved together with the block's, so its
+# floorplan needs the top's cell area.
+floorplan-eq_branch: synth-eq_branch area-redonda_eq
 	$(call stage,build/eq_branch/floorplan.odb,\
-	  $(call synth_results,eq_branch)/1_synth.odb.hash flow/eq_branch/floorplan.tcl $(STAGE_SCRIPTS) constraints/eq_branch.sdc,\
+	  $(call synth_results,eq_branch)/1_synth.odb.hash build/redonda_eq/netlist_area.txt.hash \
+	  flow/eq_branch/floorplan.tcl $(STAGE_SCRIPTS) constraints/eq_branch.sdc,\
 	  $(call run_tcl,eq_branch,flow/eq_branch/floorplan.tcl))
 
 scan-eq_branch: floorplan-eq_branch
@@ -60,7 +63,7 @@ pdn-eq_branch: scan-eq_branch
 
 place-eq_branch: pdn-eq_branch
 	$(call stage,build/eq_branch/placed.odb,\
-	  build/eq_branch/pdn.odb.hash flow/place.tcl $(STAGE_SCRIPTS) constraints/eq_branch.sdc,\
+	  build/eq_branch/pdn.odb.hash flow/place.tcl flow/stitch_chains.tcl $(STAGE_SCRIPTS) constraints/eq_branch.sdc,\
 	  $(call run_tcl,eq_branch,flow/place.tcl))
 	$(call stage,build/eq_branch/reports/placed_timing.rpt,\
 	  build/eq_branch/placed.odb.hash flow/report_placed.tcl $(STAGE_SCRIPTS) constraints/eq_branch.sdc,\
@@ -75,17 +78,29 @@ abstract-eq_branch: place-eq_branch
 	  $(call run_tcl,eq_branch,flow/abstract.tcl) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast)
 
 # TOP
-.PHONY: synth-redonda_eq floorplan-redonda_eq scan-redonda_eq pdn-redonda_eq place-redonda_eq
+.PHONY: synth-redonda_eq area-redonda_eq floorplan-redonda_eq scan-redonda_eq pdn-redonda_eq place-redonda_eq
 
-synth-redonda_eq: abstract-eq_branch
-	$(call stage,$(call synth_results,redonda_eq)/1_synth.odb,\
-	  $(call design_files,redonda_eq) build/eq_branch/views/eq_branch.lef.hash flow/redonda_eq/config.mk,\
-	  $(call orfs,redonda_eq) clean_synth && $(call orfs,redonda_eq) synth && \
-	  cp $(call synth_results,redonda_eq)/1_2_yosys.v build/redonda_eq/synth.v)
+# Synthesis reads the partition's RTL as a black box and none of its views.
+top_netlist = $(call synth_results,redonda_eq)/1_2_yosys.v
+synth-redonda_eq:
+	$(call stage,$(top_netlist),\
+	  $(call design_files,redonda_eq) flow/redonda_eq/config.mk flow/redonda_eq/netlist.sh,\
+	  $(call orfs,redonda_eq) PARTITION_VIEWS= clean_synth && \
+	  $(call orfs,redonda_eq) PARTITION_VIEWS= $(top_netlist) && \
+	  flow/redonda_eq/netlist.sh $(call synth_results,redonda_eq) build/redonda_eq)
 
-floorplan-redonda_eq: synth-redonda_eq
+# The top's cell area after netlist cleanup and scan replacement, with the
+# partitions left empty.
+area-redonda_eq: synth-redonda_eq
+	$(call stage,build/redonda_eq/netlist_area.txt,\
+	  $(top_netlist).hash flow/redonda_eq/netlist_area.tcl $(STAGE_SCRIPTS),\
+	  $(call run_tcl,redonda_eq,flow/redonda_eq/netlist_area.tcl) PARTITION_VIEWS=)
+
+floorplan-redonda_eq: synth-redonda_eq abstract-eq_branch
 	$(call stage,build/redonda_eq/floorplan.odb,\
-	  $(call synth_results,redonda_eq)/1_synth.odb.hash flow/redonda_eq/floorplan.tcl $(STAGE_SCRIPTS) constraints/redonda_eq.sdc,\
+	  $(top_netlist).hash build/eq_branch/views/eq_branch.lef.hash \
+	  flow/redonda_eq/floorplan.tcl $(STAGE_SCRIPTS) constraints/redonda_eq.sdc,\
+	  $(call orfs,redonda_eq) do-1_synth && \
 	  $(call run_tcl,redonda_eq,flow/redonda_eq/floorplan.tcl))
 
 scan-redonda_eq: floorplan-redonda_eq
@@ -100,7 +115,7 @@ pdn-redonda_eq: scan-redonda_eq
 
 place-redonda_eq: pdn-redonda_eq
 	$(call stage,build/redonda_eq/placed.odb,\
-	  build/redonda_eq/pdn.odb.hash flow/place.tcl $(STAGE_SCRIPTS) constraints/redonda_eq.sdc,\
+	  build/redonda_eq/pdn.odb.hash flow/place.tcl flow/stitch_chains.tcl $(STAGE_SCRIPTS) constraints/redonda_eq.sdc,\
 	  $(call run_tcl,redonda_eq,flow/place.tcl))
 	$(call stage,build/redonda_eq/reports/placed_timing.rpt,\
 	  build/redonda_eq/placed.odb.hash flow/report_placed.tcl $(STAGE_SCRIPTS) constraints/redonda_eq.sdc,\
@@ -116,16 +131,27 @@ check-redonda_eq: place-redonda_eq
 	openroad -python -exit flow/check_floorplan.py redonda_eq
 
 # CONTINUOUS INTEGRATION
-# The partition through placement with its floorplan and scan check, the
-# top's synthesis, and sign-off's lock, design and bench checks and early
-# checks of both levels.
-.PHONY: ci
-ci: check-eq_branch synth-redonda_eq
-	signoff run signoff/eq_branch.toml --only lock,design,bench
-	signoff run signoff/redonda_eq.toml --only lock,design,bench
-	signoff run signoff/eq_branch.toml --early build/eq_branch/placed.odb
-	signoff run signoff/redonda_eq.toml --early build/redonda_eq/synth.v
+# Each step stops the target on failure. A sign-off verdict of FAIL or ERROR
+# exits non-zero, while OPEN and PARTIAL exit 0.
+.PHONY: ci ci-function ci-layout
+ci: ci-function ci-layout
+
+# Model tests, the bench at both levels and mutants
+ci-function:
+	python3 -m pytest -q model
+	signoff run -j $(NUM_CORES) signoff/eq_branch.toml --only lock,design,bench,mutants --out build/signoff/ci_eq_branch
+	signoff run -j $(NUM_CORES) signoff/redonda_eq.toml --only lock,design,bench,mutants --out build/signoff/ci_redonda_eq
+
+# The partition placed and checked, and the early checks of both levels
+ci-layout:
+	$(MAKE) --no-print-directory check-eq_branch
+	signoff run -j $(NUM_CORES) signoff/eq_branch.toml --early build/eq_branch/placed.odb --out build/signoff/early_eq_branch
+	$(MAKE) --no-print-directory synth-redonda_eq
+	signoff run -j $(NUM_CORES) signoff/redonda_eq.toml --early build/redonda_eq/synth.v --out build/signoff/early_redonda_eq
 
 .PHONY: clean
 clean:
 	rm -rf build/eq_branch build/redonda_eq
+
+-include flow/back_end.mk
+-include flow/checks.mk

@@ -9,6 +9,12 @@ import odb
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.02
 CHANNEL_LIMIT = 30.0
+ASPECT = 2.0
+ASPECT_TOLERANCE = 0.02
+CHAIN_COUNT = 4
+CHAIN_BITS = {"eq_branch": [0, 1, 2, 3], "redonda_eq": [16, 17, 18, 19]}
+FIRST_STAGE = re.compile(r"reset_sync/stage\\\[0\\\]")
+PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate|dlyb)")
 PARTITION_ORIENTS = ["R0", "MY", "MX", "R180"]
 PLAIN_FLOP = re.compile(r"^sg13g2_df")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
@@ -138,6 +144,141 @@ def check_scan(block):
     expect(not plain, f"no plain flops left ({len(plain)} found{': ' + ', '.join(plain[:5]) if plain else ''})")
 
 
+def is_scan_flop(inst):
+    return SCAN_FLOP.match(inst.getMaster().getName()) is not None
+
+
+def output_pins(inst):
+    return [term for term in inst.getITerms() if term.isOutputSignal()]
+
+
+def input_pins(inst):
+    return [term for term in inst.getITerms() if term.isInputSignal()]
+
+
+# The scan inputs and scan_out ports that a net reaches, through buffers
+def next_stops(net, depth=0):
+    stops = []
+    if net is None or depth > 20:
+        return stops
+    for term in net.getITerms():
+        inst = term.getInst()
+        name = term.getMTerm().getName()
+        if is_scan_flop(inst) and name == "SCD":
+            stops.append(("flop", inst))
+        elif PASS_THROUGH.match(inst.getMaster().getName()) and term.isInputSignal():
+            for output in output_pins(inst):
+                stops += next_stops(output.getNet(), depth + 1)
+    for port in net.getBTerms():
+        if port.getIoType() == "OUTPUT" and port.getName().startswith("scan_out"):
+            stops.append(("port", port))
+    return stops
+
+
+def loads(net, depth=0):
+    found = []
+    if net is None or depth > 20:
+        return found
+    for term in net.getITerms():
+        inst = term.getInst()
+        if not term.isInputSignal():
+            continue
+        if PASS_THROUGH.match(inst.getMaster().getName()):
+            for output in output_pins(inst):
+                found += loads(output.getNet(), depth + 1)
+        else:
+            found.append((inst.getName(), term.getMTerm().getName()))
+    return found
+
+
+def source_port(net, depth=0):
+    if net is None or depth > 20:
+        return None
+    for port in net.getBTerms():
+        if port.getIoType() == "INPUT":
+            return port.getName()
+    for term in net.getITerms():
+        inst = term.getInst()
+        if term.isOutputSignal() and PASS_THROUGH.match(inst.getMaster().getName()):
+            inputs = input_pins(inst)
+            if len(inputs) == 1:
+                return source_port(inputs[0].getNet(), depth + 1)
+    return None
+
+
+def trace_chain(block, bit):
+    port = block.findBTerm(f"scan_in[{bit}]")
+    if port is None:
+        fail(f"no port scan_in[{bit}]")
+        return None, None
+    chain = []
+    net = port.getNet()
+    while True:
+        stops = next_stops(net)
+        if len(stops) != 1:
+            fail(f"chain scan_in[{bit}] branches or stops after {len(chain)} flops: "
+                 f"{[stop[1].getName() for stop in stops]}")
+            return chain, None
+        kind, stop = stops[0]
+        if kind == "port":
+            return chain, stop.getName()
+        if stop in chain or len(chain) > 100000:
+            fail(f"chain scan_in[{bit}] loops at {stop.getName()}")
+            return chain, None
+        chain.append(stop)
+        net = stop.findITerm("Q").getNet()
+
+
+def centre(block, inst):
+    box = inst.getBBox()
+    return microns(block, (box.xMin() + box.xMax()) / 2), microns(block, (box.yMin() + box.yMax()) / 2)
+
+
+def check_chains(block, level):
+    flops = [inst for inst in block.getInsts() if is_scan_flop(inst)]
+    covered = {}
+    lengths = []
+    for bit in CHAIN_BITS[level]:
+        chain, end = trace_chain(block, bit)
+        if chain is None:
+            continue
+        expect(end == f"scan_out[{bit}]", f"chain from scan_in[{bit}] ends on {end}")
+        for inst in chain:
+            covered[inst.getName()] = covered.get(inst.getName(), 0) + 1
+        if chain:
+            expect(not FIRST_STAGE.search(chain[-1].getName()),
+                   f"chain {bit} does not end on a synchronizer's first stage ({chain[-1].getName()})")
+        wire = sum(abs(a[0] - b[0]) + abs(a[1] - b[1])
+                   for a, b in zip([centre(block, inst) for inst in chain][:-1],
+                                   [centre(block, inst) for inst in chain][1:]))
+        lengths.append(len(chain))
+        print(f"chain {bit}: {len(chain)} flops, {wire:.0f} um flop to flop")
+    expect(len(lengths) == CHAIN_COUNT, f"{len(lengths)} chains traced, {CHAIN_COUNT} planned")
+    if lengths:
+        expect(max(lengths) - min(lengths) <= 2, f"chain lengths {lengths} within 2 flops")
+    missing = [inst.getName() for inst in flops if inst.getName() not in covered]
+    repeated = [name for name, count in covered.items() if count > 1]
+    expect(not missing, f"every scan flop is on a chain ({len(missing)} missing{': ' + ', '.join(missing[:5]) if missing else ''})")
+    expect(not repeated, f"no flop on two chains ({len(repeated)} repeated)")
+
+    for inst in flops:
+        if FIRST_STAGE.search(inst.getName()):
+            stops = next_stops(inst.findITerm("Q").getNet())
+            following = [stop.getName() for kind, stop in stops]
+            expect(len(stops) == 1 and stops[0][0] == "flop"
+                   and inst.findITerm("Q").getNet() == stops[0][1].findITerm("D").getNet(),
+                   f"{inst.getName()} shifts only into its second stage ({following})")
+
+    wrong = [inst.getName() for inst in flops if source_port(inst.findITerm("SCE").getNet()) != "scan_en"]
+    expect(not wrong, f"every scan enable comes from scan_en ({len(wrong)} do not{': ' + ', '.join(wrong[:5]) if wrong else ''})")
+
+    if level == "redonda_eq":
+        for bit in range(16):
+            partition, pin = f"u_branch{bit // 4}", f"scan_in[{bit % 4}]"
+            reached = sorted(loads(block.findBTerm(f"scan_in[{bit}]").getNet()))
+            expect(reached == [(partition, pin)], f"scan_in[{bit}] reaches only {partition}/{pin} ({reached})")
+
+
 def check_layers(block, level, root):
     limits_path = os.path.join(root, "signoff", f"{level}.limits.toml")
     with open(limits_path, "rb") as limits_file:
@@ -219,6 +360,10 @@ def check_top(block):
     for inst, (x, y) in zip(partitions, corners):
         box = box_tuple(inst.getBBox())
         expect(x in (box[0], box[2]) and y in (box[1], box[3]), f"{inst.getName()} is flush with its corner")
+    width = microns(block, die[2] - die[0])
+    height = microns(block, die[3] - die[1])
+    expect(abs(width / height - ASPECT) <= ASPECT_TOLERANCE * ASPECT,
+           f"outline {width:.2f} x {height:.2f} um, aspect {width / height:.4f} (2:1 within 2%)")
     for first, second in ((partitions[0], partitions[1]), (partitions[2], partitions[3])):
         channel = microns(block, second.getBBox().xMin() - first.getBBox().xMax())
         expect(0 <= channel <= CHANNEL_LIMIT, f"channel {first.getName()} to {second.getName()} {channel:.2f} um")
@@ -281,6 +426,7 @@ def main():
         check_top(block)
     check_scan(scan_block)
     check_scan(block)
+    check_chains(block, arguments.level)
     check_layers(block, arguments.level, root)
 
     if failures:

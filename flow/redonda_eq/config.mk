@@ -1,32 +1,38 @@
 export DESIGN_NAME = redonda_eq
 export PLATFORM = ihp-sg13g2
 
-# The partition enters as its Liberty view, so its own sources stay out.
-export VERILOG_FILES = $(filter-out rtl/eq_branch.sv rtl/branch_%.sv rtl/sram_256x64.sv,$(sort $(wildcard rtl/*.sv)))
+# The partition is read from its RTL and kept as a black box, so that the
+# top's synthesis needs none of its views and can run before it is placed.
+export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = eq_branch
 export SDC_FILE = constraints/redonda_eq.sdc
 
 # PARTITION AND SRAM VIEWS
 # The partition's views are written from its placed database, one corner a
-# session.
-PARTITION_VIEWS = build/eq_branch/views
+# session. Synthesis runs with PARTITION_VIEWS empty.
+PARTITION_VIEWS ?= build/eq_branch/views
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
-export SYNTH_BLACKBOXES = eq_branch
+partition_view = $(if $(PARTITION_VIEWS),$(PARTITION_VIEWS)/$(1))
 export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM).lef \
-                         $(PARTITION_VIEWS)/eq_branch.lef
+                         $(call partition_view,eq_branch.lef)
 export ADDITIONAL_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib \
-                         $(PARTITION_VIEWS)/eq_branch_slow.lib
+                         $(call partition_view,eq_branch_slow.lib)
 
 # CORNERS
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib \
-                        $(PARTITION_VIEWS)/eq_branch_slow.lib
+                        $(call partition_view,eq_branch_slow.lib)
 export FAST_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib \
-                        $(PARTITION_VIEWS)/eq_branch_fast.lib
-export LIB_FILES = $(SLOW_LIB_FILES)
+                        $(call partition_view,eq_branch_fast.lib)
+
+# The RTL front end elaborates the black box's body too, so synthesis must
+# find the partition's SRAM. Its Liberty is read for that alone.
+export LIB_FILES = $(SLOW_LIB_FILES) \
+                   $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # SYNTHESIS
 # ABC maps against the slow corner at the functional period. The area script

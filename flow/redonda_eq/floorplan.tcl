@@ -36,9 +36,11 @@ if {[llength $partitions] != 4 || [llength $survivor_srams] != 2 || [llength $so
 }
 
 # SIZE
-# The block is two partitions wide plus a channel of at most 30 um. The band
-# between the north and south partitions holds the top's cells and SRAMs at
-# 52% utilization, counting the scan flops of the next stage.
+# The block is two partitions wide plus a channel of at most 30 um, and half
+# as tall as it is wide. The band between the north and south partitions
+# takes the rest of the height. The partition's outline was solved for that,
+# so the band holds the top's cells and SRAMs near 52% utilization, counting
+# the scan flops of the next stage.
 set site [[lindex [[ord::get_db] getLibs] 0] findSite $::env(PLACE_SITE)]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
@@ -52,18 +54,22 @@ set sram_area [expr {4 * [master_area $sram_master]}]
 
 set channel [snap_down 30.0 $site_width]
 set width [expr {2 * $partition_width + $channel}]
+set band [expr {round(($width / 2 - 2 * $partition_height) / $row_height) * $row_height}]
+set height [expr {2 * $partition_height + $band}]
 
 lassign [cell_areas] cell_area flops scan_growth
-set utilization 0.52
-set band_area [expr {($cell_area + $scan_growth + $sram_area) / $utilization}]
-set band_for_area [snap_up [expr {$band_area / $width}] $row_height]
+set utilization [expr {($cell_area + $scan_growth + $sram_area) / ($width * $band)}]
 
 # The SRAM pairs stand back to back across the band's centreline, with a
 # logic strip of at least 60 um on each pin edge.
 set strip 60.0
 set band_for_srams [snap_up [expr {2 * ($sram_height + $strip)}] $row_height]
-set band [expr {max($band_for_area, $band_for_srams)}]
-set height [expr {2 * $partition_height + $band}]
+if {$band < $band_for_srams} {
+  error [format "the band of %.2f um is lower than the %.2f um that the SRAM pairs need" $band $band_for_srams]
+}
+if {$utilization < 0.45 || $utilization > 0.60} {
+  error [format "the band would be %.1f%% used, too far from 52%%: the partition's outline is stale" [expr {100 * $utilization}]]
+}
 
 puts "BLOCK SIZE"
 puts [format "  cells          %8d instances, %d flops" [llength [$block getInsts]] $flops]
@@ -72,11 +78,10 @@ puts [format "  scan growth    %10.0f um2 (%d flops to scan twins)" $scan_growth
 puts [format "  SRAM area      %10.0f um2 (4 x %.2f x %.2f)" $sram_area $sram_width $sram_height]
 puts [format "  partition      %10.2f x %.2f um" $partition_width $partition_height]
 puts [format "  width          %10.2f um = 2 x %.2f + %.2f channel" $width $partition_width $channel]
-puts [format "  band by area   %10.2f um = %.0f um2 at %.0f%% / width" $band_for_area $band_area [expr {100 * $utilization}]]
-puts [format "  band by SRAMs  %10.2f um = 2 x (%.2f + %.0f)" $band_for_srams $sram_height $strip]
-puts [format "  band           %10.2f um" $band]
-puts [format "  height         %10.2f um = 2 x %.2f + %.2f, aspect %.2f" $height $partition_height $band [expr {$width / $height}]]
-puts [format "  band use       %10.1f %%" [expr {100 * ($cell_area + $scan_growth + $sram_area) / ($width * $band)}]]
+puts [format "  band           %10.2f um = width / 2 - 2 x %.2f, in whole rows" $band $partition_height]
+puts [format "  band by SRAMs  %10.2f um = 2 x (%.2f + %.0f), at least" $band_for_srams $sram_height $strip]
+puts [format "  height         %10.2f um = 2 x %.2f + %.2f, aspect %.4f" $height $partition_height $band [expr {$width / $height}]]
+puts [format "  band use       %10.1f %%" [expr {100 * $utilization}]]
 
 # The core sits a site and a row inside the die, so that the cell rails
 # and their vias to TopMetal1 stay inside the outline. The partitions are
@@ -115,6 +120,13 @@ foreach inst $partitions location [list [list 0 $north] [list $east $north] {0 0
   puts [format "partition %s %s at %.2f %.2f" [$inst getName] $orient $x $y]
   set margin [dbu $partition_halo]
   odb::dbBox_create $inst $margin $margin $margin $margin
+}
+
+# CHANNELS
+# Cells placed in the channels between the north partitions and between the
+# south ones would sit far from all their loads, so the channels are blocked.
+foreach y [list 0 $north] {
+  odb::dbBlockage_create $block [dbu $partition_width] [dbu $y] [dbu $east] [dbu [expr {$y + $partition_height}]]
 }
 
 # SRAMS
