@@ -1,0 +1,92 @@
+# BACK END
+# Each stage runs on at most three threads, pinned to three cores, because
+# the machine is shared.
+BACK_END_CPUS ?= 0-2
+BACK_END_THREADS ?= 3
+BACK_END_SCRIPTS = flow/util.tcl flow/back_end.tcl
+back_end_tcl = taskset -c $(BACK_END_CPUS) env $(call run_tcl,$(1),$(2)) NUM_CORES=$(BACK_END_THREADS)
+orfs_variable = $(shell $(call orfs,$(1)) -s print-$(2) | sed -n 's/^$(2): //p')
+
+SRAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
+back_end_gds_eq_branch = $(SRAM_GDS)/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+back_end_gds_redonda_eq = $(SRAM_GDS)/RM_IHPSG13_1P_256x32_c2_bm_bist.gds build/eq_branch/final.gds
+
+# GDS
+# The DEF is streamed with the kit's cells, the SRAMs and, at the top, the
+# partition's GDS. The layer properties are generated with LEF paths relative
+# to the DEF's folder, or the GDS loses its vias with only a warning. Pins
+# land on datatype 2 and labels on 25, the layers that the kit's DRC and LVS
+# decks read.
+# $(call back_end_gds,LEVEL)
+define back_end_gds
+	$(call orfs_variable,$(1),PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt --output build/$(1)/final.lyt \
+	  --lef-files $(call orfs_variable,$(1),TECH_LEF) $(call orfs_variable,$(1),SC_LEF) $(call orfs_variable,$(1),ADDITIONAL_LEFS) \
+	  --reference-dir build/$(1) --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map && \
+	GDS_ALLOW_EMPTY='$(call orfs_variable,$(1),GDS_ALLOW_EMPTY)' QT_QPA_PLATFORM=offscreen klayout -zz \
+	  -rd design_name=$(1) -rd in_def=build/$(1)/final.def \
+	  -rd in_files="$(call orfs_variable,$(1),GDS_FILES) $(back_end_gds_$(1))" \
+	  -rd seal_file="" -rd out_file=build/$(1)/final.gds -rd tech_file=build/$(1)/final.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee build/$(1)/logs/gds.log && \
+	$(call orfs_variable,$(1),PYTHON_EXE) flow/check_gds.py build/$(1)/final.gds build/$(1)/final.def \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+endef
+
+.PHONY: cts-eq_branch route-eq_branch final-eq_branch views-eq_branch
+.PHONY: cts-redonda_eq route-redonda_eq final-redonda_eq
+
+# CLOCK TREE, SETUP AND HOLD REPAIR
+# $(call back_end_cts,LEVEL)
+define back_end_cts
+	$(call stage,build/$(1)/hold.odb,\
+	  build/$(1)/placed.odb.hash flow/cts.tcl $(wildcard flow/$(1)/cts.tcl) $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
+	  $(call back_end_tcl,$(1),flow/cts.tcl))
+endef
+
+# GLOBAL AND DETAILED ROUTING, ANTENNAS AND FILL
+# $(call back_end_route,LEVEL)
+define back_end_route
+	$(call stage,build/$(1)/route.odb,\
+	  build/$(1)/hold.odb.hash flow/route.tcl $(wildcard flow/$(1)/route.tcl) $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
+	  $(call back_end_tcl,$(1),flow/route.tcl))
+endef
+
+# FINAL DATABASE, NETLIST, REPORTS AND GDS
+# $(call back_end_final,LEVEL)
+define back_end_final
+	$(call stage,build/$(1)/final.odb,\
+	  build/$(1)/route.odb.hash flow/finish.tcl $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
+	  $(call back_end_tcl,$(1),flow/finish.tcl))
+	$(call stage,build/$(1)/final.gds,\
+	  build/$(1)/final.odb.hash flow/back_end.mk flow/check_gds.py $(back_end_gds_$(1)),\
+	  $(call back_end_gds,$(1)))
+endef
+
+cts-eq_branch: place-eq_branch
+	$(call back_end_cts,eq_branch)
+
+route-eq_branch: cts-eq_branch
+	$(call back_end_route,eq_branch)
+
+final-eq_branch: route-eq_branch
+	$(call back_end_final,eq_branch)
+
+# PARTITION VIEWS
+# Each timing view is written in a session that loads only its own corner.
+views-eq_branch: final-eq_branch
+	$(call stage,build/eq_branch/views/eq_branch.lef,\
+	  build/eq_branch/final.odb.hash flow/eq_branch/views.tcl $(BACK_END_SCRIPTS) constraints/eq_branch.sdc,\
+	  $(call back_end_tcl,eq_branch,flow/eq_branch/views.tcl) CORNERS=slow RUN_LOG_NAME_STEM=views_slow && \
+	  $(call back_end_tcl,eq_branch,flow/eq_branch/views.tcl) CORNERS=typ RUN_LOG_NAME_STEM=views_typ && \
+	  $(call back_end_tcl,eq_branch,flow/eq_branch/views.tcl) CORNERS=fast RUN_LOG_NAME_STEM=views_fast)
+
+# TOP
+# The top is built on the routed partition's views.
+cts-redonda_eq: place-redonda_eq views-eq_branch
+	$(call back_end_cts,redonda_eq)
+
+route-redonda_eq: cts-redonda_eq
+	$(call back_end_route,redonda_eq)
+
+final-redonda_eq: route-redonda_eq final-eq_branch
+	$(call back_end_final,redonda_eq)

@@ -1,0 +1,100 @@
+source flow/util.tcl
+source flow/back_end.tcl
+
+read_back_end hold
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+
+# ROUTING LAYERS AND TRACKS
+set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $layers -clock $layers
+check_tracks
+
+# LEVEL PREPARATION
+# The top protects the nets across its partitions' edges here.
+if {[file exists flow/$::env(DESIGN_NAME)/route.tcl]} {
+  source flow/$::env(DESIGN_NAME)/route.tcl
+}
+
+# GLOBAL ROUTE
+# A crowded Metal2 slows the detailed router on this kit, so global routing
+# leaves most of Metal2 and half of Metal3 to it.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_slack global_route
+
+# REPAIR AT GLOBAL ROUTE
+# Slew and capacitance are repaired on global-route parasitics, since long
+# SRAM output wires exceeded the pins' limit after extraction. Hold is
+# repaired again with the margin of the tree stage, because the fast corner
+# lost a few tens of ps between the tree and extraction. The cells that both
+# add count as hold buffers.
+set before_hold {}
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin 0.05 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
+estimate_parasitics -global_routing
+set hold_area 0.0
+foreach inst [$block getInsts] {
+  if {![dict exists $before_hold [$inst getName]]} {
+    set hold_area [expr {$hold_area + [master_area [$inst getMaster]]}]
+  }
+}
+puts [format "hold buffers at global route: %.0f um2" $hold_area]
+report_slack global_route_hold
+
+# ANTENNAS AFTER GLOBAL ROUTE
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement
+global_connect
+set antenna_nets [check_antennas -report_file $reports/global_route_antennas.rpt]
+puts "antennas after global route: $antenna_nets nets"
+write_guides $::env(BUILD_DIR)/route.guide
+write_stage global_route
+
+# DETAILED ROUTE
+set route_args [list -output_drc $reports/route_drc.rpt -output_maze $::env(BUILD_DIR)/maze.log \
+  -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
+puts "detailed route: [detailed_route_num_drvs] violations"
+
+# SECOND ANTENNA CHECK
+# Each round of repair reruns the router's first passes, so two rounds at
+# most are allowed.
+set antenna_nets [check_antennas -report_file $reports/route_antennas.rpt]
+for {set round 1} {$antenna_nets > 0 && $round <= 2} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  global_connect
+  detailed_route {*}$route_args
+  set antenna_nets [check_antennas -report_file $reports/route_antennas.rpt]
+}
+set violations [detailed_route_num_drvs]
+puts "detailed route: $violations violations, $antenna_nets antenna nets"
+
+# FILL
+# Decap cells are left out, because placed after routing they break M1.b.
+set fill [lsearch -all -inline -not $::env(FILL_CELLS) *decap*]
+filler_placement $fill
+check_placement
+global_connect
+
+set channel [open $reports/route.rpt w]
+puts $channel [format "router_violations %d\nantenna_nets %d\nglobal_route_hold_buffer_area_um2 %.1f" \
+  $violations $antenna_nets $hold_area]
+close $channel
+write_stage route
+
+if {$violations || $antenna_nets} {
+  error "routing: $violations router violations, $antenna_nets antenna nets"
+}
