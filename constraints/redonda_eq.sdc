@@ -38,6 +38,12 @@ set_timing_derate -late 1.05 -net_delay
 if {![info exists ::test_controls_free] || !$::test_controls_free} {
   # Held low in functional operation.
   set_case_analysis 0 [ports {scan_en test_mode}]
+} else {
+  # test_mode is held low in the flow too. It is static in both modes (low in
+  # functional operation, high through scan shift), so its path from the west
+  # pin to the far partitions never has to settle in a cycle. scan_en stays
+  # free, so that shift paths still get hold repair.
+  set_case_analysis 0 [ports test_mode]
 }
 
 # PORT DRIVE AND LOAD

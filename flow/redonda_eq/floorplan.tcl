@@ -132,12 +132,13 @@ foreach y [list 0 $north] {
 # SRAMS
 # Each pair stands back to back on the band's centreline: the upper SRAM is
 # mirrored (MX) so that its pins face the north strip, the lower one faces
-# the south strip. Survivors sit just east of the centre, soft outputs near
-# the east edge.
+# the south strip. Soft outputs sit near the east edge and survivors just
+# west of them, so that the ACS and the adder keep the band's centre. A
+# 40 um channel between the pairs' halos holds survivor and traceback logic.
 set sram_halo 10.0
 set centreline [snap_down [expr {$partition_height + $band / 2}] $row_height]
-set survivor_x [snap_up [expr {$width / 2 + 100.0}] $site_width]
 set soft_x [snap_down [expr {$width - $sram_width - 100.0}] $site_width]
+set survivor_x [snap_down [expr {$soft_x - $sram_width - 2 * $sram_halo - 40.0}] $site_width]
 foreach pair [list $survivor_srams $soft_srams] x [list $survivor_x $soft_x] {
   lassign $pair upper lower
   place_macro -macro_name [$upper getName] -location [list $x $centreline] -orientation MX -exact
