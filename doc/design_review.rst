@@ -107,3 +107,18 @@ was written. The plan in doc/plan.rst and doc/interface.rst carries every fix.
      - Branch 2's timeslot N is bad, and the other three hold N and N+1 and refuse samples for a whole timeslot.
      - A bad timeslot's number is released in all four partitions, including one that completes it later.
      - bench run ``markers``, model unit test
+
+What the covering tests show so far
+-----------------------------------
+
+* The bench runs, the RTL loop assertions, the model unit tests and the
+  burst-cycle goals run in CI and pass (8PSK 1,798 cycles, GMSK 650).
+* R10 is only partly met. With h0 or h1 alone the 8PSK trellis agrees with
+  the brute-force search, but with h2, h3 or h4 alone every survivor ties
+  and the trellis decides before the tap has seen the symbol. These three
+  model tests stay in as expected failures. A channel whose energy sits in a
+  late tap would need a prefilter, which the plan does not have.
+* R4, R7, R8 and R9 rest on the scan shift simulation, the flat skew and
+  insertion script, hold at both corners and the floorplan check. The
+  floorplan check runs in CI. The scan and flat checks are written and seen
+  to fail on planted faults, but they have not run on a routed block yet.

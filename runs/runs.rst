@@ -63,5 +63,41 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - 0.195 (diverged, reverted)
      - -
      - n/a
+   * - p4
+     - eq_branch
+     - global placement, repaired
+     - -0.248
+     - -3.81
+     - n/a
+     - none (no divergence)
+     - -
+     - 878,679
+   * - t3
+     - redonda_eq
+     - global placement, repaired
+     - -1.607
+     - -670.98
+     - n/a
+     - none (no divergence)
+     - -
+     - 764,000
+   * - t4
+     - redonda_eq
+     - global placement, repaired, seeded
+     - -0.637
+     - -49.9
+     - n/a
+     - none
+     - -
+     - 764,000
+   * - r2
+     - eq_branch (placement of p4's flow)
+     - routed and extracted (back-end trial)
+     - -0.333
+     - -1.12
+     - -0.034
+     - 0
+     - 0
+     - 870,723 (cells)
 
-Records: placement.rst.
+Records: placement.rst, outline.rst, top_placement.rst, backend_trial.rst.

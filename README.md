@@ -13,11 +13,52 @@ SG13G2 for 140 MHz and carries 12 SRAMs.
 
 ## Targets
 
-STATUS_TABLE
+Every figure names the run that made it; the runs are described in
+`runs/runs.rst`. Nothing here is signed off yet: no level has had a whole
+`signoff run`.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| 8PSK burst | 1,900 cycles | 1,798 | bench workload, commit 8328c5a |
+| GMSK burst | 800 cycles | 650 | bench workload, commit 8328c5a |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | top 26 / 16, partition 28 / 15 | CI trial, commit cf2b6b9 |
+| coverage, lines / branches | 90% / 90% | top 99.7% / 98.8%, partition 100% / 99.6% | coverage, commit 38c9e7c |
+| cells, partition | 45,000 logic cells (1.5 x 30,000) | 55,116, **open** | size check, RTL of commit 38c9e7c |
+| cells, top | 42,000 logic cells (1.5 x 28,000) | passes (39,989 in all) | size check, RTL of commit 38c9e7c |
+| outline | 2:1 | 4,204.80 x 2,101.68 um (2.0007) | p4/t3, commit cf2b6b9 |
+| channel between partitions | 30 um | 29.76 um | p4/t3 |
+| starting utilization, partition | 52% | 51.8% | p4 |
+| placed setup, slow corner, partition | about -0.36 ns | -0.248 ns | p4 |
+| placed setup, slow corner, top | about -0.36 ns | -0.637 ns, **open** | t4, commit 1da0d09 |
+| clock skew in the partition tree | 0.35 ns | 0.352 ns after extraction, **open** | r2 (back-end trial) |
+| clock insertion, partition tree | about 1.5 ns of 5.1 | 1.61 ns at slow | r2 |
+| hold buffers, partition | 8% of cell area | 0.76% | r2 |
+| routed partition, DRC after detailed route | 0 | 0 violations, 0 antenna nets | r2 |
+| extracted setup / hold, partition | 0 ns | -0.333 ns slow / -0.034 ns fast, **open** | r2 |
+| flat timing, flat insertion and skew, port budgets in four placements, IR drop, DRC and LVS decks | limits of the specification | not measured yet | none |
 
 ## Status
 
-STATUS_TEXT
+The RTL of both levels is full size with `METRIC_UNITS` = 8, and the bench
+passes all ten runs bit-exactly against the reference model. Both levels are
+synthesized, floorplanned on the 2:1 outline, scan-stitched (four chains a
+level) and placed by `make`. CI (`make ci`) runs the model tests, the bench
+and mutants at both levels, the partition through placement with its
+floorplan and scan check, and `signoff --early` on both levels.
+
+Open, as of the commit that carries this README:
+
+- The partition has 55,116 logic cells against the 45,000 that the planned
+  30,000 allow. Eight metric units are the fewest that keep the 8-cycle loop,
+  so the planned size needs correcting (listed in `signoff/pending`).
+- The top misses placed setup timing by 0.637 ns (aim about -0.36 ns). Its
+  ACS, adder and east stream slices stretch along the 4.2 mm band of the
+  2:1 outline.
+- The back-end stages (clock tree, repair, routing, GDS, views) have routed
+  the partition with no DRC violation in a trial run, which still misses
+  skew by 2 ps, setup by 0.333 ns and hold by 0.034 ns. The top has a clock
+  tree but is not routed.
+- No whole `signoff run`, no flat timing and no RTL freeze yet.
 
 ## Tools
 
