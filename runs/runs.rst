@@ -99,5 +99,17 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - 0
      - 0
      - 870,723 (cells)
+   * - r3
+     - eq_branch (make views-eq_branch, flow of 12de4da)
+     - routed, extracted, GDS and views
+     - -0.780
+     - -19.49
+     - -0.009
+     - 0
+     - see final reports
+     - n/a
+
+Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
+fast, with route 46 min.
 
 Records: placement.rst, outline.rst, top_placement.rst, backend_trial.rst.

@@ -34,7 +34,8 @@ Every figure names the run that made it; the runs are described in
 | clock insertion, partition tree | about 1.5 ns of 5.1 | 1.61 ns at slow | r2 |
 | hold buffers, partition | 8% of cell area | 0.76% | r2 |
 | routed partition, DRC after detailed route | 0 | 0 violations, 0 antenna nets | r2 |
-| extracted setup / hold, partition | 0 ns | -0.333 ns slow / -0.034 ns fast, **open** | r2 |
+| extracted setup / hold, partition | 0 ns | -0.780 ns slow / -0.009 ns fast, **open** | r3 (`make views-eq_branch` at 12de4da) |
+| partition tree skew, insertion by `make` | 0.35 ns, 5.1 ns | 0.341 ns, 1.498 ns mean at slow | r3 |
 | flat timing, flat insertion and skew, port budgets in four placements, IR drop, DRC and LVS decks | limits of the specification | not measured yet | none |
 
 ## Status
