@@ -35,7 +35,7 @@ endef
 STAGE_SCRIPTS = flow/util.tcl
 
 # PARTITION
-.PHONY: synth-eq_branch floorplan-eq_branch scan-eq_branch pdn-eq_branch place-eq_branch abstract-eq_branch
+.PHONY: synth-eq_branch floorplan-eq_branch scan-eq_branch pdn-eq_branch place-eq_branch
 
 synth-eq_branch:
 	$(call stage,$(call synth_results,eq_branch)/1_synth.odb,\
@@ -44,10 +44,11 @@ synth-eq_branch:
 	  cp $(call synth_results,eq_branch)/1_2_yosys.v build/eq_branch/synth.v)
 
 # The partition's outline is solved together with the block's, so its
-# floorplan needs the top's cell area.
+# floorplan needs the top's cell area. It follows the area figures themselves,
+# so that a change at the top that leaves them alone rebuilds no partition.
 floorplan-eq_branch: synth-eq_branch area-redonda_eq
 	$(call stage,build/eq_branch/floorplan.odb,\
-	  $(call synth_results,eq_branch)/1_synth.odb.hash build/redonda_eq/netlist_area.txt.hash \
+	  $(call synth_results,eq_branch)/1_synth.odb.hash build/redonda_eq/netlist_area.txt \
 	  flow/eq_branch/floorplan.tcl $(STAGE_SCRIPTS) constraints/eq_branch.sdc,\
 	  $(call run_tcl,eq_branch,flow/eq_branch/floorplan.tcl))
 
@@ -69,14 +70,6 @@ place-eq_branch: pdn-eq_branch
 	  build/eq_branch/placed.odb.hash flow/report_placed.tcl $(STAGE_SCRIPTS) constraints/eq_branch.sdc,\
 	  $(call run_tcl,eq_branch,flow/report_placed.tcl))
 
-# Each timing view is written in a session that loads only its own corner.
-abstract-eq_branch: place-eq_branch
-	$(call stage,build/eq_branch/views/eq_branch.lef,\
-	  build/eq_branch/placed.odb.hash flow/abstract.tcl $(STAGE_SCRIPTS) constraints/eq_branch.sdc,\
-	  $(call run_tcl,eq_branch,flow/abstract.tcl) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow && \
-	  $(call run_tcl,eq_branch,flow/abstract.tcl) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ && \
-	  $(call run_tcl,eq_branch,flow/abstract.tcl) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast)
-
 # TOP
 .PHONY: synth-redonda_eq area-redonda_eq floorplan-redonda_eq scan-redonda_eq pdn-redonda_eq place-redonda_eq
 
@@ -96,9 +89,9 @@ area-redonda_eq: synth-redonda_eq
 	  $(top_netlist).hash flow/redonda_eq/netlist_area.tcl $(STAGE_SCRIPTS),\
 	  $(call run_tcl,redonda_eq,flow/redonda_eq/netlist_area.tcl) PARTITION_VIEWS=)
 
-floorplan-redonda_eq: synth-redonda_eq abstract-eq_branch
+floorplan-redonda_eq: synth-redonda_eq views-eq_branch
 	$(call stage,build/redonda_eq/floorplan.odb,\
-	  $(top_netlist).hash build/eq_branch/views/eq_branch.lef.hash \
+	  $(top_netlist).hash build/eq_branch/views/eq_branch.lef \
 	  flow/redonda_eq/floorplan.tcl $(STAGE_SCRIPTS) constraints/redonda_eq.sdc,\
 	  $(call orfs,redonda_eq) do-1_synth && \
 	  $(call run_tcl,redonda_eq,flow/redonda_eq/floorplan.tcl))

@@ -44,6 +44,11 @@ if {![info exists ::test_controls_free] || !$::test_controls_free} {
   # pin to the far partitions never has to settle in a cycle. scan_en stays
   # free, so that shift paths still get hold repair.
   set_case_analysis 0 [ports test_mode]
+
+  # scan_en has no setup requirement at this period, since func holds it at
+  # 0 and scan_shift at 1. Timed as data it fails by almost 3 ns at the
+  # partitions' scan_en pins, and placement repair spent itself there.
+  set_false_path -setup -from [ports scan_en]
 }
 
 # PORT DRIVE AND LOAD
@@ -66,12 +71,17 @@ set_output_delay {*}$outside -max 2.9 [ports soft_* output]
 set_output_delay {*}$outside -min 0 [ports soft_* output]
 
 # SCAN PORTS
-# They carry no data in this mode. They get the shift mode's half period, so
-# that no endpoint is left unconstrained.
-set_input_delay {*}$outside -max [expr {0.5 * $period}] [ports {scan_in* scan_en test_mode}]
-set_input_delay {*}$outside -min 0 [ports {scan_in* scan_en test_mode}]
-set_output_delay {*}$outside -max [expr {0.5 * $period}] [ports scan_out*]
+# They carry no data in this mode, and shift mode times them at 20 ns. The
+# chain ports get no budget outside the block, so that no endpoint is left
+# unconstrained while the partitions' timing views, which cannot see scan_en,
+# do not turn a chain input across the band into a functional path. The
+# controls keep half a period.
+set_input_delay {*}$outside -max 0 [ports scan_in*]
+set_input_delay {*}$outside -min 0 [ports scan_in*]
+set_output_delay {*}$outside -max 0 [ports scan_out*]
 set_output_delay {*}$outside -min 0 [ports scan_out*]
+set_input_delay {*}$outside -max [expr {0.5 * $period}] [ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [ports {scan_en test_mode}]
 
 # RESET
 # rst_n asserts asynchronously and is released through the two-flop

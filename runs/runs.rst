@@ -108,6 +108,15 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - 0
      - see final reports
      - n/a
+   * - t5
+     - redonda_eq (t4 with the test-port constraints)
+     - global placement, repaired, seeded
+     - -0.043
+     - -0.051
+     - n/a
+     - none
+     - -
+     - 764,000
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
 fast, with route 46 min.

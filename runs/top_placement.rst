@@ -43,3 +43,35 @@ chain input, which the functional SDC times because the partition's view
 does not know they only shift. Still open: the aim of about -0.36 ns, a
 better chain order at the top, and one more register slice on each east
 stream. The partition-pin paths pass (``rst_n`` +0.70 ns, ``rx_`` +1.41 ns).
+
+Run t5: the test ports
+----------------------
+
+Two of t4's causes were not in the logic at all. The flow leaves
+``scan_en`` free, so that shift paths get hold repair, and placement repair
+then timed it as data at 7.14 ns. Its first pass reported::
+
+       0* |  ...  |   -2.755 |     -259.0 |    -1627.7 |   3648 | u_branch1/scan_en
+
+so the repair spent its passes on 3,648 scan enables that no mode times at
+this period. The functional SDC also gave the chain inputs half a period
+outside the block, and the partitions' views cannot see that ``scan_en`` is
+low, which made a chain input across the band a functional path
+(``u_branch1/scan_in[1]`` at -0.62 ns).
+
+We gave the chain ports no budget outside the block in ``func`` (shift mode
+times them at 20 ns) and added to the flow's branch of the top SDC the same
+setup exception on ``scan_en`` that the back-end stages already used.
+Sign-off's modes hold ``scan_en`` by case analysis and never read that
+branch.
+
+=====  ==========================================  ========  ========
+run    flow                                        WNS (ns)  TNS (ns)
+=====  ==========================================  ========  ========
+t4     commit 1da0d09                              -0.637    -49.9
+t5     t4 with the test-port constraints           -0.043    -0.051
+=====  ==========================================  ========  ========
+
+The remaining misses of t5 are three ACS candidate registers and one
+``set_min`` register, all within 43 ps. t5 placed the top on the views of
+run r3.

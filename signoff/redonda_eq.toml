@@ -20,12 +20,13 @@ gds = "build/eq_branch/final.gds"
 lib = { slow = "build/eq_branch/views/eq_branch_slow.lib", typical = "build/eq_branch/views/eq_branch_typ.lib", fast = "build/eq_branch/views/eq_branch_fast.lib" }
 report = "build/signoff/eq_branch/report.json"
 
-# Test and reset ports in the functional mode
+# Test and reset ports in the functional mode. They carry no data there, so
+# they get no budget outside the block. The shift mode times the chain ports.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_pct = [0, 50]
-output_pct = [0, 50]
+input_pct = [0, 0]
+output_pct = [0, 0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

@@ -9,7 +9,7 @@ export SYNTH_BLACKBOXES = eq_branch
 export SDC_FILE = constraints/redonda_eq.sdc
 
 # PARTITION AND SRAM VIEWS
-# The partition's views are written from its placed database, one corner a
+# The partition's views are written from its routed database, one corner a
 # session. Synthesis runs with PARTITION_VIEWS empty.
 PARTITION_VIEWS ?= build/eq_branch/views
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
