@@ -186,8 +186,10 @@ puts "removing [llength $chained] chained rebuffer cells"
 if {[llength $chained]} {
   remove_buffers {*}$chained
 }
+# The second repair inserts no buffers: with buffering it strung 45
+# rebuffer cells, each driving only the next, on the partition's worst path.
 estimate_parasitics -placement
-repair_timing {*}$setup_repair
+repair_timing {*}$setup_repair -skip_buffering
 detailed_placement
 estimate_parasitics -placement
 puts "after the second setup repair and legalization"

@@ -26,6 +26,8 @@ module branch_metric_unit
   logic [5:0]              decision_q;
   logic [PSK_BATCHES-1:0]  psk_select_q;    // one-hot batch of an 8PSK step
   logic [GMSK_BATCHES-1:0] gmsk_select_q;   // one-hot batch of a GMSK step
+  logic [PSK_BATCHES-1:0]  psk_select_d;
+  logic [GMSK_BATCHES-1:0] gmsk_select_d;
 
   always_ff @(posedge clk) begin
     if (decide) begin
@@ -40,13 +42,16 @@ module branch_metric_unit
   // A step ends at its last batch because no later select exists. Steps
   // closer than their batch count would select two batches at once, which
   // the interface rules out.
+  assign psk_select_d = PSK_BATCHES'({psk_select_q, surv_valid && psk_q});
+  assign gmsk_select_d = GMSK_BATCHES'({gmsk_select_q, surv_valid && !psk_q});
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       psk_select_q <= '0;
       gmsk_select_q <= '0;
     end else begin
-      psk_select_q <= PSK_BATCHES'({psk_select_q, surv_valid && psk_q});
-      gmsk_select_q <= GMSK_BATCHES'({gmsk_select_q, surv_valid && !psk_q});
+      psk_select_q <= psk_select_d;
+      gmsk_select_q <= gmsk_select_d;
     end
   end
 
@@ -108,20 +113,37 @@ module branch_metric_unit
     end
 
     // BATCH SELECT
+    // The batch's term is selected a cycle ahead, from the next select, and
+    // registered beside the select itself, so that the subtract starts at a
+    // register. The tables hold still while a trellis runs.
+    logic [21:0] term_next;
+    logic        active_next;
     logic [21:0] term;
     logic        active;
 
     always_comb begin
-      term = '0;
+      term_next = '0;
       for (int index = 0; index < PSK_BATCHES; index++) begin
-        term |= psk_select_q[index] ? psk_term[index] : 22'd0;
+        term_next |= psk_select_d[index] ? psk_term[index] : 22'd0;
       end
       for (int index = 0; index < GMSK_BATCHES; index++) begin
-        term |= gmsk_select_q[index] ? gmsk_term[index] : 22'd0;
+        term_next |= gmsk_select_d[index] ? gmsk_term[index] : 22'd0;
       end
     end
 
-    assign active = |(psk_select_q & psk_active) || |(gmsk_select_q & gmsk_active);
+    assign active_next = |(psk_select_d & psk_active) || |(gmsk_select_d & gmsk_active);
+
+    always_ff @(posedge clk) begin
+      term <= term_next;
+    end
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        active <= 1'b0;
+      end else begin
+        active <= active_next;
+      end
+    end
 
     // SELECT AND SUBTRACT
     // e = W(k) - y - B(D(k)). W(k) - y is formed while the feedback term is
