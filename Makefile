@@ -129,11 +129,12 @@ check-redonda_eq: place-redonda_eq
 .PHONY: ci ci-function ci-layout
 ci: ci-function ci-layout
 
-# Model tests, the bench at both levels and mutants
+# Model tests, the bench at both levels, mutants and, since RTL freeze,
+# coverage
 ci-function:
 	python3 -m pytest -q model
-	signoff run -j $(NUM_CORES) signoff/eq_branch.toml --only lock,design,bench,mutants --out build/signoff/ci_eq_branch
-	signoff run -j $(NUM_CORES) signoff/redonda_eq.toml --only lock,design,bench,mutants --out build/signoff/ci_redonda_eq
+	signoff run -j $(NUM_CORES) signoff/eq_branch.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_eq_branch
+	signoff run -j $(NUM_CORES) signoff/redonda_eq.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_redonda_eq
 
 # The partition placed and checked, and the early checks of both levels
 ci-layout:
@@ -148,3 +149,15 @@ clean:
 
 -include flow/back_end.mk
 -include flow/checks.mk
+
+# SIGN-OFF
+# Both levels to GDS, the sign-off command on the partition and then on the
+# block, and the own checks. Every step runs even after one has failed, and
+# the target fails if any did.
+.PHONY: signoff
+signoff: views-eq_branch views-redonda_eq
+	@status=0; \
+	signoff run -j $(NUM_CORES) signoff/eq_branch.toml --out build/signoff/eq_branch || status=1; \
+	signoff run -j $(NUM_CORES) signoff/redonda_eq.toml --out build/signoff/redonda_eq || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status

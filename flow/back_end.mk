@@ -1,8 +1,8 @@
 # BACK END
-# Each stage runs on at most three threads, pinned to three cores, because
-# the machine is shared.
-BACK_END_CPUS ?= 0-2
-BACK_END_THREADS ?= 3
+# Each stage runs on a fixed number of threads, pinned to as many cores, so
+# that a run repeats exactly.
+BACK_END_CPUS ?= 0-3
+BACK_END_THREADS ?= 4
 BACK_END_SCRIPTS = flow/util.tcl flow/back_end.tcl
 back_end_tcl = taskset -c $(BACK_END_CPUS) env $(call run_tcl,$(1),$(2)) NUM_CORES=$(BACK_END_THREADS)
 orfs_variable = $(shell $(call orfs,$(1)) -s print-$(2) | sed -n 's/^$(2): //p')
@@ -32,14 +32,18 @@ define back_end_gds
 	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 endef
 
-.PHONY: cts-eq_branch route-eq_branch final-eq_branch views-eq_branch
-.PHONY: cts-redonda_eq route-redonda_eq final-redonda_eq
+.PHONY: cts-eq_branch route-eq_branch eco-eq_branch final-eq_branch views-eq_branch
+.PHONY: cts-redonda_eq route-redonda_eq eco-redonda_eq final-redonda_eq views-redonda_eq
+
+# The top's tree and repairs follow the partition's timing views, while its
+# floorplan and placement follow only the partition's abstract.
+back_end_views_redonda_eq = $(addprefix build/eq_branch/views/,eq_branch.lef eq_branch_slow.lib eq_branch_typ.lib eq_branch_fast.lib)
 
 # CLOCK TREE, SETUP AND HOLD REPAIR
 # $(call back_end_cts,LEVEL)
 define back_end_cts
 	$(call stage,build/$(1)/hold.odb,\
-	  build/$(1)/placed.odb.hash flow/cts.tcl $(wildcard flow/$(1)/cts.tcl) $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
+	  build/$(1)/placed.odb.hash $(back_end_views_$(1)) flow/cts.tcl $(wildcard flow/$(1)/cts.tcl) $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
 	  $(call back_end_tcl,$(1),flow/cts.tcl))
 endef
 
@@ -51,11 +55,21 @@ define back_end_route
 	  $(call back_end_tcl,$(1),flow/route.tcl))
 endef
 
+# ECO ON THE ROUTED DATABASE
+# Setup and hold are repaired on extracted wires, and only the touched nets
+# are routed again.
+# $(call back_end_eco,LEVEL)
+define back_end_eco
+	$(call stage,build/$(1)/eco.odb,\
+	  build/$(1)/route.odb.hash flow/eco.tcl $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
+	  $(call back_end_tcl,$(1),flow/eco.tcl))
+endef
+
 # FINAL DATABASE, NETLIST, REPORTS AND GDS
 # $(call back_end_final,LEVEL)
 define back_end_final
 	$(call stage,build/$(1)/final.odb,\
-	  build/$(1)/route.odb.hash flow/finish.tcl $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
+	  build/$(1)/eco.odb.hash flow/finish.tcl $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
 	  $(call back_end_tcl,$(1),flow/finish.tcl))
 	$(call stage,build/$(1)/final.gds,\
 	  build/$(1)/final.odb.hash flow/back_end.mk flow/check_gds.py $(back_end_gds_$(1)),\
@@ -68,17 +82,26 @@ cts-eq_branch: place-eq_branch
 route-eq_branch: cts-eq_branch
 	$(call back_end_route,eq_branch)
 
-final-eq_branch: route-eq_branch
+eco-eq_branch: route-eq_branch
+	$(call back_end_eco,eq_branch)
+
+final-eq_branch: eco-eq_branch
 	$(call back_end_final,eq_branch)
 
-# PARTITION VIEWS
-# Each timing view is written in a session that loads only its own corner.
+# VIEWS
+# Abstract and timing views of a level. Each timing view is written in a
+# session that loads only its own corner.
+# $(call back_end_views,LEVEL)
+define back_end_views
+	$(call stage,build/$(1)/views/$(1).lef,\
+	  build/$(1)/final.odb.hash flow/views.tcl $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
+	  $(call back_end_tcl,$(1),flow/views.tcl) CORNERS=slow RUN_LOG_NAME_STEM=views_slow && \
+	  $(call back_end_tcl,$(1),flow/views.tcl) CORNERS=typ RUN_LOG_NAME_STEM=views_typ && \
+	  $(call back_end_tcl,$(1),flow/views.tcl) CORNERS=fast RUN_LOG_NAME_STEM=views_fast)
+endef
+
 views-eq_branch: final-eq_branch
-	$(call stage,build/eq_branch/views/eq_branch.lef,\
-	  build/eq_branch/final.odb.hash flow/eq_branch/views.tcl $(BACK_END_SCRIPTS) constraints/eq_branch.sdc,\
-	  $(call back_end_tcl,eq_branch,flow/eq_branch/views.tcl) CORNERS=slow RUN_LOG_NAME_STEM=views_slow && \
-	  $(call back_end_tcl,eq_branch,flow/eq_branch/views.tcl) CORNERS=typ RUN_LOG_NAME_STEM=views_typ && \
-	  $(call back_end_tcl,eq_branch,flow/eq_branch/views.tcl) CORNERS=fast RUN_LOG_NAME_STEM=views_fast)
+	$(call back_end_views,eq_branch)
 
 # TOP
 # The top is built on the routed partition's views.
@@ -88,5 +111,11 @@ cts-redonda_eq: place-redonda_eq views-eq_branch
 route-redonda_eq: cts-redonda_eq
 	$(call back_end_route,redonda_eq)
 
-final-redonda_eq: route-redonda_eq final-eq_branch
+eco-redonda_eq: route-redonda_eq
+	$(call back_end_eco,redonda_eq)
+
+final-redonda_eq: eco-redonda_eq final-eq_branch
 	$(call back_end_final,redonda_eq)
+
+views-redonda_eq: final-redonda_eq
+	$(call back_end_views,redonda_eq)

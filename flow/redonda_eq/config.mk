@@ -28,6 +28,9 @@ export SLOW_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slo
 export FAST_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib \
                         $(call partition_view,eq_branch_fast.lib)
+export TYP_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(SRAM_VIEWS)/lib/$(SRAM)_typ_1p20V_25C.lib \
+                       $(call partition_view,eq_branch_typ.lib)
 
 # The RTL front end elaborates the black box's body too, so synthesis must
 # find the partition's SRAM. Its Liberty is read for that alone.

@@ -1,0 +1,278 @@
+source flow/util.tcl
+source flow/back_end.tcl
+
+read_corners
+read_db $::env(BUILD_DIR)/route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+
+# EXTRACTED PARASITICS
+# Read for each corner on its own, before the constraints, whose port budgets
+# pick their reference register by its clock arrival.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(BUILD_DIR)/eco_input.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+read_tree_constraints
+report_slack eco_before
+
+
+# SNAPSHOT
+# Masters and places before the edits, so that the unchanged cells can be
+# held in place.
+set insts_before {}
+foreach inst [$block getInsts] {
+  dict set insts_before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+
+# REPEATER STRINGS
+# Setup repair strings rebuffer cells one after another on side paths, up to
+# seven in a row, and then fails on those paths. Every string of two or more
+# is removed, and setup is repaired again on the extracted wires.
+set repeaters {}
+foreach cell [get_cells -quiet -hierarchical *rebuffer*] {
+  dict set repeaters [[sta::sta_to_db_inst $cell] getName] $cell
+}
+set strung {}
+dict for {name cell} $repeaters {
+  set inst [sta::sta_to_db_inst $cell]
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL"} continue
+  set loads [lsearch -all -inline -not -exact [$output getITerms] [$inst findITerm X]]
+  if {[llength $loads] != 1} continue
+  set next [[lindex $loads 0] getInst]
+  if {[dict exists $repeaters [$next getName]]} {
+    dict set strung $name $cell
+    dict set strung [$next getName] [dict get $repeaters [$next getName]]
+  }
+}
+puts "eco: [dict size $strung] of [dict size $repeaters] rebuffer cells stand in strings"
+# An empty argument would remove every buffer, the clock tree's too.
+if {[dict size $strung]} {
+  remove_buffers {*}[dict values $strung]
+}
+
+# GLOBAL ROUTE
+# The router must hold every net before the repair, or a resized cell
+# crashes its net update (signal 11 in addDirtyNet). Started before the
+# strings were removed, it stopped there with GRT-0703.
+set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $layers -clock $layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+global_route -congestion_iterations 100
+
+# SETUP AND HOLD
+# Setup is repaired by sizing and pin swaps, so that the other nets keep
+# their extracted wires. Moves that rebuild a net from its global route
+# (buffering, buffer removal, cloning) crashed on a routed database (signal
+# 11 in getPinGridPositions).
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering \
+  -skip_buffer_removal -skip_gate_cloning -verbose
+
+# WEAK DRIVERS
+# With buffering moves out, a cell on a failing path whose output slews more
+# than 0.3 ns, and that sizing could not help, gets a sg13g2_buf_8 beside it
+# that takes all of its loads. Sizing then runs again.
+set weak {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
+    -sort_by_slack -slack_max 0] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.3} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    dict set weak [get_full_name [$pin net]] $inst
+  }
+}
+set drive_buffers 0
+dict for {name inst} $weak {
+  set location [list [microns [lindex [$inst getLocation] 0]] [microns [lindex [$inst getLocation] 1]]]
+  if {[catch {insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location $location \
+      -buffer_name eco_drive_$drive_buffers -net_name eco_drive_${drive_buffers}_net} message]} {
+    puts "eco: no buffer on $name: $message"
+    continue
+  }
+  incr drive_buffers
+}
+puts "eco: $drive_buffers weak drivers buffered"
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering \
+  -skip_buffer_removal -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -verbose
+
+# PORT BUFFERS
+# A port that meets logic other than buffers and flops, antenna diodes aside,
+# gets a buffer. The port keeps its own net, which in the netlist carries the
+# port's name, and the cells behind it move to a new net beyond the buffer.
+proc is_buffer_or_register {term} {
+  set master [[[$term getInst] getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_*df* $master]}]
+}
+
+proc is_diode {term} {
+  return [string match sg13g2_antenna* [[[$term getInst] getMaster] getName]]
+}
+
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set others [lsearch -all -inline -not -exact [lmap term [$net getITerms] {expr {[is_diode $term] ? "" : $term}}] {}]
+  set buffered 1
+  foreach term $others {
+    if {![is_buffer_or_register $term]} {
+      set buffered 0
+    }
+  }
+  if {$buffered} continue
+  set name port_buffer_$port_buffers
+  set inside [odb::dbNet_create $block ${name}_net]
+  foreach term $others {
+    $term disconnect
+    $term connect $inside
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  if {[$port getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inside
+  } else {
+    [$buffer findITerm A] connect $inside
+    [$buffer findITerm X] connect $net
+  }
+  lassign [$port getFirstPinLocation] ok x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "eco: $port_buffers ports buffered"
+
+# SRAM OUTPUTS
+# An SRAM output drives at most 64 fF. One whose register stands more than
+# 150 um away gets a buffer at the pin.
+set sram_buffers 0
+foreach inst [macros] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+    set net [$term getNet]
+    lassign [$term getAvgXY] ok x y
+    set far 0
+    foreach load [$net getITerms] {
+      if {$load eq $term} continue
+      lassign [$load getAvgXY] ok load_x load_y
+      if {[microns [expr {abs($load_x - $x) + abs($load_y - $y)}]] > 150} {
+        set far 1
+      }
+    }
+    if {!$far} continue
+    set name sram_buffer_$sram_buffers
+    set local [odb::dbNet_create $block ${name}_net]
+    $term disconnect
+    $term connect $local
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    [$buffer findITerm A] connect $local
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr sram_buffers
+  }
+}
+puts "eco: $sram_buffers SRAM outputs buffered"
+
+# FANOUT
+# The kit's fanout limit of 8 binds clock nets too, which repair leaves
+# alone. A buffer with more loads gets a twin beside it, which takes half of
+# them.
+set twins 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL"} continue
+  set loads [lsearch -all -inline -not -exact [lmap term [$output getITerms] {expr {[$term isInputSignal] && ![is_diode $term] ? $term : ""}}] {}]
+  if {[llength $loads] <= 8} continue
+  set name clock_twin_$twins
+  set twin [odb::dbInst_create $block [$inst getMaster] $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType [$output getSigType]
+  [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  [$twin findITerm X] connect $branch
+  foreach load [lrange $loads [expr {[llength $loads] / 2}] end] {
+    $load disconnect
+    $load connect $branch
+  }
+  $twin setLocation {*}[$inst getLocation]
+  $twin setPlacementStatus PLACED
+  incr twins
+}
+puts "eco: $twins buffers twinned for fanout"
+global_connect
+report_slack eco_repaired
+
+# PLACEMENT
+# Cells that kept their master and place are locked, so that only new and
+# resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $insts_before $name]} continue
+  if {[lindex [dict get $insts_before $name] 2] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# SIGNAL WIRES
+# Every signal wire is routed again from fresh guides. Kept wires whose pins
+# had been buffered or moved came back with diagonal jogs (DRT-1010).
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets to route again"
+
+# GLOBAL ROUTE FOR THE GUIDES
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_eco.rpt
+
+# DETAILED ROUTE AND ANTENNAS
+set route_args [list -output_drc $reports/eco_drc.rpt -output_maze $::env(BUILD_DIR)/eco_maze.log \
+  -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
+set antenna_nets [check_antennas -report_file $reports/eco_antennas.rpt]
+for {set round 1} {$antenna_nets > 0 && $round <= 2} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  global_connect
+  detailed_route {*}$route_args
+  set antenna_nets [check_antennas -report_file $reports/eco_antennas.rpt]
+}
+set violations [detailed_route_num_drvs]
+puts "eco: $violations router violations, $antenna_nets antenna nets"
+
+# FILL
+set fill [lsearch -all -inline -not $::env(FILL_CELLS) *decap*]
+filler_placement $fill
+check_placement
+global_connect
+write_stage eco
+
+if {$violations || $antenna_nets} {
+  error "eco: $violations router violations, $antenna_nets antenna nets"
+}
