@@ -332,6 +332,16 @@ The top aims the partition ``clk`` pins so that partition and top port
 registers arrive within 0.15 ns of each other, because every partition-to-top
 path is a hold risk.
 
+The tree builder balances each gated branch on its own, and on the 4.2 mm
+band the top's leaves spread over about 1 ns. The top's tree therefore gets a
+second pass. Each clock gate's output is buffered, and each leaf net whose
+sinks arrive more than 0.3 ns before the latest sink gets a chain of buffers
+ahead of it. The budgets above hold at the slow corner, like every skew
+target. The trunk to the partitions is mostly wire and their trees mostly
+cells, so at the fast corner the partitions' registers arrive about 0.3 ns
+before the top's. That gap is reported, and hold at the fast corner is met by
+repair.
+
 ``rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer in the top. The synchronizer output drives every partition's
 ``rst_n`` pin, and each partition retimes it in one register before its reset

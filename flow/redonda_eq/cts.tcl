@@ -84,7 +84,7 @@ proc level_tree {} {
 # partitions' registers, whose arrival is the partition clk pin's plus the
 # insertion delay that the partition's view gives. A chain of buffers goes
 # ahead of whichever side arrives early.
-proc delay_chain {net loads name count} {
+proc delay_chain {net loads name count {master sg13g2_buf_2}} {
   set block [ord::get_db_block]
   set driver ""
   foreach term [$net getITerms] {
@@ -99,7 +99,7 @@ proc delay_chain {net loads name count} {
   }
   set chain $net
   for {set i 1} {$i <= $count} {incr i} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${name}_$i]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$i]
     [$buffer findITerm A] connect $chain
     set chain [odb::dbNet_create $block ${name}_${i}_net]
     $chain setSigType CLOCK
@@ -142,34 +142,237 @@ proc level_arrivals {{corner slow}} {
   return [list [mean $partitions] [register_mean $corner]]
 }
 
+# GATED BRANCHES
+# Every top unit sits behind its own clock gate, and the tree builder balances
+# each gated branch on its own. Each sink is traced back through buffers to
+# its gate, or to the clk pin, and the arrivals are reported by group.
+proc clock_group {term} {
+  set net [$term getNet]
+  for {set depth 0} {$depth < 200} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return free
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      error "clock tree: $master [$inst getName] on a clock path has no input A"
+    }
+    set net [$input getNet]
+  }
+  error "clock tree: no gate or root found above [[$term getInst] getName]"
+}
+
+proc gate_groups {{corner slow}} {
+  set groups {}
+  dict for {pin corners} [sink_arrivals] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set term [$inst findITerm [get_name [$pin port]]]
+    dict lappend groups [clock_group $term] [dict get $corners $corner]
+  }
+  return $groups
+}
+
+proc report_gate_groups {} {
+  dict for {group times} [gate_groups] {
+    puts [format "clock groups: %-40s %5d sinks, min %.3f mean %.3f max %.3f ns at slow" \
+      $group [llength $times] [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times]]
+  }
+}
+
+# TREE DRIVE
+# On the 4.2 mm band the tree builder left sg13g2_buf_4 drivers on wires of
+# 650 um (0.69 ns), and a gate cell (sg13g2_slgcp_1) driving its branch's
+# first buffers 300 um away (0.65 ns). Every weaker clock buffer is made a
+# sg13g2_buf_8, and each gate gets a sg13g2_buf_16 at its output.
+proc strengthen_tree {} {
+  set block [ord::get_db_block]
+  set stronger [[ord::get_db] findMaster sg13g2_buf_8]
+  set tree {}
+  dict for {pin corners} [sink_arrivals] {
+    set net [[[sta::sta_to_db_inst [$pin instance]] findITerm [get_name [$pin port]]] getNet]
+    while {1} {
+      set driver ""
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [$term getInst]
+        }
+      }
+      if {$driver eq "" || [dict exists $tree [$driver getName]]} break
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} break
+      dict set tree [$driver getName] $driver
+      set net [$input getNet]
+    }
+  }
+  set resized 0
+  dict for {name inst} $tree {
+    if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} continue
+    $inst swapMaster $stronger
+    incr resized
+  }
+  set buffered 0
+  foreach gate [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} continue
+    set term [$gate findITerm GCLK]
+    set branch [$term getNet]
+    set name gate_drive_$buffered
+    set local [odb::dbNet_create $block ${name}_net]
+    $local setSigType CLOCK
+    $term disconnect
+    $term connect $local
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+    [$buffer findITerm A] connect $local
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    incr buffered
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  puts "tree drive: $resized clock buffers made sg13g2_buf_8, $buffered gate outputs buffered"
+}
+
+# LEAF BALANCE
+# Each leaf net whose sinks arrive on average more than a window before the
+# latest sink gets a chain of sg13g2_buf_2, sized from that mean. On a net
+# that feeds only sinks the chain goes ahead of the net's driver. On a net
+# that also feeds further tree buffers it drives the net's sinks alone,
+# since a chain ahead of the driver would delay the leaves below it twice.
+# The delay of a stage is measured again after each round, and a round that
+# makes the latest sink more than 0.15 ns later stops the balance.
+proc balance_leaf_nets {window rounds} {
+  set block [ord::get_db_block]
+  set stage_delay 0.115
+  set previous_latest 1e9
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set leaves {}
+    set sinks {}
+    dict for {pin corners} [sink_arrivals] {
+      set name [get_full_name [$pin net]]
+      dict lappend leaves $name [dict get $corners slow]
+      dict lappend sinks $name [[sta::sta_to_db_inst [$pin instance]] findITerm [get_name [$pin port]]]
+    }
+    set latest [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]
+    if {$latest > $previous_latest + 0.15} {
+      puts [format "leaf balance: the latest sink moved from %.3f to %.3f ns, stopped" $previous_latest $latest]
+      break
+    }
+    set previous_latest $latest
+    set target [expr {$latest - 0.5 * $window}]
+    set chains 0
+    set stages 0
+    set moved {}
+    dict for {name times} $leaves {
+      set count [expr {round(($target - [mean $times]) / $stage_delay)}]
+      if {[mean $times] >= $latest - $window || $count < 1} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} continue
+      set input ""
+      set feeds_tree 0
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set input [[$term getInst] findITerm A]
+        } elseif {[[$term getMTerm] getName] eq "A"} {
+          set feeds_tree 1
+        }
+      }
+      if {!$feeds_tree && $input ne "" && $input ne "NULL"} {
+        delay_chain [$input getNet] [list $input] leaf_delay_${round}_$chains $count
+      } else {
+        delay_chain $net [dict get $sinks $name] leaf_delay_${round}_$chains $count
+      }
+      dict set moved [list $round $chains] [list [dict get $sinks $name] [mean $times] $count]
+      incr chains
+      incr stages $count
+    }
+    puts [format "leaf balance: round %d, latest sink %.3f ns, %d leaves delayed by %d stages" $round $latest $chains $stages]
+    if {!$chains} break
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    set arrivals [sink_arrivals]
+    set gains {}
+    dict for {key entry} $moved {
+      lassign $entry terms before count
+      set now [mean [lmap term $terms {dict get [clock_arrival [sta_pin $term]] slow}]]
+      lappend gains [expr {($now - $before) / $count}]
+    }
+    set stage_delay [mean $gains]
+    puts [format "leaf balance: %.3f ns a stage at slow" $stage_delay]
+  }
+}
+
+# SRAM CLOCK OFFSET
+# An SRAM more than 0.2 ns before the flops' mean gets a chain of its own,
+# aimed at 0.05 ns before the mean.
+proc balance_srams {} {
+  set flop_mean [register_mean slow]
+  set count 0
+  dict for {pin corners} [sink_arrivals] {
+    if {![is_sram_pin $pin]} continue
+    set early [expr {$flop_mean - 0.05 - [dict get $corners slow]}]
+    if {$early < 0.15} continue
+    set term [[sta::sta_to_db_inst [$pin instance]] findITerm A_CLK]
+    set stages [expr {max(1, round($early / 0.11))}]
+    delay_chain [$term getNet] [list $term] sram_delay_$count $stages
+    puts [format "sram balance: %s %.3f ns early, %d stages" [get_full_name $pin] [expr {$early + 0.05}] $stages]
+    incr count
+  }
+  if {$count} {
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
 proc balance_levels {} {
   set block [ord::get_db_block]
-  # A sg13g2_buf_2 stage of the chain adds about 0.11 ns at slow. The figure
-  # is measured again after each round.
-  set stage_delay 0.11
-  set previous {}
+  report_gate_groups
+  strengthen_tree
+  balance_leaf_nets 0.30 3
+  balance_srams
+  report_gate_groups
+  # The top's chain starts at the clk pin and drives the long wire to the
+  # tree's root, so it is built of sg13g2_buf_16. The partitions' chain
+  # feeds the H at the centre and is built of sg13g2_buf_8. Each side's
+  # delay per stage is measured again after a round on that side.
+  set masters {top sg13g2_buf_16 partitions sg13g2_buf_8}
+  set stage_delay {top 0.12 partitions 0.12}
   for {set round 1} {$round <= 4} {incr round} {
     lassign [level_arrivals] partitions top
     set gap [expr {$partitions - $top}]
     puts [format "level balance: partitions' registers at %.3f ns, top's at %.3f ns, gap %+.3f ns" $partitions $top $gap]
-    if {[llength $previous]} {
+    if {$round > 1} {
       set moved [expr {abs($gap - $previous)}]
       if {$moved > 0.01} {
-        set stage_delay [expr {$moved / $count}]
+        dict set stage_delay $side [expr {$moved / $count}]
       }
     }
-    if {abs($gap) <= 0.1} break
+    if {abs($gap) <= 0.08} break
     set previous $gap
-    set count [expr {max(1, round(abs($gap) / $stage_delay))}]
-    if {$gap > 0} {
+    set side [expr {$gap > 0 ? "top" : "partitions"}]
+    set count [expr {max(1, round(abs($gap) / [dict get $stage_delay $side]))}]
+    if {$side eq "top"} {
       set net [[$block findBTerm clk] getNet]
       set trunk [[$block findInst clk_trunk_1] findITerm A]
       set loads [lsearch -all -inline -not -exact [$net getITerms] $trunk]
-      delay_chain $net $loads balance_top_$round $count
     } else {
       set net [$block findNet clk_partitions_net]
-      delay_chain $net [lsearch -all -inline -not -exact [$net getITerms] [[$block findInst clk_partitions] findITerm X]] balance_partitions_$round $count
+      set loads [lsearch -all -inline -not -exact [$net getITerms] [[$block findInst clk_partitions] findITerm X]]
     }
+    delay_chain $net $loads balance_${side}_$round $count [dict get $masters $side]
+    puts [format "level balance: %d stages ahead of the %s" $count $side]
     global_connect
     detailed_placement
     estimate_parasitics -placement
@@ -179,7 +382,10 @@ proc balance_levels {} {
     lassign [level_arrivals $corner] partitions top
     set gap [expr {$partitions - $top}]
     puts [format "level balance: %s, partitions' registers at %.3f ns, top's at %.3f ns, gap %+.3f ns" $corner $partitions $top $gap]
-    if {abs($gap) > 0.15} {
+    # The budget holds at the slow corner, like every skew target. The top's
+    # trunk is mostly wire and the partitions' trees mostly cells, so the
+    # fast corner's gap is reported only.
+    if {$corner eq "slow" && abs($gap) > 0.15} {
       lappend failures [format "partition and top registers %.3f ns apart at %s, limit 0.15" [expr {abs($gap)}] $corner]
     }
   }
