@@ -117,8 +117,54 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - none
      - -
      - 764,000
+   * - t6
+     - redonda_eq (flow of t5, outline of p5)
+     - global placement, repaired, seeded
+     - -0.056
+     - -0.083
+     - n/a
+     - none
+     - -
+     - n/a
+   * - p5/r4
+     - eq_branch (RTL with the term register)
+     - routed and extracted
+     - -0.693
+     - -36.90
+     - +0.030
+     - 0
+     - 0
+     - 925,112 (cells)
+   * - e1
+     - eq_branch (r4 with the first ECO stage)
+     - ECO, routed again, GDS and views
+     - -0.569
+     - -16.46
+     - +0.039
+     - 0
+     - 0
+     - 933,612 (cells)
+   * - s2
+     - eq_branch (sign-off run on e1)
+     - ``signoff run``, FAIL
+     - -0.734
+     - -52.25
+     - met
+     - n/a
+     - see record
+     - n/a
+   * - c1 to c5
+     - redonda_eq (clock tree stage alone)
+     - clock tree, repaired
+     - -0.199 (c5 before hold repair)
+     - -2.10
+     - -0.006
+     - n/a
+     - -
+     - n/a
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
 fast, with route 46 min.
 
-Records: placement.rst, outline.rst, top_placement.rst, backend_trial.rst.
+Records: placement.rst, outline.rst, top_placement.rst, backend_trial.rst,
+partition_rebuild.rst, top_clock.rst.

@@ -14,52 +14,62 @@ SG13G2 for 140 MHz and carries 12 SRAMs.
 ## Targets
 
 Every figure names the run that made it; the runs are described in
-`runs/runs.rst`. Nothing here is signed off yet: no level has had a whole
-`signoff run`.
+`runs/runs.rst`. Nothing is signed off: the partition's first whole
+`signoff run` (s2) failed, and the top has not had one.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| 8PSK burst | 1,900 cycles | 1,798 | bench workload, commit 8328c5a |
-| GMSK burst | 800 cycles | 650 | bench workload, commit 8328c5a |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | top 26 / 16, partition 28 / 15 | CI trial, commit cf2b6b9 |
-| coverage, lines / branches | 90% / 90% | top 99.7% / 98.8%, partition 100% / 99.6% | coverage, commit 38c9e7c |
-| cells, partition | 45,000 logic cells (1.5 x 30,000) | 55,116, **open** | size check, RTL of commit 38c9e7c |
+| 8PSK burst | 1,900 cycles | 1,798 | bench workload, RTL of the freeze |
+| GMSK burst | 800 cycles | 650 | bench workload, RTL of the freeze |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | passes at both levels | s2 (partition), CI trial at cf2b6b9 (top) |
+| coverage, lines / branches | 90% / 90% | passes | s2 (partition); top at commit 38c9e7c |
+| cells, partition | 45,000 logic cells (1.5 x 30,000) | 55,906, **open** | s2 |
 | cells, top | 42,000 logic cells (1.5 x 28,000) | passes (39,989 in all) | size check, RTL of commit 38c9e7c |
-| outline | 2:1 | 4,204.80 x 2,101.68 um (2.0007) | p4/t3, commit cf2b6b9 |
-| channel between partitions | 30 um | 29.76 um | p4/t3 |
-| starting utilization, partition | 52% | 51.8% | p4 |
-| placed setup, slow corner, partition | about -0.36 ns | -0.248 ns | p4 |
-| placed setup, slow corner, top | about -0.36 ns | -0.637 ns, **open** | t4, commit 1da0d09 |
-| clock skew in the partition tree | 0.35 ns | 0.352 ns after extraction, **open** | r2 (back-end trial) |
-| clock insertion, partition tree | about 1.5 ns of 5.1 | 1.61 ns at slow | r2 |
-| hold buffers, partition | 8% of cell area | 0.76% | r2 |
-| routed partition, DRC after detailed route | 0 | 0 violations, 0 antenna nets | r2 |
-| extracted setup / hold, partition | 0 ns | -0.780 ns slow / -0.009 ns fast, **open** | r3 (`make views-eq_branch` at 12de4da) |
-| partition tree skew, insertion by `make` | 0.35 ns, 5.1 ns | 0.341 ns, 1.498 ns mean at slow | r3 |
-| flat timing, flat insertion and skew, port budgets in four placements, IR drop, DRC and LVS decks | limits of the specification | not measured yet | none |
+| outline | 2:1 | 4,253.76 x 2,128.14 um (1.9988) | t6 |
+| partition outline | 52% starting utilization | 2,111.52 x 870.03 um, 51.8% | p5 |
+| channel between partitions | 30 um | 29.76 um | t6 |
+| placed setup, slow, partition | about -0.36 ns | -0.569 ns, **open** (-0.248 ns in p4, before the last RTL change) | p5 |
+| placed setup, slow, top | about -0.36 ns | -0.056 ns | t6 |
+| setup, slow, extracted, partition | 0 ns | -0.734 ns, **open** | s2 |
+| hold, fast, extracted, partition | 0 ns | met | s2 |
+| skew in the partition tree | 0.35 ns | 0.380 ns, **open** | e1 |
+| skew in the top tree, placed | 0.35 ns | 0.485 to 0.700 ns, **open** | c5, t6 tree |
+| LVS, electrical, clocks, routing, antennas, partition | clean | pass | s2 |
+| flat timing, flat insertion and skew, port budgets in four placements, IR drop, top routing | limits of the specification | not measured yet | none |
 
 ## Status
 
 The RTL of both levels is full size with `METRIC_UNITS` = 8, and the bench
-passes all ten runs bit-exactly against the reference model. Both levels are
-synthesized, floorplanned on the 2:1 outline, scan-stitched (four chains a
-level) and placed by `make`. CI (`make ci`) runs the model tests, the bench
-and mutants at both levels, the partition through placement with its
-floorplan and scan check, and `signoff --early` on both levels.
+passes all ten runs bit-exactly against the reference model.
+
+**RTL freeze** is declared at the commit that carries this README. From here
+on an RTL change needs a reason from a report, a review or a failing test,
+recorded in its commit.
+
+`make` builds both levels through placement. `make views-eq_branch` takes
+the partition through the clock tree, routing, the ECO stage, GDS and its
+views, and `make signoff` is to build both levels to GDS and run the
+sign-off command and the own checks. CI (`make ci`) runs the model tests, the
+bench, mutants and coverage at both levels, the partition through placement
+with its floorplan and scan check, and `signoff --early` on both levels.
 
 Open, as of the commit that carries this README:
 
-- The partition has 55,116 logic cells against the 45,000 that the planned
+- The partition has 55,906 logic cells against the 45,000 that the planned
   30,000 allow. Eight metric units are the fewest that keep the 8-cycle loop,
   so the planned size needs correcting (listed in `signoff/pending`).
-- The top misses placed setup timing by 0.637 ns (aim about -0.36 ns). Its
-  ACS, adder and east stream slices stretch along the 4.2 mm band of the
-  2:1 outline.
-- The back-end stages (clock tree, repair, routing, GDS, views) have routed
-  the partition with no DRC violation in a trial run, which still misses
-  skew by 2 ps, setup by 0.333 ns and hold by 0.034 ns. The top has a clock
-  tree but is not routed.
-- No whole `signoff run`, no flat timing and no RTL freeze yet.
+- The partition misses setup by 0.734 ns at slow in sign-off (s2). The
+  square of two 11-bit magnitudes and their sum in one cycle is the
+  limiting path.
+- Run s2 also failed structure, equivalence, gate simulation and the RTL
+  comparison, because the ECO stage's port buffers shorted the ports. The
+  stage is fixed; the partition with the fixed stage has not had a whole
+  sign-off run yet.
+- The top is placed (t6) and has a clock tree, but is not routed. Its tree
+  misses the 0.35 ns skew budget (0.485 to 0.700 ns), and hold repair after
+  the tree costs up to 2 ns of setup.
+- No flat timing, no own checks on routed levels and no `signoff run` at
+  the top yet.
 
 ## Tools
 
@@ -79,6 +89,8 @@ The project needs these installed tools:
 |---|---|
 | `make ci` | the test command: model tests, bench and mutants through `signoff`, the partition placed with its floorplan and scan check, `signoff --early` on both levels |
 | `make` | both levels from synthesis through placement, with the floorplan check |
+| `make views-eq_branch` | the partition to GDS and its abstract and timing views |
+| `make signoff` | both levels to GDS, `signoff run` at each level, then the own checks (`make checks`) |
 | `python3 tests/cases/generate.py` | regenerates the bench cases from the reference model |
 
 `build/` holds every result and may be a link to a cache folder.
