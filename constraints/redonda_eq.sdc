@@ -72,13 +72,13 @@ set_output_delay {*}$outside -min 0 [ports soft_* output]
 
 # SCAN PORTS
 # They carry no data in this mode, and shift mode times them at 20 ns. The
-# chain ports get no budget outside the block, so that no endpoint is left
-# unconstrained while the partitions' timing views, which cannot see scan_en,
-# do not turn a chain input across the band into a functional path. The
-# controls keep half a period.
-set_input_delay {*}$outside -max 0 [ports scan_in*]
+# chain ports get a tenth of the period outside the block, so that no
+# endpoint is left unconstrained while the partitions' timing views, which
+# cannot see scan_en, do not turn a chain input across the band into a
+# functional path. The controls keep half a period.
+set_input_delay {*}$outside -max [expr {0.1 * $period}] [ports scan_in*]
 set_input_delay {*}$outside -min 0 [ports scan_in*]
-set_output_delay {*}$outside -max 0 [ports scan_out*]
+set_output_delay {*}$outside -max [expr {0.1 * $period}] [ports scan_out*]
 set_output_delay {*}$outside -min 0 [ports scan_out*]
 set_input_delay {*}$outside -max [expr {0.5 * $period}] [ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [ports {scan_en test_mode}]

@@ -63,7 +63,7 @@ ports                              max (ns)    min (ns)    counted from
 =================================  ==========  ==========  =====================
 ``rxN_*`` in and out               3.2         0           mean clock arrival
 ``soft_*`` in and out              2.9         0           mean clock arrival
-``scan_in``, ``scan_out`` in func  0           0           mean clock arrival
+``scan_in``, ``scan_out`` in func  0.714       0           mean clock arrival
 ``scan_en``, ``test_mode`` in func 3.57        0           mean clock arrival
 every port in ``scan_shift``       20          0           mean clock arrival
 =================================  ==========  ==========  =====================

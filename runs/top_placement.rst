@@ -60,7 +60,8 @@ low, which made a chain input across the band a functional path
 (``u_branch1/scan_in[1]`` at -0.62 ns).
 
 We gave the chain ports no budget outside the block in ``func`` (shift mode
-times them at 20 ns) and added to the flow's branch of the top SDC the same
+times them at 20 ns; sign-off's sdc check then asked for a maximum above 0,
+and they now get a tenth of the period) and added to the flow's branch of the top SDC the same
 setup exception on ``scan_en`` that the back-end stages already used.
 Sign-off's modes hold ``scan_en`` by case analysis and never read that
 branch.

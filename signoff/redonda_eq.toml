@@ -21,12 +21,13 @@ lib = { slow = "build/eq_branch/views/eq_branch_slow.lib", typical = "build/eq_b
 report = "build/signoff/eq_branch/report.json"
 
 # Test and reset ports in the functional mode. They carry no data there, so
-# they get no budget outside the block. The shift mode times the chain ports.
+# they get a tenth of the period outside the block. The shift mode times the
+# chain ports.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_pct = [0, 0]
-output_pct = [0, 0]
+input_pct = [0, 10]
+output_pct = [0, 10]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
