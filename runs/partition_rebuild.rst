@@ -68,3 +68,18 @@ than buffers and flops. s2 also measured -0.734 ns of setup at slow
 (``magnitude_q`` to ``metric``, the square stage) and passed electrical,
 clocks, LVS and the layout checks. The square of two 11-bit magnitudes and
 their sum in one cycle is now the partition's limiting path.
+
+Run e2 took r4 through the fixed stage: 270 ports and 69 SRAM outputs
+buffered, 56 weak drivers buffered, every signal net routed again with no
+violation and no antenna net, extracted setup -0.541 ns and hold +0.042 ns
+in the flow, skew 0.374 ns at slow. Sign-off run s3 on e2 passed bench,
+gate simulation, coverage, mutants, equivalence, the RTL comparison,
+structure, crossings, electrical, clocks, sdc, routing, antennas, grid,
+power, IR drop and LVS, left the size open, and failed setup alone::
+
+  fail setup/func/slow_1p08V_125C: -0.7043 ns (at least 0),
+  g_unit[5].u_metric_unit/g_lane[0].magnitude_q[12]$_SDFF_PN0_/Q to
+  g_unit[5].u_metric_unit/metric[17]$_DFF_P_/D; 307 of 8369 endpoints miss
+
+Its DRC decks had run for 15 minutes when this was written; s1 needed about
+an hour for them on r3 and passed.

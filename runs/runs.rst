@@ -153,6 +153,24 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - n/a
      - see record
      - n/a
+   * - e2
+     - eq_branch (r4 with the fixed ECO stage)
+     - ECO, routed again, GDS and views
+     - -0.541
+     - -17.84
+     - +0.042
+     - 0
+     - 0
+     - n/a
+   * - s3
+     - eq_branch (sign-off run on e2)
+     - ``signoff run``, FAIL on setup alone so far
+     - -0.704
+     - -53.81
+     - met
+     - n/a
+     - decks still running at this record
+     - n/a
    * - c1 to c5
      - redonda_eq (clock tree stage alone)
      - clock tree, repaired
