@@ -108,7 +108,7 @@ pdn-redonda_eq: scan-redonda_eq
 
 place-redonda_eq: pdn-redonda_eq
 	$(call stage,build/redonda_eq/placed.odb,\
-	  build/redonda_eq/pdn.odb.hash flow/place.tcl flow/stitch_chains.tcl $(STAGE_SCRIPTS) constraints/redonda_eq.sdc,\
+	  build/redonda_eq/pdn.odb.hash flow/place.tcl flow/redonda_eq/place.tcl flow/stitch_chains.tcl $(STAGE_SCRIPTS) constraints/redonda_eq.sdc,\
 	  $(call run_tcl,redonda_eq,flow/place.tcl))
 	$(call stage,build/redonda_eq/reports/placed_timing.rpt,\
 	  build/redonda_eq/placed.odb.hash flow/report_placed.tcl $(STAGE_SCRIPTS) constraints/redonda_eq.sdc,\

@@ -51,17 +51,17 @@ endef
 # $(call back_end_route,LEVEL)
 define back_end_route
 	$(call stage,build/$(1)/route.odb,\
-	  build/$(1)/hold.odb.hash flow/route.tcl $(wildcard flow/$(1)/route.tcl) $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
+	  build/$(1)/hold.odb.hash flow/route.tcl $(wildcard flow/$(1)/route.tcl flow/$(1)/route_layers.tcl) $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
 	  $(call back_end_tcl,$(1),flow/route.tcl))
 endef
 
 # ECO ON THE ROUTED DATABASE
-# Setup and hold are repaired on extracted wires, and only the touched nets
-# are routed again.
+# Setup and hold are repaired on extracted wires by sizing, and every signal
+# net is routed again.
 # $(call back_end_eco,LEVEL)
 define back_end_eco
 	$(call stage,build/$(1)/eco.odb,\
-	  build/$(1)/route.odb.hash flow/eco.tcl $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
+	  build/$(1)/route.odb.hash flow/eco.tcl $(wildcard flow/$(1)/route_layers.tcl) $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
 	  $(call back_end_tcl,$(1),flow/eco.tcl))
 endef
 

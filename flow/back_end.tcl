@@ -329,3 +329,35 @@ proc sink_skew {} {
   set times [lmap {pin corners} [sink_arrivals] {dict get $corners slow}]
   return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
 }
+
+# GLOBAL ROUTE
+# A crowded Metal2 slows the detailed router on this kit, so global routing
+# leaves most of Metal2 and half of Metal3 to it. A level can set its own
+# shares and iteration count in flow/LEVEL/route_layers.tcl. Overflow that
+# remains is left to the detailed router and reported by the caller.
+proc level_global_route {args} {
+  set metal3 0.5
+  set upper 0.15
+  set iterations 100
+  set settings flow/$::env(DESIGN_NAME)/route_layers.tcl
+  if {[file exists $settings]} {
+    source $settings
+  }
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 $metal3
+  set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $upper
+  global_route -congestion_iterations $iterations -allow_congestion {*}$args
+}
+
+# Global-route cells still over capacity, from the congestion report. The
+# router writes the report only when a cell is over capacity, so the caller
+# deletes an old one first.
+proc overflow_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^violation type: .* congestion$} [read $channel]]
+  close $channel
+  return $count
+}

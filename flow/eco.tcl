@@ -66,10 +66,7 @@ if {[dict size $strung]} {
 # strings were removed, it stopped there with GRT-0703.
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $layers
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
-global_route -congestion_iterations 100
+level_global_route
 
 # SETUP AND HOLD
 # Setup is repaired by sizing and pin swaps, so that the other nets keep
@@ -250,7 +247,10 @@ foreach net [$block getNets] {
 puts "eco: $rerouted nets to route again"
 
 # GLOBAL ROUTE FOR THE GUIDES
-global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_eco.rpt
+file delete $reports/congestion_eco.rpt
+level_global_route -congestion_report_file $reports/congestion_eco.rpt
+set overflow [overflow_count $reports/congestion_eco.rpt]
+puts "eco: $overflow global-route cells over capacity"
 
 # DETAILED ROUTE AND ANTENNAS
 set route_args [list -output_drc $reports/eco_drc.rpt -output_maze $::env(BUILD_DIR)/eco_maze.log \
@@ -273,6 +273,12 @@ check_placement
 global_connect
 write_stage eco
 
-if {$violations || $antenna_nets} {
-  error "eco: $violations router violations, $antenna_nets antenna nets"
+set channel [open $reports/eco_misses.rpt w]
+foreach {count what} [list $overflow "global-route cells over capacity" $violations "router violations" \
+    $antenna_nets "antenna nets"] {
+  if {$count} {
+    puts "eco: MISS $count $what"
+    puts $channel "$count $what"
+  }
 }
+close $channel

@@ -1,0 +1,113 @@
+# LOOP SEED
+# The placer spreads the ACS and the adder along the whole band, which leaves
+# repeater strings of several millimetres inside them. Their initial
+# placement is mapped linearly onto a box on the vertical centreline, where
+# the partitions' loop pins meet, sized for 42% use of their cells before
+# repair. At 56% use and a target density of 0.70 the box met timing at
+# placement, but global routing overflowed by 51,000 tracks on Metal3 across
+# it, and hold buffers inserted after the tree displaced its cells by up to
+# 200 um. The reset synchronizer and the top's retiming register go with
+# them. Each east stream slice is mapped onto a small box just west of that
+# one. The cells keep their order, and only the start is set. The placer is
+# free to move them afterwards.
+#
+# Fences were tried instead, as groups of power domains (the only fence the
+# placer takes). The placer then left the other cells piled inside the fenced
+# areas, and placement diverged.
+proc group_insts {prefixes} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name [string map {\\ ""} [$inst getName]]
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  if {![llength $found]} {
+    error "no instance under $prefixes"
+  }
+  return $found
+}
+
+proc seed {name insts box} {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  lassign [lmap value $box {dbu $value}] box_x0 box_y0 box_x1 box_y1
+  set x0 [lindex $xs 0]
+  set y0 [lindex $ys 0]
+  set x_scale [expr {double($box_x1 - $box_x0) / max(1, [lindex $xs end] - $x0)}]
+  set y_scale [expr {double($box_y1 - $box_y0) / max(1, [lindex $ys end] - $y0)}]
+  set area 0.0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    set x [expr {round($box_x0 + ($x - $x0) * $x_scale)}]
+    set y [expr {round($box_y0 + ($y - $y0) * $y_scale)}]
+    $inst setLocation [expr {min($x, $box_x1 - [$master getWidth])}] [expr {min($y, $box_y1 - [$master getHeight])}]
+    set area [expr {$area + [master_area $master]}]
+  }
+  lassign $box x0 y0 x1 y1
+  puts [format "seed %-8s %4.0f %4.0f %4.0f %4.0f um, %5d cells at %.0f%%" $name {*}$box \
+    [llength $insts] [expr {100 * $area / (($x1 - $x0) * ($y1 - $y0))}]]
+}
+
+proc insts_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set area [expr {$area + [master_area [$inst getMaster]]}]
+  }
+  return $area
+}
+
+global_placement -skip_nesterov_place
+
+set die_width [microns [[$block getDieArea] dx]]
+set band_low 0.0
+set band_high [microns [[$block getDieArea] dy]]
+set survivor_west $die_width
+foreach inst [macros] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq "eq_branch"} {
+    if {[$box yMin] == 0} {
+      set band_low [expr {max($band_low, [microns [$box yMax]])}]
+    } else {
+      set band_high [expr {min($band_high, [microns [$box yMin]])}]
+    }
+  } elseif {[string match *survivor* [$inst getName]]} {
+    set survivor_west [expr {min($survivor_west, [microns [$box xMin]])}]
+  }
+}
+set band_low [expr {$band_low + 6.0}]
+set band_high [expr {$band_high - 6.0}]
+set band_height [expr {$band_high - $band_low}]
+
+# Loop box, shifted west if it would reach the survivor SRAMs' halo.
+set loop_insts [group_insts {u_acs/ u_adder/ u_reset_sync/ u_reset_retime/}]
+set loop_width [expr {[insts_area $loop_insts] / (0.42 * $band_height)}]
+set loop_east [expr {min(($die_width + $loop_width) / 2, $survivor_west - 15.0)}]
+set loop_west [expr {$loop_east - $loop_width}]
+seed loop $loop_insts [list $loop_west $band_low $loop_east $band_high]
+
+# Stream 1 runs to a north partition and stream 3 to a south one.
+foreach stream {1 3} low [list [expr {$band_high - 120.0}] $band_low] {
+  set insts [group_insts [list "g_east\[$stream\].u_slice/"]]
+  set east [expr {$loop_west - 5.0}]
+  seed slice$stream $insts [list [expr {$east - 100.0}] $low $east [expr {$low + 120.0}]]
+}
+
+# The target density is two points above the cells' share of the rows
+# (0.48 at the first placement), so that the loop spreads to about its
+# seeded fill and leaves room for the tree and the hold buffers.
+set density [expr {$cell_area / $row_area + 0.02}]
+puts [format "placement: top target density %.2f" $density]
+global_placement -skip_initial_place -routability_driven {*}$timing_driven -density $density -overflow 0.1
