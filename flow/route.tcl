@@ -37,11 +37,25 @@ set before_hold {}
 foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] 1
 }
-global_route -start_incremental
-repair_design
-repair_timing -hold -hold_margin 0.05 -verbose
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_hold.rpt
+# With cells still over capacity the incremental router stops repair_design
+# with EST-0104 (inconsistent parasitics state). The repair then works on
+# placement parasitics, and the whole design is routed globally again.
+if {$overflow == 0} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -hold -hold_margin 0.05 -verbose
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
+} else {
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -hold -hold_margin 0.05 -verbose
+  detailed_placement
+  file delete $reports/congestion.rpt
+  level_global_route -congestion_report_file $reports/congestion.rpt
+  set overflow [overflow_count $reports/congestion.rpt]
+  puts "global route after repair: $overflow cells over capacity"
+}
 estimate_parasitics -global_routing
 set hold_area 0.0
 foreach inst [$block getInsts] {

@@ -180,9 +180,36 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - n/a
      - -
      - n/a
+   * - s4
+     - eq_branch (sign-off run on e2, recorded)
+     - ``signoff run --record``, OPEN
+     - -0.704
+     - -53.81
+     - +0.041
+     - n/a
+     - 0 (DRC and LVS pass)
+     - 933,400 (cells)
+   * - t7
+     - redonda_eq (loop at 56%, density 0.70)
+     - clock tree and hold repair
+     - -2.072 (after hold repair; -0.028 placed)
+     - -78.70
+     - -0.036
+     - 85,500 on t6's tree (g1)
+     - -
+     - 913,383 (cells)
+   * - t8
+     - redonda_eq (loop at 42%, density 0.50)
+     - clock tree and hold repair, global route
+     - -0.216 (after hold repair; -0.202 placed; -1.020 at global route)
+     - -1.82
+     - +0.043
+     - 989 cells over capacity
+     - see record
+     - 941,830 (cells)
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
 fast, with route 46 min.
 
 Records: placement.rst, outline.rst, top_placement.rst, backend_trial.rst,
-partition_rebuild.rst, top_clock.rst.
+partition_rebuild.rst, top_clock.rst, top_route.rst.
