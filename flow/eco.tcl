@@ -256,8 +256,11 @@ puts "eco: $overflow global-route cells over capacity"
 set route_args [list -output_drc $reports/eco_drc.rpt -output_maze $::env(BUILD_DIR)/eco_maze.log \
   -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
+# With global-route cells over capacity, the incremental reroute of
+# repair_antennas did not end, so such a level's antenna nets are reported.
 set antenna_nets [check_antennas -report_file $reports/eco_antennas.rpt]
-for {set round 1} {$antenna_nets > 0 && $round <= 2} {incr round} {
+set rounds [expr {$overflow == 0 ? 2 : 0}]
+for {set round 1} {$antenna_nets > 0 && $round <= $rounds} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   global_connect
   detailed_route {*}$route_args

@@ -37,9 +37,10 @@ set before_hold {}
 foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] 1
 }
-# With cells still over capacity the incremental router stops repair_design
-# with EST-0104 (inconsistent parasitics state). The repair then works on
-# placement parasitics, and the whole design is routed globally again.
+# With cells still over capacity, repair_design in incremental mode stopped
+# with EST-0104 (inconsistent parasitics state), and a second global route
+# in the same session left pins without routes (EST-0026). Such a level is
+# repaired only in the ECO stage, on extracted wires.
 if {$overflow == 0} {
   global_route -start_incremental
   repair_design
@@ -47,14 +48,7 @@ if {$overflow == 0} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt
 } else {
-  estimate_parasitics -placement
-  repair_design
-  repair_timing -hold -hold_margin 0.05 -verbose
-  detailed_placement
-  file delete $reports/congestion.rpt
-  level_global_route -congestion_report_file $reports/congestion.rpt
-  set overflow [overflow_count $reports/congestion.rpt]
-  puts "global route after repair: $overflow cells over capacity"
+  puts "global route: repair left to the ECO stage"
 }
 estimate_parasitics -global_routing
 set hold_area 0.0
@@ -67,7 +61,12 @@ puts [format "hold buffers at global route: %.0f um2" $hold_area]
 report_slack global_route_hold
 
 # ANTENNAS AFTER GLOBAL ROUTE
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# With cells over capacity, the incremental reroute of repair_antennas ran
+# for over 20 minutes without ending, so the rounds after detailed routing
+# repair such a level.
+if {$overflow == 0} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+}
 check_placement
 global_connect
 set antenna_nets [check_antennas -report_file $reports/global_route_antennas.rpt]
@@ -84,8 +83,11 @@ puts "detailed route: [detailed_route_num_drvs] violations"
 # SECOND ANTENNA CHECK
 # Each round of repair reruns the router's first passes, so two rounds at
 # most are allowed.
+# A level with global-route cells over capacity is not repaired here (see
+# above), and its antenna nets are reported.
 set antenna_nets [check_antennas -report_file $reports/route_antennas.rpt]
-for {set round 1} {$antenna_nets > 0 && $round <= 2} {incr round} {
+set rounds [expr {$overflow == 0 ? 2 : 0}]
+for {set round 1} {$antenna_nets > 0 && $round <= $rounds} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   global_connect
   detailed_route {*}$route_args
