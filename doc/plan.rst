@@ -378,16 +378,20 @@ the south, and the top's logic and SRAMs fill the central band.
 * The partition's core area follows from 52% starting utilization, defined
   as (standard-cell area after scan replacement + SRAM area) / core area.
 * The band's area follows from the top's cells and its four SRAMs at the same
-  utilization.
+  utilization, with the cells grown by the factor that placement repair, the
+  tree and hold repair add (1.43, measured on the top from placement to
+  global route). A band sized for the synthesized cells alone (388 um) left
+  the top's global route over capacity at the block's centre, where the
+  adder's inputs from the west and east partitions cross.
 * The partition's width is then solved so that the block is 2:1: with Ap the
   partition's core area, Ab the band's area and c the channel, W = 2 Wp + c,
   H = 2 Ap / Wp + Ab / W and W = 2 H. The width may not fall below the
   1,649 um (20 + 784.48 + 40 + 784.48 + 20) that the two 784.48 x 118.78 um
   SRAMs need side by side. The floorplan script prints this derivation.
 * The partition came out far larger than planned (see Size), so the solved
-  width, about 2,088 um, is above the SRAMs' 1,649 um, and the partition is
-  about 858 um high. The block is about 4,205 x 2,102 um, with a band of
-  about 386 um.
+  width, about 2,175 um, is above the SRAMs' 1,649 um, and the partition is
+  about 847 um high. The block is about 4,380 x 2,190 um, with a band of
+  about 496 um.
 * The SRAMs sit on the block's outer edge with their pin edges facing the
   band, and the partition's logic lies between them and the band.
 * All partition pins are on the band-facing edge, on Metal4. The ``surv_`` and

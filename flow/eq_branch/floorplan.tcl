@@ -41,7 +41,12 @@ set core_x $site_width
 set core_y $row_height
 
 # The band between the north and south partitions holds the top's cells and
-# SRAMs at the same utilization.
+# SRAMs at the same utilization once placement repair, the tree and hold
+# repair have grown the cells. They grew by a factor of 1.43 in run t8
+# (657,165 to 941,830 um2 from placement to global route), and a band sized
+# for the synthesized area (388 um) left the top's global route over
+# capacity at the block's centre.
+set band_growth 1.43
 set top_file build/redonda_eq/netlist_area.txt
 if {![file readable $top_file]} {
   error "$top_file is missing: run the top's synthesis and area step first"
@@ -55,7 +60,7 @@ foreach key {cell_area scan_growth sram_count sram_width sram_height} {
   }
 }
 set top_sram_area [expr {[dict get $top sram_count] * [dict get $top sram_width] * [dict get $top sram_height]}]
-set band_area [expr {([dict get $top cell_area] + [dict get $top scan_growth] + $top_sram_area) / $utilization}]
+set band_area [expr {(([dict get $top cell_area] + [dict get $top scan_growth]) * $band_growth + $top_sram_area) / $utilization}]
 set channel [snap_down 30.0 $site_width]
 
 # OUTLINE
@@ -100,7 +105,8 @@ puts "BAND SIZE"
 puts [format "  top cell area  %10.0f um2 after netlist cleanup" [dict get $top cell_area]]
 puts [format "  scan growth    %10.0f um2" [dict get $top scan_growth]]
 puts [format "  SRAM area      %10.0f um2 (%d x %.2f x %.2f)" $top_sram_area [dict get $top sram_count] [dict get $top sram_width] [dict get $top sram_height]]
-puts [format "  Ab             %10.0f um2 at %.0f%% utilization" $band_area [expr {100 * $utilization}]]
+puts [format "  growth         %10.2f x the cells, from repair and the tree" $band_growth]
+puts [format "  Ab             %10.0f um2 at %.0f%% utilization after growth" $band_area [expr {100 * $utilization}]]
 puts "OUTLINE"
 puts "  W = 2 Wp + c, H = 2 Hp + Ab / W, Hp = Ap / (Wp - [format %.2f [expr {2 * $core_x}]]) + [format %.2f [expr {2 * $core_y}]], W = 2 H"
 puts [format "  c              %10.2f um channel between partitions" $channel]
@@ -109,7 +115,7 @@ puts [format "  Wp             %10.2f um on the site grid" $width]
 puts [format "  Hp             %10.2f um = core %.2f in whole rows + 2 x %.2f" $height $core_height $core_y]
 puts [format "  W              %10.2f um = 2 x %.2f + %.2f" $block_width $width $channel]
 puts [format "  H              %10.2f um = W / 2" $block_height]
-puts [format "  band           %10.2f um = H - 2 Hp, %.1f%% used by the top" $band \
+puts [format "  band           %10.2f um = H - 2 Hp, %.1f%% used by the top after growth" $band \
   [expr {100 * $utilization * $band_area / ($block_width * $band)}]]
 puts [format "  utilization    %10.1f %% of the %.2f x %.2f um core" \
   [expr {100 * ($cell_area + $scan_growth + $sram_area) / ($core_width * $core_height)}] $core_width $core_height]
