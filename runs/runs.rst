@@ -200,16 +200,25 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - 913,383 (cells)
    * - t8
      - redonda_eq (loop at 42%, density 0.50)
-     - clock tree and hold repair, global route
-     - -0.216 (after hold repair; -0.202 placed; -1.020 at global route)
+     - detailed route, stopped in round 8
+     - -0.216 (after hold repair; -0.202 placed; -1.134 at global route)
      - -1.82
      - +0.043
-     - 989 cells over capacity
-     - see record
+     - 951 cells over capacity
+     - 2,390 (round 7)
      - 941,830 (cells)
+   * - p6
+     - eq_branch (floorplan with the band sized for growth, CI trial of 2182224)
+     - global placement, repaired
+     - -0.466
+     - -19.64
+     - n/a
+     - n/a
+     - -
+     - 1,054,432 (design area)
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
 fast, with route 46 min.
 
 Records: placement.rst, outline.rst, top_placement.rst, backend_trial.rst,
-partition_rebuild.rst, top_clock.rst, top_route.rst.
+partition_rebuild.rst, top_clock.rst, top_route.rst, partition_square.rst.

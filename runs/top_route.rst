@@ -78,11 +78,45 @@ repair_design in incremental mode then stopped with::
 
   [ERROR EST-0104] inconsistent parasitics state
 
-With cells over capacity, the route stage now repairs on placement
-parasitics and routes the design globally again (989 cells over capacity,
-setup -1.020 ns and hold -0.126 ns at global route).
+A second attempt repaired on placement parasitics and routed the design
+globally again (989 cells over capacity, setup -1.020 ns and hold -0.126 ns
+at global route), but that second global route left pins without routes
+(EST-0026 on 1,000 pins), and the incremental reroute of repair_antennas
+then ran for over 20 minutes without ending::
 
-A clean global route needs horizontal room at the centre. Two fixes remain
-open: a wider and lower partition (about 2,203 x 834 um gives a 550 um band
-at 2:1), or an adder that sums each side's pair of partitions before the
-sum crosses the centre.
+  #3  grt::GlobalRouter::updateDirtyRoutes(bool) ()
+  #4  grt::GlobalRouter::repairAntennas(odb::dbMTerm*, int, float, bool, bool, int) ()
+
+With cells over capacity, the route stage now goes from the first global
+route to detailed routing, and repair and antenna rounds are left to the
+ECO stage. The detailed router then ran::
+
+  =====  ==========  ===========
+  round  violations  ends (UTC)
+  =====  ==========  ===========
+  0      48,566      19:44
+  1      21,494      20:00
+  2      19,594      20:10
+  3      5,857       20:21
+  4      3,772       20:30
+  5      2,827       20:39
+  6      2,430       20:53
+  7      2,390       21:02
+  =====  ==========  ===========
+
+Every violation of round 5 (2,257 shorts and 564 spacing, on Metal2 to
+Metal5) lay between x = 1,800 and 2,200 um, the column of the global-route
+overflow. Rounds 6 and 7 removed only 40 violations, so the run was
+stopped, and the top has no routed database yet.
+
+A clean global route needs horizontal room at the centre. The band was
+sized for the top's synthesized cells at 52%, while repair and the tree
+grew them by a factor of 1.43. The floorplan now sizes the band for the
+grown cells, which gives a partition of 2,174.88 x 846.72 um and a band of
+496.32 um (29% more horizontal tracks). The other fix, an adder that sums
+each side's pair of partitions before the sum crosses the centre, would be
+an RTL change and was not made.
+
+A preview of flat timing with ideal clocks on the partition of e2 and the
+top of t8 (``make checks-preview``, estimated parasitics) read -0.615 ns of
+setup and +0.084 ns of hold at slow, and 2 port-budget figures over at slow.
