@@ -92,7 +92,7 @@ area-redonda_eq: synth-redonda_eq
 floorplan-redonda_eq: synth-redonda_eq views-eq_branch
 	$(call stage,build/redonda_eq/floorplan.odb,\
 	  $(top_netlist).hash build/eq_branch/views/eq_branch.lef \
-	  flow/redonda_eq/floorplan.tcl $(STAGE_SCRIPTS) constraints/redonda_eq.sdc,\
+	  flow/redonda_eq/floorplan.tcl flow/eq_branch/floorplan.tcl $(STAGE_SCRIPTS) constraints/redonda_eq.sdc,\
 	  $(call orfs,redonda_eq) do-1_synth && \
 	  $(call run_tcl,redonda_eq,flow/redonda_eq/floorplan.tcl))
 

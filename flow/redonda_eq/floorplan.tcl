@@ -40,7 +40,9 @@ if {[llength $partitions] != 4 || [llength $survivor_srams] != 2 || [llength $so
 # as tall as it is wide. The band between the north and south partitions
 # takes the rest of the height. The partition's outline was solved for that,
 # so the band holds the top's cells and SRAMs near 52% utilization, counting
-# the scan flops of the next stage.
+# the scan flops of the next stage and the growth of the cells through repair
+# and the tree. The growth factor is the one the partition's floorplan sized
+# the band with.
 set site [[lindex [[ord::get_db] getLibs] 0] findSite $::env(PLACE_SITE)]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
@@ -57,8 +59,16 @@ set width [expr {2 * $partition_width + $channel}]
 set band [expr {round(($width / 2 - 2 * $partition_height) / $row_height) * $row_height}]
 set height [expr {2 * $partition_height + $band}]
 
+set growth_file flow/eq_branch/floorplan.tcl
+set growth_channel [open $growth_file]
+set found [regexp -line {^set band_growth ([0-9.]+)$} [read $growth_channel] -> band_growth]
+close $growth_channel
+if {!$found} {
+  error "$growth_file sets no band_growth"
+}
 lassign [cell_areas] cell_area flops scan_growth
-set utilization [expr {($cell_area + $scan_growth + $sram_area) / ($width * $band)}]
+set placed_use [expr {($cell_area + $scan_growth + $sram_area) / ($width * $band)}]
+set utilization [expr {(($cell_area + $scan_growth) * $band_growth + $sram_area) / ($width * $band)}]
 
 # The SRAM pairs stand back to back across the band's centreline, with a
 # logic strip of at least 60 um on each pin edge.
@@ -68,7 +78,7 @@ if {$band < $band_for_srams} {
   error [format "the band of %.2f um is lower than the %.2f um that the SRAM pairs need" $band $band_for_srams]
 }
 if {$utilization < 0.45 || $utilization > 0.60} {
-  error [format "the band would be %.1f%% used, too far from 52%%: the partition's outline is stale" [expr {100 * $utilization}]]
+  error [format "the band would be %.1f%% used after growth, too far from 52%%: the partition's outline is stale" [expr {100 * $utilization}]]
 }
 
 puts "BLOCK SIZE"
@@ -81,7 +91,8 @@ puts [format "  width          %10.2f um = 2 x %.2f + %.2f channel" $width $part
 puts [format "  band           %10.2f um = width / 2 - 2 x %.2f, in whole rows" $band $partition_height]
 puts [format "  band by SRAMs  %10.2f um = 2 x (%.2f + %.0f), at least" $band_for_srams $sram_height $strip]
 puts [format "  height         %10.2f um = 2 x %.2f + %.2f, aspect %.4f" $height $partition_height $band [expr {$width / $height}]]
-puts [format "  band use       %10.1f %%" [expr {100 * $utilization}]]
+puts [format "  band use       %10.1f %% at placement, %.1f %% after growth of %.2f" \
+  [expr {100 * $placed_use}] [expr {100 * $utilization}] $band_growth]
 
 # The core sits a site and a row inside the die, so that the cell rails
 # and their vias to TopMetal1 stay inside the outline. The partitions are
