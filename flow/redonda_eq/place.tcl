@@ -105,9 +105,13 @@ foreach stream {1 3} low [list [expr {$band_high - 120.0}] $band_low] {
   seed slice$stream $insts [list [expr {$east - 100.0}] $low $east [expr {$low + 120.0}]]
 }
 
-# The target density is two points above the cells' share of the rows
-# (0.48 at the first placement), so that the loop spreads to about its
-# seeded fill and leaves room for the tree and the hold buffers.
-set density [expr {$cell_area / $row_area + 0.02}]
+# The target density is 0.50. On the band of 388 um it was two points above
+# the cells' share of the rows, so that the loop spread to about its seeded
+# fill and left room for the tree and the hold buffers (run t8). On the band
+# sized for the cells' growth (495 um) the share is 0.35: at 0.37 the placer
+# spread the ACS so far that its compare paths missed by 0.735 ns at
+# placement and 1.12 ns after the tree (run topx), with no global-route
+# overflow, while 0.50 placed at -0.037 ns (run topz).
+set density 0.50
 puts [format "placement: top target density %.2f" $density]
 global_placement -skip_initial_place -routability_driven {*}$timing_driven -density $density -overflow 0.1
