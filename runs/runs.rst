@@ -216,6 +216,33 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - n/a
      - -
      - 1,054,432 (design area)
+   * - e3
+     - eq_branch (p6's floorplan, 8 threads; placed -0.466, TNS -19.64)
+     - ECO, routed again, GDS and views
+     - -0.498
+     - -14.11
+     - +0.033
+     - 0
+     - 0
+     - 927,451 (cells at global route)
+   * - topx
+     - redonda_eq probe (e3's placed abstract, density 0.37)
+     - clock tree, hold repair, global route
+     - -1.120 (after hold repair; -0.735 placed)
+     - -89.87
+     - +0.048
+     - 0
+     - -
+     - 966,489 (cells at global route)
+   * - topz
+     - redonda_eq probe (e3's placed abstract, density 0.50)
+     - global placement, repaired
+     - -0.037
+     - -0.615
+     - n/a
+     - n/a
+     - -
+     - n/a
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
 fast, with route 46 min.

@@ -84,7 +84,12 @@ proc level_tree {} {
 # partitions' registers, whose arrival is the partition clk pin's plus the
 # insertion delay that the partition's view gives. A chain of buffers goes
 # ahead of whichever side arrives early.
-proc delay_chain {net loads name count {master sg13g2_buf_2}} {
+# A chain stands at the net's driver, or with "loads" at the centre of its
+# loads, so that the wire from the driver stays on the driver's strength. On
+# run topz, leaf chains of sg13g2_buf_2 at the driver drove clock wires of
+# 1.2 to 1.4 mm at 0.25 ns a stage instead of 0.10, and their sinks ended
+# 0.2 to 0.3 ns after the latest sink that the balance aimed at.
+proc delay_chain {net loads name count {master sg13g2_buf_2} {at driver}} {
   set block [ord::get_db_block]
   set driver ""
   foreach term [$net getITerms] {
@@ -92,7 +97,17 @@ proc delay_chain {net loads name count {master sg13g2_buf_2}} {
       set driver $term
     }
   }
-  if {$driver eq ""} {
+  if {$at eq "loads"} {
+    set xs {}
+    set ys {}
+    foreach term $loads {
+      lassign [$term getAvgXY] ok load_x load_y
+      lappend xs $load_x
+      lappend ys $load_y
+    }
+    set x [expr {round([mean $xs])}]
+    set y [expr {round([mean $ys])}]
+  } elseif {$driver eq ""} {
     lassign [[[ord::get_db_block] findBTerm clk] getFirstPinLocation] ok x y
   } else {
     lassign [$driver getAvgXY] ok x y
@@ -245,12 +260,17 @@ proc strengthen_tree {} {
 
 # LEAF BALANCE
 # Each leaf net whose sinks arrive on average more than a window before the
-# latest sink gets a chain of sg13g2_buf_2, sized from that mean. On a net
-# that feeds only sinks the chain goes ahead of the net's driver. On a net
-# that also feeds further tree buffers it drives the net's sinks alone,
-# since a chain ahead of the driver would delay the leaves below it twice.
-# The delay of a stage is measured again after each round, and a round that
-# makes the latest sink more than 0.15 ns later stops the balance.
+# latest sink gets a chain of sg13g2_buf_2, sized from that mean. A chain
+# delays the whole leaf, so it is cut short where the leaf's own latest sink
+# would pass the latest sink of the tree: on run topx (the band of 495 um)
+# chains sized from the mean alone moved the latest sink from 3.93 to
+# 4.34 ns in two rounds and left 0.74 ns of skew. On a net that feeds only
+# sinks the chain goes ahead of the net's driver. On a net that also feeds
+# further tree buffers or a clock gate it drives the net's sinks alone, since
+# a chain ahead of the driver would delay the leaves below it twice (on run
+# topz, a gate's branch behind such a chain ended 0.6 ns after the rest). The delay of a stage
+# is measured again after each round, and a round that makes the latest sink
+# more than 0.15 ns later stops the balance.
 proc balance_leaf_nets {window rounds} {
   set block [ord::get_db_block]
   set stage_delay 0.115
@@ -275,22 +295,25 @@ proc balance_leaf_nets {window rounds} {
     set moved {}
     dict for {name times} $leaves {
       set count [expr {round(($target - [mean $times]) / $stage_delay)}]
+      set room [expr {int(floor(($latest - [tcl::mathfunc::max {*}$times]) / $stage_delay))}]
+      set count [expr {min($count, $room)}]
       if {[mean $times] >= $latest - $window || $count < 1} continue
       set net [$block findNet $name]
       if {$net eq "NULL"} continue
       set input ""
-      set feeds_tree 0
+      set loads 0
       foreach term [$net getITerms] {
         if {[$term isOutputSignal]} {
           set input [[$term getInst] findITerm A]
-        } elseif {[[$term getMTerm] getName] eq "A"} {
-          set feeds_tree 1
+        } else {
+          incr loads
         }
       }
+      set feeds_tree [expr {$loads > [llength [dict get $sinks $name]]}]
       if {!$feeds_tree && $input ne "" && $input ne "NULL"} {
-        delay_chain [$input getNet] [list $input] leaf_delay_${round}_$chains $count
+        delay_chain [$input getNet] [list $input] leaf_delay_${round}_$chains $count sg13g2_buf_2 loads
       } else {
-        delay_chain $net [dict get $sinks $name] leaf_delay_${round}_$chains $count
+        delay_chain $net [dict get $sinks $name] leaf_delay_${round}_$chains $count sg13g2_buf_2 loads
       }
       dict set moved [list $round $chains] [list [dict get $sinks $name] [mean $times] $count]
       incr chains
@@ -313,6 +336,74 @@ proc balance_leaf_nets {window rounds} {
   }
 }
 
+# LEAF TRIM
+# A chain's stages can cost more than the mean that sized it, where its first
+# stage takes a slow edge off a long wire: on run t9 a detector leaf of two
+# flops ended at 4.49 ns against a latest sink of 4.10 ns before the chains,
+# and at 4.30 ns after leaf sizing, which alone made 0.43 ns of skew. Each
+# leaf whose latest sink ends more than a window after the earliest sink
+# loses one stage of the chain above it, nearest its loads, in each of a few
+# rounds, and the arrivals are measured again after each round.
+proc leaf_chain_stage {net} {
+  for {set depth 0} {$depth < 2} {incr depth} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match leaf_delay_* [$driver getName]]} {
+      return $driver
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc trim_leaf_chains {window rounds} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set leaves {}
+    set all {}
+    dict for {pin corners} [sink_arrivals] {
+      dict lappend leaves [get_full_name [$pin net]] [dict get $corners slow]
+      lappend all [dict get $corners slow]
+    }
+    set limit [expr {[tcl::mathfunc::min {*}$all] + $window}]
+    set removed 0
+    dict for {name times} $leaves {
+      if {[tcl::mathfunc::max {*}$times] <= $limit} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} continue
+      set stage [leaf_chain_stage $net]
+      if {$stage eq ""} continue
+      set input [[$stage findITerm A] getNet]
+      set output [[$stage findITerm X] getNet]
+      set loads [lsearch -all -inline -not -exact [$output getITerms] [$stage findITerm X]]
+      odb::dbInst_destroy $stage
+      foreach term $loads {
+        $term disconnect
+        $term connect $input
+      }
+      odb::dbNet_destroy $output
+      incr removed
+    }
+    puts [format "leaf trim: round %d, latest sink %.3f ns against a limit of %.3f ns, %d chain stages removed" \
+      $round [tcl::mathfunc::max {*}$all] $limit $removed]
+    if {!$removed} break
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
 # SRAM CLOCK OFFSET
 # An SRAM more than 0.2 ns before the flops' mean gets a chain of its own,
 # aimed at 0.05 ns before the mean.
@@ -325,7 +416,7 @@ proc balance_srams {} {
     if {$early < 0.15} continue
     set term [[sta::sta_to_db_inst [$pin instance]] findITerm A_CLK]
     set stages [expr {max(1, round($early / 0.11))}]
-    delay_chain [$term getNet] [list $term] sram_delay_$count $stages
+    delay_chain [$term getNet] [list $term] sram_delay_$count $stages sg13g2_buf_2 loads
     puts [format "sram balance: %s %.3f ns early, %d stages" [get_full_name $pin] [expr {$early + 0.05}] $stages]
     incr count
   }
@@ -341,6 +432,7 @@ proc balance_levels {} {
   report_gate_groups
   strengthen_tree
   balance_leaf_nets 0.30 3
+  trim_leaf_chains 0.30 3
   balance_srams
   report_gate_groups
   # The top's chain starts at the clk pin and drives the long wire to the
