@@ -35,4 +35,9 @@ foreach inst [macros] {
 global_connect
 detailed_placement
 check_placement
+# The diodes are made through the database, which leaves the parasitic
+# estimate out of step: without a new estimate, repair_design after the
+# global route stopped with EST-0104 (run t9; the same database passed with
+# the estimate, and with the diodes placed in an earlier session).
+estimate_parasitics -placement
 puts "partition pins: $diodes diodes placed"
