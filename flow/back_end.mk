@@ -65,11 +65,23 @@ define back_end_eco
 	  $(call back_end_tcl,$(1),flow/eco.tcl))
 endef
 
+# DRC ECO
+# A level that lists nets in flow/LEVEL/drc_eco.tcl has them routed again on
+# the ECO stage's database, and is finished from that.
+drc_eco_list = $(wildcard flow/$(1)/drc_eco.tcl)
+final_source = $(if $(drc_eco_list),build/$(1)/drc_eco.odb.hash,build/$(1)/eco.odb.hash)
+# $(call back_end_drc_eco,LEVEL)
+define back_end_drc_eco
+	$(if $(drc_eco_list),$(call stage,build/$(1)/drc_eco.odb,\
+	  build/$(1)/eco.odb.hash flow/drc_eco.tcl $(drc_eco_list) $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
+	  $(call back_end_tcl,$(1),flow/drc_eco.tcl)),@true)
+endef
+
 # FINAL DATABASE, NETLIST, REPORTS AND GDS
 # $(call back_end_final,LEVEL)
 define back_end_final
 	$(call stage,build/$(1)/final.odb,\
-	  build/$(1)/eco.odb.hash flow/finish.tcl $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
+	  $(final_source) flow/finish.tcl $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
 	  $(call back_end_tcl,$(1),flow/finish.tcl))
 	$(call stage,build/$(1)/final.gds,\
 	  build/$(1)/final.odb.hash flow/back_end.mk flow/check_gds.py $(back_end_gds_$(1)),\
@@ -86,6 +98,7 @@ eco-eq_branch: route-eq_branch
 	$(call back_end_eco,eq_branch)
 
 final-eq_branch: eco-eq_branch
+	$(call back_end_drc_eco,eq_branch)
 	$(call back_end_final,eq_branch)
 
 # VIEWS
@@ -115,6 +128,7 @@ eco-redonda_eq: route-redonda_eq
 	$(call back_end_eco,redonda_eq)
 
 final-redonda_eq: eco-redonda_eq final-eq_branch
+	$(call back_end_drc_eco,redonda_eq)
 	$(call back_end_final,redonda_eq)
 
 views-redonda_eq: final-redonda_eq

@@ -1,7 +1,12 @@
 source flow/util.tcl
 source flow/back_end.tcl
 
-read_back_end eco
+# A level with a DRC ECO list is finished from that stage's database.
+if {[file exists flow/$::env(DESIGN_NAME)/drc_eco.tcl]} {
+  read_back_end drc_eco
+} else {
+  read_back_end eco
+}
 set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
