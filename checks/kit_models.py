@@ -45,6 +45,25 @@ def write_models(folder):
     text = re.sub(r"wire\s+(delayed_\w+(?:\s*,\s*delayed_\w+)*)\s*;", assign, text)
     if rewired == 0:
         fail(f"{CELLS}: no delayed_ wires found, so the model rewrite no longer fits the kit")
+
+    # Without delays, a clock that passes more buffers reaches its flop in a
+    # later delta cycle, after the flop before it in the chain has already
+    # changed, and the bit is lost. The top's tree has leaf delay chains of
+    # many buffers, and its four chains lost about half their bits that way.
+    # The outputs of flops and latches change 1 ns after their clock, well
+    # inside the bench's half period; the clock gates keep zero delay, since
+    # they are part of the tree.
+    delayed = 0
+
+    def output_delay(match):
+        nonlocal delayed
+        body, count = re.subn(r"\b(buf|not)\s*\(\s*(Q|Q_N)\s*,", r"\1 #1 (\2,", match.group(0))
+        delayed += count
+        return body
+
+    text = re.sub(r"^module sg13g2_(?:s?df\w+|dl[hl]\w+)\b.*?^endmodule", output_delay, text, flags=re.S | re.M)
+    if delayed == 0:
+        fail(f"{CELLS}: no flop or latch output found, so the model rewrite no longer fits the kit")
     cells = os.path.join(folder, "cells.v")
     with open(cells, "w") as out:
         out.write(text)

@@ -44,6 +44,10 @@ class Spef:
             return self.names[index] + (":" + rest if rest else "")
         return token
 
+    @staticmethod
+    def on_net(net, node):
+        return split_node(node)[0] == net.name or any(node == pin for _, pin, _ in net.conn)
+
     def read(self):
         try:
             lines = open(self.path).read().splitlines()
@@ -110,7 +114,11 @@ class Spef:
                         net.caps.append((self.resolve(words[1]), float(words[2]) * self.scale["C"]))
                     elif part == "*CAP" and len(words) == 4:
                         # Coupling is taken to ground on this net's side, as the timer does without crosstalk.
-                        net.caps.append((self.resolve(words[1]), float(words[3]) * self.scale["C"]))
+                        # The extractor writes either node first, so the one on this net is kept: a node of
+                        # this net, or a pin in its *CONN.
+                        first, second = self.resolve(words[1]), self.resolve(words[2])
+                        node = second if not self.on_net(net, first) and self.on_net(net, second) else first
+                        net.caps.append((node, float(words[3]) * self.scale["C"]))
                     elif part == "*RES" and len(words) == 4:
                         net.res.append((self.resolve(words[1]), self.resolve(words[2]), float(words[3]) * self.scale["R"]))
                     else:

@@ -15,19 +15,19 @@ checks: check-flat-timing check-clock-tree check-clock-arrival check-port-budget
 
 check-flat-timing:
 	@status=0; for mode in func scan_shift; do for corner in $(CHECK_CORNERS); do \
-	  $(call check_sta,flat_timing,$$mode,$$corner) || status=1; done; done; exit $$status
+	  $(call check_sta,flat_timing,$${mode},$${corner}) || status=1; done; done; exit $$status
 
 check-clock-tree:
 	@status=0; for corner in $(CHECK_CORNERS); do \
-	  $(call check_sta,clock_tree,func,$$corner) || status=1; done; exit $$status
+	  $(call check_sta,clock_tree,func,$${corner}) || status=1; done; exit $$status
 
 check-clock-arrival:
 	@status=0; for corner in $(CHECK_CORNERS); do \
-	  $(call check_sta,clock_arrival,func,$$corner) || status=1; done; exit $$status
+	  $(call check_sta,clock_arrival,func,$${corner}) || status=1; done; exit $$status
 
 check-port-budgets:
 	@status=0; for corner in $(CHECK_CORNERS); do \
-	  $(call check_sta,port_budgets,func,$$corner) || status=1; done; exit $$status
+	  $(call check_sta,port_budgets,func,$${corner}) || status=1; done; exit $$status
 
 # Hold buffers are counted by name and against the database after clock tree
 # synthesis, before hold repair.
