@@ -147,6 +147,15 @@ ci-layout:
 clean:
 	rm -rf build/eq_branch build/redonda_eq
 
+# PICTURES
+# The routed pictures in runs/ are written from each level's final database
+# and reduced to 64 colours with ImageMagick, so that they stay small.
+.PHONY: pictures
+pictures: views-eq_branch views-redonda_eq
+	for level in eq_branch redonda_eq; do \
+	  $(call run_tcl,$$level,flow/routed_picture.tcl) && \
+	  convert runs/$${level}_routed.png -colors 64 PNG8:runs/$${level}_routed.png || exit 1; done
+
 -include flow/back_end.mk
 -include flow/checks.mk
 
