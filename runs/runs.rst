@@ -243,9 +243,64 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - n/a
      - -
      - n/a
+   * - s5
+     - eq_branch (sign-off run on e3, recorded)
+     - ``signoff run --record``, FAIL
+     - -0.766
+     - -48.54
+     - +0.046
+     - n/a
+     - 1 (M2.b); LVS passes
+     - 936,030 (cells)
+   * - e4
+     - eq_branch (e3 with the DRC ECO stage, 4 threads)
+     - DRC ECO, final, GDS and views (views equal to e3's)
+     - -0.498
+     - -14.11
+     - +0.033
+     - 0
+     - 0
+     - 936,029 (cells)
+   * - s6
+     - eq_branch (sign-off run on e4, recorded)
+     - ``signoff run --record``, OPEN (size, setup)
+     - -0.766
+     - -48.54
+     - +0.046
+     - n/a
+     - 0 (DRC and LVS pass)
+     - 936,029 (cells)
+   * - t9
+     - redonda_eq (density 0.50, chains capped and at their loads, 7 threads)
+     - global route, stopped on EST-0104
+     - -0.171 (after hold repair; -0.089 placed; -0.827 at global route)
+     - -1.64
+     - +0.026
+     - 0
+     - -
+     - 933,480 (cells at global route)
+   * - t10
+     - redonda_eq (t9 with the leaf trim, 8 threads)
+     - ECO, final, GDS and views
+     - -0.331 (final; -0.171 after hold repair; -1.140 before the ECO)
+     - -21.36
+     - -0.029
+     - 0
+     - 0
+     - 948,975 (cells)
+   * - s7
+     - redonda_eq (sign-off run on t10 and e4's views)
+     - ``signoff run``, FAIL (see record)
+     - -0.727
+     - -179.4
+     - -0.023
+     - n/a
+     - see record
+     - n/a
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
 fast, with route 46 min.
 
 Records: placement.rst, outline.rst, top_placement.rst, backend_trial.rst,
-partition_rebuild.rst, top_clock.rst, top_route.rst, partition_square.rst.
+partition_rebuild.rst, top_clock.rst, top_route.rst, partition_square.rst,
+top_grown_band.rst.

@@ -9,86 +9,96 @@ GMSK or 8-state 8PSK trellis with per-survivor decision feedback on the summed
 metrics, and streams soft values to the channel decoder. It is built in IHP
 SG13G2 for 140 MHz and carries 12 SRAMs.
 
-![placed block](runs/redonda_eq_placed.png)
+![routed block](runs/redonda_eq_routed.png)
 
 ## Targets
 
 Every figure names the run that made it; the runs are described in
-`runs/runs.rst`. Nothing is signed off. The partition's sign-off run s4
-is OPEN on its cell count and setup slack alone, and the top has not had a
-sign-off run.
+`runs/runs.rst` and the last ones in `runs/top_grown_band.rst`. Nothing is
+signed off. The partition's sign-off run s6 is OPEN on its cell count and
+setup slack alone (DRC and LVS pass). The top's sign-off run s7 fails on
+setup, hold, clock slew and one SRAM input slew; its DRC and LVS had not
+finished when this README was written.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| 8PSK burst | 1,900 cycles | 1,798 | bench workload, RTL freeze |
-| GMSK burst | 800 cycles | 650 | bench workload, RTL freeze |
-| bench, gate simulation, mutants, coverage, partition | sign-off limits | pass | s4 |
-| mutants and coverage, top | sign-off limits | pass | CI trial of 3fd3d12 |
-| cells, partition | 45,000 logic cells (1.5 x 30,000) | 55,906, **open** | s4 |
-| cells, top | 42,000 logic cells (1.5 x 28,000) | passes (39,989 in all) | size check, RTL of commit 38c9e7c |
-| outline | 2:1 | 4,253.76 x 2,128.14 um (1.9988) in t6 and t8; the floorplan of this commit derives 4,379.52 x 2,189.76 um (2.0), top not yet placed | t6, t8, floorplan stage |
-| partition outline | 52% starting utilization | 2,111.52 x 870.03 um, 51.8% in p5; 2,174.88 x 846.72 um, 51.9% from the floorplan of this commit | p5, floorplan stage |
-| channel between partitions | 30 um | 29.76 um | t6, t8 |
-| placed setup, slow, partition | about -0.36 ns | -0.466 ns on the floorplan of this commit, **open** (-0.569 ns in p5, -0.248 ns in p4 before the last RTL change) | p6 |
-| placed setup, slow, top | about -0.36 ns | -0.202 ns | t8 |
-| setup, slow, extracted, partition | 0 ns | -0.704 ns, **open** | s4 |
-| hold, all corners and modes, partition | 0 ns | met (+0.041 ns) | s4 |
-| equivalence, RTL comparison, structure, crossings, partition | clean | pass | s4 |
-| electrical, clocks, sdc, routing, antennas, grid, IR drop, DRC, LVS, partition | sign-off limits | pass | s4 |
-| skew in the partition tree | 0.35 ns | 0.374 ns, **open** | e2 |
-| skew in the top tree, placed | 0.35 ns | 0.364 ns, **open** | t8 |
-| hold buffers, partition | 8% of standard-cell area | 0.48% (275 cells named hold) | `checks/hold_area.py` on e2 |
-| hold buffers, top | 8% of standard-cell area | 1.81% after the tree | t8 |
-| no control output unknown after reset | none unknown | pass | `make check-reset-x` on the synthesized netlists of 3fd3d12 |
-| top global route | no overflow | 951 cells over capacity, **open** | t8 |
-| top detailed route | no violations | 2,390 after round 7, not converging, stopped, **open** | t8 |
-| flat timing, flat insertion and skew, clock-arrival table, port budgets in four placements, scan shift | limits of the specification | not run: no routed top from sign-off | none |
-
-A preview of flat timing with ideal clocks (`make checks-preview` on the
-partition of e2 and the top of t8, estimated parasitics) read -0.615 ns of
-setup and +0.084 ns of hold at slow. It signs off nothing.
+| 8PSK burst | 1,900 cycles | 1,798 | bench workload, s6, s7 |
+| GMSK burst | 800 cycles | 650 | bench workload, s6, s7 |
+| bench, gate simulation, mutants, coverage, partition | sign-off limits | pass | s6 |
+| bench, gate simulation, mutants, coverage, top | sign-off limits | pass | s7 |
+| cells, partition | 45,000 logic cells (1.5 x 30,000) | 55,906, **open** | s6 |
+| cells, top | sign-off limit | pass | s7 |
+| outline | 2:1 | 4,379.52 x 2,188.62 um (2.0010), routed | t10 |
+| partition outline | 52% starting utilization | 2,174.88 x 846.72 um, 51.9% | e4, `make check-floorplan-budget` |
+| channel between partitions | 30 um | 29.76 um | t10, `make check-floorplan-budget` |
+| placed setup, slow, partition | about -0.36 ns | -0.466 ns, **open** | e3 (as p6) |
+| placed setup, slow, top | about -0.36 ns | -0.089 ns | t9, t10 |
+| setup, slow, extracted, partition | 0 ns | -0.766 ns, **open** | s6 |
+| hold, all corners and modes, partition | 0 ns | met (+0.046 ns) | s6 |
+| setup, slow, extracted, top | 0 ns | -0.727 ns (864 endpoints), **open** | s7 |
+| hold, fast, extracted, top | 0 ns | -0.023 ns (4 endpoints), **open** | s7 |
+| clock slew, top | 150 ps at typical | 240 ps on 43 of 4,929 pins, **open** | s7 |
+| SRAM input slew, top | the pin's limit | A_MEN of one survivor SRAM 0.613 ns against 0.595, **open** | s7 |
+| equivalence, structure, crossings, constraints, grid, IR drop, power, routing, both levels | clean | pass | s6, s7 |
+| DRC and LVS, partition | clean | pass | s6 |
+| DRC and LVS, top | clean | not finished at this README | s7 |
+| global and detailed route, top | no overflow, no violations | 0 cells over capacity, 0 violations, 0 antenna nets | t10 |
+| skew in the partition tree | 0.35 ns | 0.393 ns, **open** | e4 |
+| skew in the top tree | 0.35 ns | 0.309 ns on estimated wires after hold repair; 0.835 ns at slow on extracted wires, **open** | t10 |
+| hold buffers | 8% of standard-cell area | partition 0.61%, top 0.03% named hold (2.66% of all cells added since the tree) | `make check-hold-area` on e4 and t10 |
+| flat timing, both modes, slow and fast | 0 ns | setup -0.757 ns at slow; hold -0.125 ns at slow and -0.076 ns at fast, **open** | `make check-flat-timing` on s6 and s7 |
+| flat clock tree, slow | insertion 5.1 ns, skew 0.70 ns | 4.322 ns; skew 1.253 ns, **open** (partitions' registers 0.6 ns after the top's) | `make check-clock-tree` on s6 and s7 |
+| flat clock tree, fast | insertion 5.1 ns, skew 0.70 ns | 1.903 ns, 0.476 ns | `make check-clock-tree` on s6 and s7 |
+| clock-arrival table | written at both corners | written | `make check-clock-arrival` on s6 and s7 |
+| partition port budgets in four placements | budgets of the specification | fast passes; 37 figures over at slow, **open** | `make check-port-budgets` on s6 and s7 |
+| scan shift through all 20 chains | every bit | pass (1,361 shift cycles) | `make check-scan-shift` on s6 and s7 |
+| no control output unknown after reset | none unknown | pass | `make check-reset-x` on the synthesized netlists |
 
 ## Status
 
 The RTL of both levels is full size with `METRIC_UNITS` = 8, and the bench
-passes all ten runs bit-exactly against the reference model.
+passes all its runs bit-exactly against the reference model.
 
 **RTL freeze** is declared at commit eae72aa, the last RTL change. From
 there on an RTL change needs a reason from a report, a review or a failing
 test, recorded in its commit.
 
 `make` builds both levels through placement. `make views-eq_branch` takes
-the partition through the clock tree, routing, the ECO stage, GDS and its
-views, and `make signoff` builds both levels to GDS and runs the sign-off
-command and the own checks. CI (`make ci`) runs the model tests, the bench,
+the partition through the clock tree, routing, the ECO stage, the DRC ECO
+stage, GDS and its views; `make views-redonda_eq` does the same for the top
+on the partition's views. `make signoff` builds both levels to GDS and runs
+the sign-off command and the own checks, and `make pictures` writes the
+routed pictures in `runs/`. CI (`make ci`) runs the model tests, the bench,
 mutants and coverage at both levels, the partition through placement with
 its floorplan and scan check, and `signoff --early` on both levels.
+
+Both levels are routed on the band sized for the top's growth: the
+partition (e4) with 0 router violations and 0 antenna nets, DRC and LVS
+clean in sign-off; the top (t10) with 0 global-route cells over capacity,
+0 router violations and 0 antenna nets, GDS and views written.
 
 Open, as of the commit that carries this README:
 
 - The partition has 55,906 logic cells against the 45,000 that the planned
   30,000 allow. Eight metric units are the fewest that keep the 8-cycle loop,
   so the planned size needs correcting (listed in `signoff/pending`).
-- The partition misses setup by 0.704 ns at slow in sign-off (s4). The
-  square of two 11-bit magnitudes and their sum in one cycle is the
-  limiting path. Mapped alone, that logic takes 4.8 ns at slow, so about
-  2 ns of the path are wires, fanout buffers and the scan flops.
-- In t8 the top's band was 388 um high, fixed by the 2:1 outline and the
-  partition's size, and only Metal3 and Metal5 run horizontally in it. Its
-  global route kept 951 cells over capacity at the block's centre, where
-  the adder's inputs from the west and east partitions cross
-  (`runs/top_route.rst`), and the detailed router stalled at about 2,400
-  violations in that column. The band was sized for the top's synthesized
-  area at 52%, and repair and the tree grow that area by 43%. The
-  floorplan now sizes the band for the grown area (496 um, with a partition
-  of 2,174.88 x 846.72 um). Every stage from the partition's floorplan on
-  must be rebuilt on it. Only the partition's placement (p6) has run on
-  it, and the other figures in this table come from the previous
-  floorplan.
-- The top has no routed database, GDS, views or sign-off run yet, so the
-  own checks that need a routed top (flat timing, clock tree, clock
-  arrival, port budgets, scan shift, floorplan budget) have not run. They
-  are listed in `signoff/pending`.
+- The partition misses setup by 0.766 ns at slow in sign-off (s6). The
+  limiting paths run from `decision_q` through strings of sg13g2_buf_1
+  fanout buffers, about 0.6 ns each, into the square of two 11-bit
+  magnitudes. Its placed slack (-0.466 ns) misses the aim of about
+  -0.36 ns.
+- The top misses setup by 0.727 ns and hold by 0.023 ns in sign-off (s7).
+  Its tree balanced to 0.309 ns on estimated wires spreads over 0.835 ns
+  at slow once extracted, since the leaf delay chains are cells and the
+  trunk is wire; the worst setup path in the ACS has 0.41 ns of it. 43 clock
+  pins slew over 150 ps at the typical corner, behind the chains of
+  sg13g2_buf_2, and one survivor SRAM's A_MEN slews 0.613 ns against
+  0.595 ns.
+- The top's DRC and LVS in sign-off had not finished at this README.
+- Flat timing misses setup (-0.757 ns) and hold (-0.125 ns at slow,
+  -0.076 ns at fast), the flat tree spreads over 1.253 ns at slow, and 37
+  port-budget figures are over at slow. All share the top tree's cause
+  above. They are listed in `signoff/pending` with their figures.
 
 ## Tools
 
