@@ -220,3 +220,19 @@ reset, four-state       0 unknown control outputs after reset                  P
 The flat failures share one cause: the top's tree, balanced on placement
 estimates, came out 0.6 ns early against the partitions once extracted, and
 its leaves spread over 0.8 ns.
+
+Top DRC in run s7
+-----------------
+
+LVS passed (1,074 s). DRC was still running at this record; of the decks
+that had finished, back and wells reported::
+
+  M2.b   1,296  edge pairs 0.05 um apart at y = 1,092.395 to 1,092.445 um
+  NW.b1    260  N-well gaps 1.66 um wide, y = 1,019.08 to 1,165.76 um
+                both along x = 3,386 to 4,279 um
+
+The survivor and soft-output SRAM pairs stand back to back on the band's
+centreline (y = 1,092.42 um, FS above R0), so the two SRAMs' Metal2 edge
+shapes and N-wells meet there. The top's floorplan needs a gap between the
+SRAMs of each pair; the decks front, extra1, extra2, extra3 and extra5 had
+finished clean.

@@ -17,8 +17,8 @@ Every figure names the run that made it; the runs are described in
 `runs/runs.rst` and the last ones in `runs/top_grown_band.rst`. Nothing is
 signed off. The partition's sign-off run s6 is OPEN on its cell count and
 setup slack alone (DRC and LVS pass). The top's sign-off run s7 fails on
-setup, hold, clock slew and one SRAM input slew; its DRC and LVS had not
-finished when this README was written.
+setup, hold, clock slew, one SRAM input slew and, in the decks finished so
+far, DRC where the SRAM pairs abut; its LVS passes.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -41,7 +41,8 @@ finished when this README was written.
 | SRAM input slew, top | the pin's limit | A_MEN of one survivor SRAM 0.613 ns against 0.595, **open** | s7 |
 | equivalence, structure, crossings, constraints, grid, IR drop, power, routing, both levels | clean | pass | s6, s7 |
 | DRC and LVS, partition | clean | pass | s6 |
-| DRC and LVS, top | clean | not finished at this README | s7 |
+| LVS, top | clean | pass | s7 |
+| DRC, top | clean | not finished at this README; finished decks report 1,296 M2.b and 260 NW.b1 where the SRAM pairs abut, **open** | s7 |
 | global and detailed route, top | no overflow, no violations | 0 cells over capacity, 0 violations, 0 antenna nets | t10 |
 | skew in the partition tree | 0.35 ns | 0.393 ns, **open** | e4 |
 | skew in the top tree | 0.35 ns | 0.309 ns on estimated wires after hold repair; 0.835 ns at slow on extracted wires, **open** | t10 |
@@ -94,7 +95,12 @@ Open, as of the commit that carries this README:
   pins slew over 150 ps at the typical corner, behind the chains of
   sg13g2_buf_2, and one survivor SRAM's A_MEN slews 0.613 ns against
   0.595 ns.
-- The top's DRC and LVS in sign-off had not finished at this README.
+- The top's LVS passes (s7). Its DRC had not finished at this README, but
+  the decks that had finished report 1,296 M2.b and 260 NW.b1 violations
+  along the band's centreline, where each pair of survivor and soft-output
+  SRAMs stands back to back with no gap: Metal2 shapes of the two SRAMs lie
+  0.05 um apart and their N-wells 1.66 um apart. The top's floorplan needs
+  a gap between the SRAMs of each pair.
 - Flat timing misses setup (-0.757 ns) and hold (-0.125 ns at slow,
   -0.076 ns at fast), the flat tree spreads over 1.253 ns at slow, and 37
   port-budget figures are over at slow. All share the top tree's cause
