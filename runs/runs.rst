@@ -295,7 +295,7 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - -179.4
      - -0.023
      - n/a
-     - see record
+     - 1,296 M2.b and 260 NW.b1 in the decks finished; LVS passes
      - n/a
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
