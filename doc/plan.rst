@@ -401,7 +401,9 @@ the south, and the top's logic and SRAMs fill the central band.
 * The partitions sit flush with the block's outer edges. The channel between
   the two north partitions, and between the two south ones, is 30 um at most.
 * The survivor SRAMs sit back to back just east of the ACS, and the
-  soft-output SRAMs back to back near the east edge.
+  soft-output SRAMs back to back near the east edge, the two SRAMs of each
+  pair two rows (7.56 um) apart across the band's centreline: abutted, their
+  edge shapes break Metal2 spacing and their N-wells stand 1.66 um apart.
 
 Power grid
 ----------

@@ -11,6 +11,9 @@ UTILIZATION_TOLERANCE = 0.02
 CHANNEL_LIMIT = 30.0
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.02
+# The SRAMs of each top pair stand two rows (2 x 3.78 um) apart: abutted,
+# their edge shapes broke Metal2 spacing and their N-wells stood too close.
+SRAM_PAIR_GAP = 7.56
 CHAIN_COUNT = 4
 CHAIN_BITS = {"eq_branch": [0, 1, 2, 3], "redonda_eq": [16, 17, 18, 19]}
 FIRST_STAGE = re.compile(r"reset_sync/stage\\\[0\\\]")
@@ -379,8 +382,10 @@ def check_top(block):
         upper, lower = pair
         expect(orient(upper) == "MX" and orient(lower) == "R0",
                f"{name} SRAMs back to back, pins facing the strips ({orient(upper)} above, {orient(lower)} below)")
-        expect(upper.getBBox().yMin() == lower.getBBox().yMax(), f"{name} SRAMs touch back to back")
-        expect(abs(upper.getBBox().yMin() - centreline) <= block.getDbUnitsPerMicron() * 4,
+        gap = microns(block, upper.getBBox().yMin() - lower.getBBox().yMax())
+        expect(abs(gap - SRAM_PAIR_GAP) < 0.005, f"{name} SRAMs {gap:.2f} um apart back to back ({SRAM_PAIR_GAP})")
+        middle = (upper.getBBox().yMin() + lower.getBBox().yMax()) / 2
+        expect(abs(middle - centreline) <= block.getDbUnitsPerMicron() * 4,
                f"{name} SRAMs straddle the band's centreline")
     survivor = [inst for inst in srams if "survivor" in inst.getName()]
     soft = [inst for inst in srams if "soft" in inst.getName()]

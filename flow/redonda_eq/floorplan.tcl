@@ -70,10 +70,13 @@ lassign [cell_areas] cell_area flops scan_growth
 set placed_use [expr {($cell_area + $scan_growth + $sram_area) / ($width * $band)}]
 set utilization [expr {(($cell_area + $scan_growth) * $band_growth + $sram_area) / ($width * $band)}]
 
-# The SRAM pairs stand back to back across the band's centreline, with a
-# logic strip of at least 60 um on each pin edge.
+# The SRAM pairs stand back to back across the band's centreline, two rows
+# apart, with a logic strip of at least 60 um on each pin edge. Abutted, the
+# two SRAMs' edge shapes broke Metal2 spacing (M2.b, 0.05 um) and their
+# N-wells stood 1.66 um apart (NW.b1) along the whole pair (run s7).
 set strip 60.0
-set band_for_srams [snap_up [expr {2 * ($sram_height + $strip)}] $row_height]
+set pair_gap [expr {2 * $row_height}]
+set band_for_srams [snap_up [expr {2 * ($sram_height + $strip) + $pair_gap}] $row_height]
 if {$band < $band_for_srams} {
   error [format "the band of %.2f um is lower than the %.2f um that the SRAM pairs need" $band $band_for_srams]
 }
@@ -89,7 +92,7 @@ puts [format "  SRAM area      %10.0f um2 (4 x %.2f x %.2f)" $sram_area $sram_wi
 puts [format "  partition      %10.2f x %.2f um" $partition_width $partition_height]
 puts [format "  width          %10.2f um = 2 x %.2f + %.2f channel" $width $partition_width $channel]
 puts [format "  band           %10.2f um = width / 2 - 2 x %.2f, in whole rows" $band $partition_height]
-puts [format "  band by SRAMs  %10.2f um = 2 x (%.2f + %.0f), at least" $band_for_srams $sram_height $strip]
+puts [format "  band by SRAMs  %10.2f um = 2 x (%.2f + %.0f) + %.2f, at least" $band_for_srams $sram_height $strip $pair_gap]
 puts [format "  height         %10.2f um = 2 x %.2f + %.2f, aspect %.4f" $height $partition_height $band [expr {$width / $height}]]
 puts [format "  band use       %10.1f %% at placement, %.1f %% after growth of %.2f" \
   [expr {100 * $placed_use}] [expr {100 * $utilization}] $band_growth]
@@ -141,9 +144,9 @@ foreach y [list 0 $north] {
 }
 
 # SRAMS
-# Each pair stands back to back on the band's centreline: the upper SRAM is
-# mirrored (MX) so that its pins face the north strip, the lower one faces
-# the south strip. Soft outputs sit near the east edge and survivors just
+# Each pair stands back to back across the band's centreline, a row above
+# and a row below it: the upper SRAM is mirrored (MX) so that its pins face
+# the north strip, the lower one faces the south strip. Soft outputs sit near the east edge and survivors just
 # west of them, so that the ACS and the adder keep the band's centre. A
 # 40 um channel between the pairs' halos holds survivor and traceback logic.
 set sram_halo 10.0
@@ -152,8 +155,8 @@ set soft_x [snap_down [expr {$width - $sram_width - 100.0}] $site_width]
 set survivor_x [snap_down [expr {$soft_x - $sram_width - 2 * $sram_halo - 40.0}] $site_width]
 foreach pair [list $survivor_srams $soft_srams] x [list $survivor_x $soft_x] {
   lassign $pair upper lower
-  place_macro -macro_name [$upper getName] -location [list $x $centreline] -orientation MX -exact
-  place_macro -macro_name [$lower getName] -location [list $x [expr {$centreline - $sram_height}]] -orientation R0 -exact
+  place_macro -macro_name [$upper getName] -location [list $x [expr {$centreline + $pair_gap / 2}]] -orientation MX -exact
+  place_macro -macro_name [$lower getName] -location [list $x [expr {$centreline - $pair_gap / 2 - $sram_height}]] -orientation R0 -exact
   foreach inst $pair {
     $inst setPlacementStatus FIRM
     set margin [dbu $sram_halo]
