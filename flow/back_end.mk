@@ -61,7 +61,7 @@ endef
 # $(call back_end_eco,LEVEL)
 define back_end_eco
 	$(call stage,build/$(1)/eco.odb,\
-	  build/$(1)/route.odb.hash flow/eco.tcl $(wildcard flow/$(1)/route_layers.tcl) $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
+	  build/$(1)/route.odb.hash flow/eco.tcl flow/corner_rc.tcl $(wildcard flow/$(1)/route_layers.tcl) $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
 	  $(call back_end_tcl,$(1),flow/eco.tcl))
 endef
 
@@ -81,7 +81,7 @@ endef
 # $(call back_end_final,LEVEL)
 define back_end_final
 	$(call stage,build/$(1)/final.odb,\
-	  $(final_source) flow/finish.tcl $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
+	  $(final_source) flow/finish.tcl flow/corner_rc.tcl $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
 	  $(call back_end_tcl,$(1),flow/finish.tcl))
 	$(call stage,build/$(1)/final.gds,\
 	  build/$(1)/final.odb.hash flow/back_end.mk flow/check_gds.py $(back_end_gds_$(1)),\
@@ -107,7 +107,7 @@ final-eq_branch: eco-eq_branch
 # $(call back_end_views,LEVEL)
 define back_end_views
 	$(call stage,build/$(1)/views/$(1).lef,\
-	  build/$(1)/final.odb.hash flow/views.tcl $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
+	  build/$(1)/final.odb.hash flow/views.tcl flow/corner_rc.tcl $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
 	  $(call back_end_tcl,$(1),flow/views.tcl) CORNERS=slow RUN_LOG_NAME_STEM=views_slow && \
 	  $(call back_end_tcl,$(1),flow/views.tcl) CORNERS=typ RUN_LOG_NAME_STEM=views_typ && \
 	  $(call back_end_tcl,$(1),flow/views.tcl) CORNERS=fast RUN_LOG_NAME_STEM=views_fast)

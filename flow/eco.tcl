@@ -1,5 +1,6 @@
 source flow/util.tcl
 source flow/back_end.tcl
+source flow/corner_rc.tcl
 
 read_corners
 read_db $::env(BUILD_DIR)/route.odb
@@ -16,9 +17,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(BUILD_DIR)/eco_input.spef
 write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+read_corner_spefs $spef
 read_tree_constraints
 report_slack eco_before
 
@@ -89,6 +88,23 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 400 -endpo
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
     dict set weak [get_full_name [$pin net]] $inst
+  }
+}
+# An SRAM input whose slew at slow exceeds 0.45 ns (its Liberty limit is
+# 0.595 ns) is treated as a weak driver too: on run s7 the top's survivor
+# SRAM enable, driven by a sg13g2_buf_2 over 260 um of wire, slewed 0.613 ns.
+foreach inst [macros] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+    set net [$term getNet]
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set pin [sta_pin $term]
+    if {[get_property $pin slew_max] <= 0.45} continue
+    set driver [$net getFirstDriverTerm]
+    if {$driver eq "NULL" || $driver eq ""} continue
+    puts [format "eco: %s slews %.3f ns at slow" [get_full_name $pin] [get_property $pin slew_max]]
+    dict set weak [get_full_name [$pin net]] [$driver getInst]
   }
 }
 set drive_buffers 0

@@ -1,5 +1,6 @@
 source flow/util.tcl
 source flow/back_end.tcl
+source flow/corner_rc.tcl
 
 # A level with a DRC ECO list is finished from that stage's database.
 if {[file exists flow/$::env(DESIGN_NAME)/drc_eco.tcl]} {
@@ -23,9 +24,7 @@ write_def $::env(BUILD_DIR)/final.def
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(BUILD_DIR)/final.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(BUILD_DIR)/final.spef
-}
+read_corner_spefs $::env(BUILD_DIR)/final.spef
 
 # REPORTS
 check_placement

@@ -1,5 +1,6 @@
 source flow/util.tcl
 source flow/back_end.tcl
+source flow/corner_rc.tcl
 
 # One corner a session: with several loaded, the fast view takes the slow
 # corner's clock-to-output and hides hold misses at the top.
@@ -14,12 +15,12 @@ if {[llength $corner] != 1} {
 read_corners
 read_db $::env(BUILD_DIR)/final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(BUILD_DIR)/final.spef
+read_corner_spefs $::env(BUILD_DIR)/final.spef
 set ::timing_view 1
 set ::clock_tree_built 1
 set ::test_controls_free 1
 read_sdc $tree_constraints
-read_spef $::env(BUILD_DIR)/final.spef
+read_corner_spefs $::env(BUILD_DIR)/final.spef
 
 # The view carries the partition's own insertion delay, not a source latency.
 set_clock_latency -source 0 [all_clocks]
