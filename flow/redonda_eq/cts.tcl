@@ -1,3 +1,17 @@
+# CLOCK WIRES
+# The platform estimates clock wires at 2.49 ohm/um and 0.145 fF/um. On run
+# t10 the top's routed clock nets, extracted, had 0.186 fF/um over all
+# 246 mm of them (routed 10% longer than their pins' half perimeter), and
+# 1.12 ohm/um over the nets longer than 300 um, which run on Metal3 to
+# Metal5 and carry most of the wire delay. With the platform's figures the
+# tree's long wires were estimated slow, its mean insertion came out 3.97 ns
+# against 3.39 ns extracted, and a level balance made on the estimate left
+# the partitions' registers 0.6 ns after the top's. The tree, its balance
+# and the hold repair of this stage use the extracted figures, with 10% for
+# the detour: 1.2 ohm/um and 0.20 fF/um.
+set_wire_rc -clock -resistance 1.2e-3 -capacitance 2.0e-4
+estimate_parasitics -placement
+
 # PARTITION CLOCK PINS
 # The partitions are taken off the clock net while the tree builder grows
 # the top's own tree, gated branches included, from the clk pin. They are
@@ -89,7 +103,8 @@ proc level_tree {} {
 # run topz, leaf chains of sg13g2_buf_2 at the driver drove clock wires of
 # 1.2 to 1.4 mm at 0.25 ns a stage instead of 0.10, and their sinks ended
 # 0.2 to 0.3 ns after the latest sink that the balance aimed at.
-proc delay_chain {net loads name count {master sg13g2_buf_2} {at driver}} {
+# The last stage may be of a stronger master where it drives sinks.
+proc delay_chain {net loads name count {master sg13g2_buf_2} {at driver} {last ""}} {
   set block [ord::get_db_block]
   set driver ""
   foreach term [$net getITerms] {
@@ -114,7 +129,8 @@ proc delay_chain {net loads name count {master sg13g2_buf_2} {at driver}} {
   }
   set chain $net
   for {set i 1} {$i <= $count} {incr i} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$i]
+    set stage_master [expr {$i == $count && $last ne "" ? $last : $master}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $stage_master] ${name}_$i]
     [$buffer findITerm A] connect $chain
     set chain [odb::dbNet_create $block ${name}_${i}_net]
     $chain setSigType CLOCK
@@ -313,7 +329,9 @@ proc balance_leaf_nets {window rounds} {
       if {!$feeds_tree && $input ne "" && $input ne "NULL"} {
         delay_chain [$input getNet] [list $input] leaf_delay_${round}_$chains $count sg13g2_buf_2 loads
       } else {
-        delay_chain $net [dict get $sinks $name] leaf_delay_${round}_$chains $count sg13g2_buf_2 loads
+        # On run s7, 29 of the 43 clock pins over 150 ps at typical hung on
+        # the last sg13g2_buf_2 of such a chain, 6 or 7 sinks each.
+        delay_chain $net [dict get $sinks $name] leaf_delay_${round}_$chains $count sg13g2_buf_2 loads sg13g2_buf_8
       }
       dict set moved [list $round $chains] [list [dict get $sinks $name] [mean $times] $count]
       incr chains
@@ -387,12 +405,20 @@ proc trim_leaf_chains {window rounds} {
       set input [[$stage findITerm A] getNet]
       set output [[$stage findITerm X] getNet]
       set loads [lsearch -all -inline -not -exact [$output getITerms] [$stage findITerm X]]
+      set stage_master [$stage getMaster]
       odb::dbInst_destroy $stage
       foreach term $loads {
         $term disconnect
         $term connect $input
       }
       odb::dbNet_destroy $output
+      # The stage before takes over the removed one's loads and its master.
+      foreach term [$input getITerms] {
+        set previous [$term getInst]
+        if {[$term isOutputSignal] && [string match leaf_delay_* [$previous getName]]} {
+          $previous swapMaster $stage_master
+        }
+      }
       incr removed
     }
     puts [format "leaf trim: round %d, latest sink %.3f ns against a limit of %.3f ns, %d chain stages removed" \
