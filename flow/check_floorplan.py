@@ -195,7 +195,9 @@ def loads(net, depth=0):
 
 
 def source_port(net, depth=0):
-    if net is None or depth > 20:
+    # Across the top's 4.4 mm, scan_en passes about 18 wire repeaters (one
+    # every 250 um) and a fanout tree: 20 levels cut off 539 of t11's flops.
+    if net is None or depth > 60:
         return None
     for port in net.getBTerms():
         if port.getIoType() == "INPUT":
