@@ -47,9 +47,12 @@ proc clock_buffer {name input x y} {
   return $output
 }
 
-proc clock_run {name input from_x from_y to_x to_y} {
+proc clock_run {name input from_x from_y to_x to_y {step ""}} {
+  if {$step eq ""} {
+    set step $::trunk_step
+  }
   set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-  set count [expr {max(1, int(ceil($length / $::trunk_step)))}]
+  set count [expr {max(1, int(ceil($length / $step)))}]
   set net $input
   for {set i 1} {$i <= $count} {incr i} {
     set x [expr {$from_x + ($to_x - $from_x) * $i / double($count)}]
@@ -287,6 +290,17 @@ proc strengthen_tree {} {
 # topz, a gate's branch behind such a chain ended 0.6 ns after the rest). The delay of a stage
 # is measured again after each round, and a round that makes the latest sink
 # more than 0.15 ns later stops the balance.
+# The value below which a share of the values lie. The balance aims at the
+# 99th percentile of the sinks and the trim measures from the 1st: on run
+# topx (t11's placement) the latest sink alone set the target, 688 leaves took
+# 2,528 stages, and one early detector leaf then made the trim take 687 of
+# them out again.
+proc percentile {values share} {
+  set sorted [lsort -real $values]
+  set index [expr {min([llength $sorted] - 1, int(floor($share * [llength $sorted])))}]
+  return [lindex $sorted $index]
+}
+
 proc balance_leaf_nets {window rounds} {
   set block [ord::get_db_block]
   set stage_delay 0.115
@@ -299,7 +313,7 @@ proc balance_leaf_nets {window rounds} {
       dict lappend leaves $name [dict get $corners slow]
       dict lappend sinks $name [[sta::sta_to_db_inst [$pin instance]] findITerm [get_name [$pin port]]]
     }
-    set latest [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]
+    set latest [percentile [concat {*}[dict values $leaves]] 0.99]
     if {$latest > $previous_latest + 0.15} {
       puts [format "leaf balance: the latest sink moved from %.3f to %.3f ns, stopped" $previous_latest $latest]
       break
@@ -354,6 +368,100 @@ proc balance_leaf_nets {window rounds} {
   }
 }
 
+# LATE LEAVES
+# The tree builder can leave a leaf far from the rest of its branch: on run
+# topx (t11's placement) the leaf of u_detector/energy_psk[1] stood 1.2 mm
+# east of the detector's other leaves at the end of six levels and a 1.2 mm
+# wire, and arrived 0.45 ns after every other sink, which alone made 0.45 ns
+# of the tree's 0.61 ns of skew. A leaf whose latest sink ends more than a
+# margin after the mean of its branch's sinks is fed instead from its gate's
+# output buffer, or on the free branch from the first buffer below clk, by a run of sg13g2_buf_16 every
+# 300 um straight to the leaf's driver; the leaf balance that follows pads it if it then
+# comes early.
+proc gate_root_net {net} {
+  for {set depth 0} {$depth < 200} {incr depth} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match gate_drive_* [$driver getName]]} {
+      return $net
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    # A free branch's root is the net of the first buffer below the clk pin.
+    set above [$input getNet]
+    set fed 0
+    foreach term [$above getITerms] {
+      if {[$term isOutputSignal]} {
+        set fed 1
+      }
+    }
+    if {!$fed} {
+      return $net
+    }
+    set net $above
+  }
+  return ""
+}
+
+proc retap_late_leaves {margin} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set leaf_group {}
+  set groups {}
+  dict for {pin corners} [sink_arrivals] {
+    set leaf [get_full_name [$pin net]]
+    set group [clock_group [[sta::sta_to_db_inst [$pin instance]] findITerm [get_name [$pin port]]]]
+    dict lappend leaves $leaf [dict get $corners slow]
+    dict set leaf_group $leaf $group
+    dict lappend groups $group [dict get $corners slow]
+  }
+  set retapped 0
+  dict for {name times} $leaves {
+    set group [dict get $leaf_group $name]
+    set limit [expr {[mean [dict get $groups $group]] + $margin}]
+    if {[tcl::mathfunc::max {*}$times] <= $limit} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || [set input [$driver findITerm A]] eq "NULL"} continue
+    set root [gate_root_net [$input getNet]]
+    if {$root eq "" || $root eq [$input getNet]} continue
+    set root_driver ""
+    foreach term [$root getITerms] {
+      if {[$term isOutputSignal]} {
+        set root_driver $term
+      }
+    }
+    lassign [$root_driver getAvgXY] ok from_x from_y
+    lassign [$input getAvgXY] ok to_x to_y
+    set chain [clock_run late_leaf_$retapped $root [microns $from_x] [microns $from_y] [microns $to_x] [microns $to_y] 300.0]
+    $input disconnect
+    $input connect $chain
+    puts [format "late leaves: %s (latest %.3f ns, limit %.3f) fed from %s" $name       [tcl::mathfunc::max {*}$times] $limit [$root getName]]
+    incr retapped
+  }
+  puts "late leaves: $retapped leaves fed from their gate"
+  if {$retapped} {
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
 # LEAF TRIM
 # A chain's stages can cost more than the mean that sized it, where its first
 # stage takes a slow edge off a long wire: on run t9 a detector leaf of two
@@ -394,7 +502,7 @@ proc trim_leaf_chains {window rounds} {
       dict lappend leaves [get_full_name [$pin net]] [dict get $corners slow]
       lappend all [dict get $corners slow]
     }
-    set limit [expr {[tcl::mathfunc::min {*}$all] + $window}]
+    set limit [expr {[percentile $all 0.01] + $window}]
     set removed 0
     dict for {name times} $leaves {
       if {[tcl::mathfunc::max {*}$times] <= $limit} continue
@@ -457,6 +565,7 @@ proc balance_levels {} {
   set block [ord::get_db_block]
   report_gate_groups
   strengthen_tree
+  retap_late_leaves 0.25
   balance_leaf_nets 0.30 3
   trim_leaf_chains 0.30 3
   balance_srams
