@@ -101,10 +101,15 @@ foreach inst [macros] {
     if {[$net getSigType] in {POWER GROUND CLOCK}} continue
     set pin [sta_pin $term]
     if {[get_property $pin slew_max] <= 0.45} continue
-    set driver [$net getFirstDriverTerm]
-    if {$driver eq "NULL" || $driver eq ""} continue
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} continue
     puts [format "eco: %s slews %.3f ns at slow" [get_full_name $pin] [get_property $pin slew_max]]
-    dict set weak [get_full_name [$pin net]] [$driver getInst]
+    dict set weak [get_full_name [$pin net]] $driver
   }
 }
 set drive_buffers 0
