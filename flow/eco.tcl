@@ -59,13 +59,78 @@ if {[dict size $strung]} {
   remove_buffers {*}[dict values $strung]
 }
 
+# GLOBAL ROUTE
+# The router must hold every net before the repair, or a resized cell
+# crashes its net update (signal 11 in addDirtyNet). Started before the
+# strings were removed, it stopped there with GRT-0703.
+set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $layers -clock $layers
+level_global_route
+
+# SETUP AND HOLD
+# Setup is repaired by sizing and pin swaps, so that the other nets keep
+# their extracted wires. Moves that rebuild a net from its global route
+# (buffering, buffer removal, cloning) crashed on a routed database (signal
+# 11 in getPinGridPositions).
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering \
+  -skip_buffer_removal -skip_gate_cloning -verbose
+
+# WEAK DRIVERS
+# With buffering moves out, a cell on a failing path whose output slews more
+# than 0.3 ns, and that sizing could not help, gets a sg13g2_buf_8 beside it
+# that takes all of its loads. Sizing then runs again.
+set weak {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
+    -sort_by_slack -slack_max 0] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.3} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    dict set weak [get_full_name [$pin net]] $inst
+  }
+}
+# An SRAM input whose slew at slow exceeds 0.45 ns (its Liberty limit is
+# 0.595 ns) is treated as a weak driver too: on run s7 the top's survivor
+# SRAM enable, driven by a sg13g2_buf_2 over 260 um of wire, slewed 0.613 ns.
+foreach inst [macros] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+    set net [$term getNet]
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set pin [sta_pin $term]
+    if {[get_property $pin slew_max] <= 0.45} continue
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} continue
+    puts [format "eco: %s slews %.3f ns at slow" [get_full_name $pin] [get_property $pin slew_max]]
+    dict set weak [get_full_name [$pin net]] $driver
+  }
+}
+set drive_buffers 0
+dict for {name inst} $weak {
+  set location [list [microns [lindex [$inst getLocation] 0]] [microns [lindex [$inst getLocation] 1]]]
+  if {[catch {insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location $location \
+      -buffer_name eco_drive_$drive_buffers -net_name eco_drive_${drive_buffers}_net} message]} {
+    puts "eco: no buffer on $name: $message"
+    continue
+  }
+  incr drive_buffers
+}
+puts "eco: $drive_buffers weak drivers buffered"
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering \
+  -skip_buffer_removal -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -verbose
+
 # PORT BUFFERS
 # A port that meets logic other than buffers and flops, antenna diodes aside,
 # gets a buffer. The port keeps its own net, which in the netlist carries the
 # port's name, and the cells behind it move to a new net beyond the buffer.
-# These buffers and the SRAM output buffers go in ahead of the repairs, so
-# that hold repair sees them. Added after it, they left the top at -0.065 ns
-# of hold at fast (run t11).
 proc is_buffer_or_register {term} {
   set master [[[$term getInst] getMaster] getName]
   return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_*df* $master]}]
@@ -141,74 +206,6 @@ foreach inst [macros] {
 }
 puts "eco: $sram_buffers SRAM outputs buffered"
 
-# GLOBAL ROUTE
-# The router must hold every net before the repair, or a resized cell
-# crashes its net update (signal 11 in addDirtyNet). Started before the
-# strings were removed, it stopped there with GRT-0703.
-set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $layers -clock $layers
-level_global_route
-
-# SETUP AND HOLD
-# Setup is repaired by sizing and pin swaps, so that the other nets keep
-# their extracted wires. Moves that rebuild a net from its global route
-# (buffering, buffer removal, cloning) crashed on a routed database (signal
-# 11 in getPinGridPositions).
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering \
-  -skip_buffer_removal -skip_gate_cloning -verbose
-
-# WEAK DRIVERS
-# With buffering moves out, a cell on a failing path whose output slews more
-# than 0.3 ns, and that sizing could not help, gets a sg13g2_buf_8 beside it
-# that takes all of its loads. Sizing then runs again.
-set weak {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
-    -sort_by_slack -slack_max 0] {
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.3} continue
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-    dict set weak [get_full_name [$pin net]] $inst
-  }
-}
-# An SRAM input whose slew at slow exceeds 0.45 ns (its Liberty limit is
-# 0.595 ns) is treated as a weak driver too: on run s7 the top's survivor
-# SRAM enable, driven by a sg13g2_buf_2 over 260 um of wire, slewed 0.613 ns.
-foreach inst [macros] {
-  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-  foreach term [$inst getITerms] {
-    if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
-    set net [$term getNet]
-    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
-    set pin [sta_pin $term]
-    if {[get_property $pin slew_max] <= 0.45} continue
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq ""} continue
-    puts [format "eco: %s slews %.3f ns at slow" [get_full_name $pin] [get_property $pin slew_max]]
-    dict set weak [get_full_name [$pin net]] $driver
-  }
-}
-set drive_buffers 0
-dict for {name inst} $weak {
-  set location [list [microns [lindex [$inst getLocation] 0]] [microns [lindex [$inst getLocation] 1]]]
-  if {[catch {insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location $location \
-      -buffer_name eco_drive_$drive_buffers -net_name eco_drive_${drive_buffers}_net} message]} {
-    puts "eco: no buffer on $name: $message"
-    continue
-  }
-  incr drive_buffers
-}
-puts "eco: $drive_buffers weak drivers buffered"
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering \
-  -skip_buffer_removal -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -verbose
-
 # FANOUT
 # The kit's fanout limit of 8 binds clock nets too, which repair leaves
 # alone. A buffer with more loads gets a twin beside it, which takes half of
@@ -235,6 +232,11 @@ foreach inst [$block getInsts] {
   incr twins
 }
 puts "eco: $twins buffers twinned for fanout"
+
+# A level's own repairs on the finished netlist.
+if {[file exists flow/$::env(DESIGN_NAME)/eco.tcl]} {
+  source flow/$::env(DESIGN_NAME)/eco.tcl
+}
 global_connect
 report_slack eco_repaired
 
