@@ -297,10 +297,37 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - n/a
      - 1,296 M2.b and 260 NW.b1 in the decks finished; LVS passes
      - n/a
+   * - e5
+     - eq_branch (e4 from the ECO stage on, corner parasitics, 7 threads)
+     - ECO, DRC ECO, final, GDS and views
+     - -0.748 (final; -0.261 after the ECO's repair; -0.830 before it)
+     - -31.31
+     - +0.036
+     - 0
+     - 0
+     - 939,549 (cells)
+   * - s8
+     - eq_branch (sign-off run on e5, recorded)
+     - ``signoff run --record``, OPEN (size, setup)
+     - -0.748
+     - n/a (177 of 8,369 endpoints)
+     - +0.041
+     - n/a
+     - 0 (DRC and LVS pass)
+     - 939,549 (cells)
+   * - t11
+     - redonda_eq (SRAM pair gap, tree on extracted wire figures, 8 threads)
+     - ECO; cut off before the final stage (machine shut down)
+     - -0.239 (after the ECO's repair; -0.070 placed; -0.666 at global route; -1.500 before the ECO)
+     - -7.79
+     - -0.065 (after the port buffers)
+     - 0
+     - 0
+     - n/a
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
 fast, with route 46 min.
 
 Records: placement.rst, outline.rst, top_placement.rst, backend_trial.rst,
 partition_rebuild.rst, top_clock.rst, top_route.rst, partition_square.rst,
-top_grown_band.rst.
+top_grown_band.rst, corner_parasitics_tree.rst, rebuild.rst.
