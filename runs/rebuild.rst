@@ -49,3 +49,53 @@ without wires. The stage was stopped during its detailed route and the
 buffers went back after the repairs. A level may now add repairs of its own
 on the finished netlist (``flow/LEVEL/eco.tcl``), and the partition has
 none, so its ECO stage is e5's.
+
+Partition, run e6
+-----------------
+
+Stage times with 8 threads: tree and hold repair 352 s, route 2,366 s, ECO
+2,622 s (its first try stopped, above), DRC ECO 692 s, final 150 s, GDS
+16 s, views 159 s. From the route on, every figure equals e5's:
+
+========================================  ==============================
+figure                                    e6
+========================================  ==============================
+placed WNS / TNS, slow                    -0.466 / -48.9 ns
+at global route, slow                     -1.381 / -203.2 ns
+before the ECO, extracted, slow x 1.12    -0.830 / -74.33 ns
+after the ECO's repair (estimated)        -0.261 / -2.69 ns
+final, extracted, slow x 1.12             -0.748 / -31.31 ns
+hold, fast x 0.88, final                  +0.036 ns
+skew at slow, after the tree / final      0.357 / 0.416 ns (0.35 budget)
+router violations, antenna nets           0, 0
+standard cells                            939,549 um2
+========================================  ==============================
+
+The partition thus repeats exactly from its placement on, here with 8
+threads where e5's ECO had 7.
+
+Top, run t12
+------------
+
+Placement 945 s (8 threads), placed WNS -0.143 ns and TNS -0.99 ns at slow
+(t11: -0.070 and -0.42 ns). The tree stage (509 s) put 5 sg13g2_buf_16
+ahead of the top's tree, left the partitions' registers 0.005 ns after the
+top's at slow and 0.228 ns before them at fast, and estimated the skew at
+0.516 ns at slow and 0.677 ns at fast (t11: 0.488 and 0.633 ns). Setup after
+the tree -0.040 ns; hold repair added 614 buffers (1.12% of the
+standard-cell area) and left hold at +0.019 ns at fast. Global route: setup
+-0.649 ns at slow, no cell over capacity; detailed route 0 violations after
+one antenna round (24 nets, 25 diodes).
+
+The ECO stage's first try repaired setup and hold as before (28 hold
+buffers), added 157 port buffers, and then the top's own second hold repair
+found 219 endpoints under its 0.1 ns margin and stopped the stage::
+
+    [INFO RSZ-0046] Found 219 endpoints with hold violations.
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+     3# odb::dbITerm::connect(odb::dbNet*)
+
+The port buffers' nets, made after the global route, are unknown to the
+router, and hold repair rewired one of them. The second repair was taken out
+of the flow and the stage ran again as t11's.
