@@ -324,6 +324,24 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - 0
      - 0
      - n/a
+   * - e6
+     - eq_branch (rebuild from synthesis, 7 threads to placement, 8 after)
+     - ``make views-eq_branch``: final, GDS and views (equal to e5's from the route on)
+     - -0.748 (final; -0.466 placed; -1.381 at global route; -0.830 before the ECO)
+     - -31.31
+     - +0.036
+     - 0
+     - 0
+     - 939,549 (cells)
+   * - s9
+     - eq_branch (sign-off run on e6, recorded)
+     - ``signoff run --record``, OPEN (size, setup)
+     - -0.748
+     - n/a (177 of 8,369 endpoints)
+     - +0.041
+     - n/a
+     - 0 (DRC and LVS pass)
+     - 939,549 (cells)
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
 fast, with route 46 min.
