@@ -99,3 +99,76 @@ found 219 endpoints under its 0.1 ns margin and stopped the stage::
 The port buffers' nets, made after the global route, are unknown to the
 router, and hold repair rewired one of them. The second repair was taken out
 of the flow and the stage ran again as t11's.
+
+The stage's second try (3,839 s) read -1.252 ns and -513.4 ns of TNS at
+slow before its repair, buffered three SRAM inputs that slewed over 0.45 ns
+(``A_DIN[17]`` 0.484 ns, ``A_ADDR[5]`` 0.708 ns, ``A_MEN`` 0.722 ns) and 33
+weak drivers, added 28 hold buffers and 157 port buffers, and routed 56,792
+nets again to 0 violations and 0 antenna nets.
+
+========================================  ==============================
+figure                                    t12
+========================================  ==============================
+before the ECO, extracted, slow x 1.12    -1.252 / -513.4 ns
+after the ECO's repair (estimated)        -0.350 / -21.07 ns
+hold after the port buffers (estimated)   -0.080 ns at fast
+final, extracted, slow x 1.12             -0.657 / -39.49 ns
+hold, fast x 0.88, final                  +0.002 ns
+skew at slow, final                       0.682 ns (0.35 budget)
+soft-output SRAM ``g_ram[1]``             clocked 0.204 ns early (0.2 limit)
+standard cells                            926,293 um2
+========================================  ==============================
+
+Probe pe-1 ran the ECO stage in a clone with 4 threads and the second hold
+repair preceded by a global route, so that the router held the port
+buffers' nets, and by reading the SPEF again. It did not crash: hold at
+fast went from -0.098 to +0.100 ns (estimated) with 8 buffers, setup read
+-0.438 ns, but the global route for the detailed route left 2 cells over
+capacity, and its detailed route still had 14,044 violations 80% through
+its first pass after 17 minutes. It was stopped there, for lack of time
+before the top's sign-off, and its approach is untried to the end.
+
+Sign-off runs s9 and s10
+------------------------
+
+s9 (``signoff run --record`` on e6) reported SIGNOFF OPEN on the
+partition's cell count and setup, as s8 did, with DRC (6,464 s) and LVS
+passing::
+
+    fail setup/func/slow_1p08V_125C: -0.74794 ns (at least 0), g_unit[4].u_metric_unit/g_lane[1].term[11]$_DFF_P_/Q
+      to g_unit[4].u_metric_unit/g_lane[1].magnitude_q[21]$_SDFF_PN0_/D; 177 of 8369 endpoints miss, by 31.93 ns in all
+
+s10 (``signoff run --record`` on t12 with e6's views) found hold met at
+every corner, so the top's hold row left the pending list, and one SRAM
+enable slew (s7) now passes. It fails on::
+
+    fail setup/func/slow_1p08V_125C: -0.65676 ns (at least 0), u_acs/g_lane[4].operand_select[1]$_DFF_P_/Q
+      to u_acs/candidate[282]$_DFF_P_/D; 266 of 10295 endpoints miss, by 39.44 ns in all
+    fail fanout/func/slow_1p08V_125C: 2 pins over; worst clock_twin_0/X 9 (at most 8), wire38261/X 9 (at most 8)
+    fail slew/func/slow_1p08V_125C: 9 pins over; worst u_gate_detector/u_cell/SCE 2.61 ns (at most 2.507)
+    fail slew/func/typ_1p20V_25C: 319.14 ps (at most 150), u_traceback/path_difference[1]$_DFFE_PP_/CLK; 12 of 4929 pins over
+
+The fanout misses are new: the ECO stage's fanout split gives a buffer with
+17 loads a twin that takes 9, and repair_design's wire buffer ``wire38261``
+drives 9. The slew misses at slow are the scan enable at the ends of its
+repeater string, in both modes.
+
+Own checks on s9 and s10
+------------------------
+
+========================================  ==============================  ==============================
+check                                     s6 and s7 (e4, t10)             s9 and s10 (e6, t12)
+========================================  ==============================  ==============================
+flat setup, func, slow                    -0.757 ns                       -0.738 ns
+flat hold, func, slow / fast              -0.125 / -0.076 ns              +0.023 / +0.002 ns
+flat tree at slow, insertion / skew       4.322 / 1.253 ns                4.108 / 0.900 ns
+flat tree at fast, insertion / skew       1.903 / 0.476 ns                1.820 / 0.339 ns
+port budget figures over at slow          37                              9
+hold buffers named hold, top              0.03%                           0.02%
+========================================  ==============================  ==============================
+
+The partitions' port registers now arrive 0.35 to 0.38 ns after the top's
+at slow (0.60 to 0.65 ns before), against the plan's 0.15 ns, and the
+soft-output SRAM ``u_soft/g_ram[1]`` is clocked 0.204 ns before its tree's
+flops (plan 0.2 ns at most). The top's DRC in s10 had not ended when this
+record was written.

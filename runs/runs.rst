@@ -342,6 +342,24 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - n/a
      - 0 (DRC and LVS pass)
      - 939,549 (cells)
+   * - t12
+     - redonda_eq (rebuild on e6's views, 8 threads; second hold repair taken out after a crash)
+     - ``make views-redonda_eq``: ECO, final, GDS and views
+     - -0.657 (final; -0.143 placed; -0.069 after hold repair; -0.649 at global route; -1.252 before the ECO)
+     - -39.49
+     - +0.002
+     - 0
+     - 0
+     - 926,293 (cells)
+   * - s10
+     - redonda_eq (sign-off run on t12 and e6's views, recorded)
+     - ``signoff run --record``, FAIL (setup, fanout, slew, clock slew); DRC not finished
+     - -0.657
+     - n/a (266 of 10,295 endpoints)
+     - met
+     - n/a
+     - not finished; LVS passes
+     - 926,293 (cells)
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
 fast, with route 46 min.
