@@ -426,9 +426,76 @@ def boundaries():
         set_gap(c1, 5, -3, 1)
     append(streams, timeslot(rng, 0xB4, [Carrier(False, 6, gain=120.0), Carrier(True, 5, gain=6.0, noise=0.0)],
                              [(2, -3)], adjust=extremes))
-    close(streams, 0xB5)
-    expected = [(0x30, (True, False)), (0xB1, (False, True)), (0xB2, (False, True)), (0xB4, (True, True))]
+
+    # GMSK path metrics pushed up to 2^21 at the known state of step 64
+    append(streams, timeslot(rng, 0xB5, [Carrier(False, CARRY_CODE), Carrier(True, 5)], [(0, CARRY_CODE)],
+                             adjust=lambda c0, c1: carry_burst(c0)))
+    SENT[0xB5, 0] = (False, None)
+    close(streams, 0xB6)
+    expected = [(0x30, (True, False)), (0xB1, (False, True)), (0xB2, (False, True)), (0xB4, (True, True)),
+                (0xB5, (False, True))]
     return streams, expected
+
+
+# PATH METRIC CARRY
+# The path metric subtract splits at bit 12 and selects the upper half by the
+# lower half's carry, so two candidates either side of 2^21 with a carry out
+# of the low half reach the upper half's inner carries. Received bursts keep
+# their path metrics far below that. A single tap of (127, 127) and samples
+# at right angles to it cost every GMSK path 32,256 a step, samples 61 to 64
+# (outside the estimate and the residual) are turned against the known bits,
+# and samples 60 and 30 set the two candidates of the known state at step 64.
+
+CARRY_CODE = 4  # midamble bits 0001, so the known state at step 64 is 1
+CARRY_TAP = (127, 127)
+CARRY_STEP = 64
+CARRY_BIT = 1 << 21
+CARRY_TILT = (127, -104)  # sample 60, C(1) - C(0) = 5,840
+CARRY_BELOW = 2900  # C(0) below 2^21, inside the range that keeps the carry
+
+
+def gmsk_candidates(parts, code, step):
+    """C(0) and C(1) of the known state at a segment 0 step, from GMSK-derotated samples."""
+    taps = [model.estimate(part, code)[0] for part in parts]
+    state = model.gmsk_state(code, step)
+    path = [model.PATH_START_PENALTY] * 16
+    path[model.gmsk_state(code, 2)] = 0
+    for n in range(3, step + 1):
+        metrics = [sum(model.gmsk_transition_metric(part[n], part_taps, t >> 1, t & 1)
+                       for part, part_taps in zip(parts, taps)) for t in range(32)]
+        if n == step:
+            return path[state >> 1] + metrics[2 * state], path[(state >> 1) + 8] + metrics[2 * state + 1]
+        _, path = model.gmsk_acs(path, metrics)
+
+
+def straddles(c0, c1):
+    """C(0) below 2^21, C(1) above it, a margin below 31 and a carry out of bits 11:0."""
+    return c0 < CARRY_BIT <= c1 and c1 - c0 < 31 << 8 and c1 & 0xFFF >= c0 & 0xFFF
+
+
+def carry_samples(level):
+    t = [1 - 2 * b for b in model.training_bits(CARRY_CODE)]
+    derotated = [(127, -127)] * model.BURST_SYMBOLS
+    for n in range(61, 87):
+        sign = -t[n - 61] if n <= CARRY_STEP else t[n - 61]
+        derotated[n] = (sign * CARRY_TAP[0], sign * CARRY_TAP[1])
+    derotated[60] = CARRY_TILT
+    derotated[30] = (127, level)
+    return derotated
+
+
+def carry_burst(parts):
+    """Overwrite the four partitions' samples of a GMSK carrier with the crafted burst."""
+    for level in range(-127, 128):
+        derotated = carry_samples(level)
+        c0, c1 = gmsk_candidates([derotated] * 4, CARRY_CODE, CARRY_STEP)
+        if straddles(c0, c1) and CARRY_BIT - c0 >= CARRY_BELOW:
+            break
+    else:
+        raise SystemExit("no level of sample 30 puts the candidates either side of 2^21")
+    for part in parts:
+        for n, (i, q) in enumerate(derotated):
+            part[n] = next(raw for raw in ((i, q), (-q, i), (-i, -q), (q, -i)) if model.derotate_gmsk(raw, n) == (i, q))
 
 
 # NEAR TIES
@@ -623,7 +690,9 @@ def summary(bursts, log, streams, words):
     for burst in bursts:
         psk, bits = SENT[burst.number, burst.carrier]
         errors = "sent as " + ("8PSK" if psk else "GMSK")
-        if psk == burst.psk:
+        if bits is None:
+            errors = "not sent"
+        elif psk == burst.psk:
             errors = f"{sum(a != b for a, b in zip(model.soft_bits(burst), bits))} of {len(bits)}"
         lines.append(f"{burst.number:8d}  {burst.carrier:7d}  {'8PSK' if burst.psk else 'GMSK':10s}  "
                      f"{burst.code:4d}  {burst.bias:4d}  {burst.energy_gmsk:<9d}  {burst.energy_psk:<9d}  {errors}")
