@@ -56,6 +56,7 @@
       "+test=ties",
       "+test=reset +seed=3",
       "+test=reset_config",
+      "+test=reset_trellis +seed=30",
       "+test=reset_start +seed=5",
       "+test=stalls +seed=7"
     ]

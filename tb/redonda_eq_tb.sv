@@ -122,6 +122,7 @@ module redonda_eq_tb;
   int   trigger_burst = 0;
   int   trigger_delay = 0;
   int   trigger_moves = 0;
+  logic trigger_on_moves = 1'b1;
   int   first_words_seen = 0;
   logic mid_traffic_reset = 1'b0;
   logic bias_write_taken = 1'b0;
@@ -446,11 +447,20 @@ module redonda_eq_tb;
         if (first_words_seen > trigger_burst)
           trigger = TRIGGER_DELAY;
       end
+      // Without the transfer count the reset can land in any burst phase.
+      // With it, it lands where the streams move, which in a full-rate
+      // workload is after a release.
       TRIGGER_DELAY: begin
-        if (trigger_delay > 0)
+        if (trigger_delay > 0) begin
           trigger_delay--;
-        else
+        end else if (trigger_on_moves) begin
           trigger = TRIGGER_MOVES;
+        end else begin
+          reset_request = 1'b1;
+          mid_traffic_reset = 1'b1;
+          trigger = TRIGGER_DONE;
+          $display("reset asserted after cycle %0d", cycle);
+        end
       end
       TRIGGER_MOVES: begin
         if (moved) begin
@@ -596,7 +606,7 @@ module redonda_eq_tb;
         mode = MODE_TIES;
         load_case(0, "ties");
       end
-      "reset", "reset_config": begin
+      "reset", "reset_config", "reset_trellis": begin
         mode = MODE_RESET;
         load_case(0, "workload");
         load_case(1, "reset");
@@ -628,7 +638,11 @@ module redonda_eq_tb;
           trigger_burst = 0;
         trigger_delay = draw(0, 1200);
         trigger_moves = draw(0, 120);
-        $display("reset point: burst %0d, %0d cycles, then %0d stream transfers", trigger_burst, trigger_delay, trigger_moves);
+        trigger_on_moves = test_name != "reset_trellis";
+        if (trigger_on_moves)
+          $display("reset point: burst %0d, %0d cycles, then %0d stream transfers", trigger_burst, trigger_delay, trigger_moves);
+        else
+          $display("reset point: burst %0d, %0d cycles", trigger_burst, trigger_delay);
       end
       if (mode == MODE_STALLS) begin
         watchdog_cycles += STALL_COUNT * (STALL_MAX + 1500);
