@@ -438,13 +438,15 @@ def boundaries():
 
 
 # PATH METRIC CARRY
-# The path metric subtract splits at bit 12 and selects the upper half by the
-# lower half's carry, so two candidates either side of 2^21 with a carry out
-# of the low half reach the upper half's inner carries. Received bursts keep
-# their path metrics far below that. A single tap of (127, 127) and samples
-# at right angles to it cost every GMSK path 32,256 a step, samples 61 to 64
-# (outside the estimate and the residual) are turned against the known bits,
-# and samples 60 and 30 set the two candidates of the known state at step 64.
+# The path metric subtract forms its upper 12 bits with and without a carry
+# in and picks one by the carry out of the low 12 bits. The carry generated at
+# bit 21 matters only when C(1) has bit 21 set and C(0) has not, and received
+# bursts keep their path metrics far below 2^21. Here a single tap of
+# (127, 127) and samples at right angles to it cost every GMSK path 32,256 a
+# step, and samples 61 to 64, which neither the estimate nor the residual
+# reads, are turned against the known bits. Samples 60 and 30 then place the
+# two candidates of the known state at step 64 either side of 2^21, less than
+# one saturated margin apart.
 
 CARRY_CODE = 4  # midamble bits 0001, so the known state at step 64 is 1
 CARRY_TAP = (127, 127)
