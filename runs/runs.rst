@@ -360,10 +360,29 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - n/a
      - not finished; LVS passes
      - 926,293 (cells)
+   * - t13
+     - redonda_eq (DRC ECO stage with the electrical rules, on t12's ECO database; two earlier trials stopped in detailed route)
+     - ``make final-redonda_eq``: DRC ECO, final, GDS
+     - -0.580 (final)
+     - -43.41
+     - +0.027
+     - 0
+     - 0 (router); 9 antenna nets
+     - 926,610 (cells)
+   * - s11
+     - redonda_eq (sign-off run on t13 and e6's views, recorded)
+     - ``signoff run --record``, FAIL (setup, slew, antenna); DRC cut off by a machine restart
+     - -0.580
+     - n/a (331 of 10,295 endpoints)
+     - met
+     - n/a
+     - unchecked (6 of 9 decks clean when cut off); LVS passes
+     - 926,610 (cells)
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
 fast, with route 46 min.
 
 Records: placement.rst, outline.rst, top_placement.rst, backend_trial.rst,
 partition_rebuild.rst, top_clock.rst, top_route.rst, partition_square.rst,
-top_grown_band.rst, corner_parasitics_tree.rst, rebuild.rst.
+top_grown_band.rst, corner_parasitics_tree.rst, rebuild.rst,
+top_electrical_eco.rst.

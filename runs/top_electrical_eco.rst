@@ -1,0 +1,134 @@
+Electrical ECO at the top, runs t13 and t14
+===========================================
+
+Sign-off run s10 on t12 failed the top on four pins' fanout, nine scan
+enable pins' slew at slow and twelve clock pins' slew at typical. None is a
+rule that the router's checker sees, and the partition's DRC ECO stage
+already routes listed nets again on the ECO stage's database. The top now
+lists its nets there too (``flow/redonda_eq/drc_eco.tcl``), and makes the
+edits first, by rules read on the extracted wires:
+
+- slew at slow: the driver of every data pin over 2.25 ns (90% of the
+  2.507 ns limit) is made two buffer sizes larger;
+- clock slew: every register and SRAM clock pin is read (the violator
+  report of ``report_check_types`` leaves out pins over a ``-clock_path``
+  limit; a probe listed none while the report for one net showed a
+  register at 0.40 ns against 0.15). The registers over 0.15 ns at slow
+  (about 0.123 ns at typical) are grouped within 200 um, eight at most,
+  and each group gets a sg13g2_buf_8 at its centre;
+- fanout: a buffer over the limit gets as many twins as bring each of them
+  to the limit, the loads dealt by position.
+
+On t12's ECO database the rules found::
+
+    round 1: fanout37749 sg13g2_buf_1 to sg13g2_buf_4 (fanout37749/X slews 2.581 ns, limit 2.250 ns)
+    4933 register and SRAM clock pins read, 5 nets with pins over 0.15 ns
+    clock_repeater_6 (sg13g2_buf_8) on u_traceback/net38259 at (1316.3, 1234.9) um takes
+      u_traceback/path_difference[1], [0], [5], [6], [7]
+    fanout_twin_0 (sg13g2_buf_16) beside clock_twin_0 takes 4 of its 9 loads
+    fanout_twin_2 (sg13g2_buf_16) beside wire38261 takes 4 of its 9 loads
+    12 new cells (9 clock repeaters, 3 fanout twins)
+
+The scan enable repeater drove a clock gate 1.26 mm away, and the
+traceback's ``path_difference`` registers sat 1.3 mm from the sg13g2_buf_16
+that clocked them. The third twin (``fanout37806``) is one that the flow's
+timer counts over and sign-off does not.
+
+Routing again only the touched nets failed twice
+-------------------------------------------------
+
+The first trial destroyed the 12 touched nets' wires and kept the rest. The
+detailed router stopped at once::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1341.6, 1341.9) end=(1342.08, 972), layer Metal4 on net port_buffer_156_net
+
+on 30 nets, each at an SRAM's or a partition's pin (off the routing grid)
+or at a port. The second trial routed the 2,621 nets at such pins again as
+well; its first pass ended with 823,731 violations (143,954 Metal2 minimum
+area, 322,167 Metal3 shorts), against 30,421 for the ECO stage's route from
+scratch, and was stopped. Wires read back from the database are not whole,
+so, as the ECO stage does, every signal wire is now routed again from fresh
+guides.
+
+Run t13
+-------
+
+``make final-redonda_eq`` with 8 threads: DRC ECO stage 4,549 s (global
+route with 0 cells over capacity, detailed route to 0 violations in nine
+passes), final 271 s, GDS 53 s. Final report::
+
+    slow  sinks  4933  insertion min 3.234 mean 3.492 max 3.893 ns  skew 0.659 ns
+    fast  sinks  4933  insertion min 1.483 mean 1.631 max 1.839 ns  skew 0.356 ns
+    final: setup slow wns -0.580 ns tns -43.410 ns
+    final: hold  fast wns 0.027 ns tns 0.000 ns
+    final: standard cells 926610 um2
+    final: MISS 9 antenna nets
+
+The stage's script checks antennas but, unlike the ECO stage, does not
+repair them, and with every wire routed again 9 nets came back over the
+ratio.
+
+Sign-off run s11 on t13
+-----------------------
+
+``signoff run --record`` on t13 with e6's views. Fanout and clock slew
+pass at every corner and mode, and the scan enable's slew passes. New or
+remaining misses::
+
+    fail slew/func/slow_1p08V_125C: 4 pins over; worst u_survivor/wire26352/A 3.172 ns (at most 2.507), u_survivor/_0718_/Y 3.171 ns (at most 2.507)
+    fail setup/func/slow_1p08V_125C: -0.57953 ns (at least 0), u_acs/set_min[1][72]$_DFF_P_/Q to u_acs/psk_margin[7][5]$_DFFE_PP_/D; 331 of 10295 endpoints miss, by 43.39 ns in all
+    fail nets: 9 nets break an antenna rule: soft_enable on Metal3 at u_gate_soft/u_cell/GATE (ratio 315.37, at most 200.00), u_acs/net25013 on Metal3 at u_acs/_18422_/A1 (ratio 283.53, at most 200.00), ...
+
+s11's DRC had run for about two hours when the machine was restarted,
+which ended the run and removed the build folder with t13's database. Six
+of its nine rule decks (front, back, wells, extra1, extra2 and extra3) had
+written their reports, each with 0 items; extra0, extra4 and extra5 had
+not ended. The run wrote no record line, so the top's DRC is unchecked on
+t13.
+
+The two slew misses are weak drivers (``u_survivor/_0718_``, a
+sg13g2_nor3_1, and ``u_soft/_0868_``) whose wires of about 290 um the new
+route lengthened; on the ECO stage's wires both were under 2.25 ns, so the
+rules above, read before the route, did not see them.
+
+Repairs after the route, run t14 (failed)
+-----------------------------------------
+
+t14 ran the stage in a copy of the build with two more steps after the
+stage's detailed route, in the same session: up to two rounds of
+``repair_antennas`` and detailed route, as in the ECO stage, then one
+round of driver sizing on the extracted wires (each data pin over 2.25 ns
+gets a larger driver, legalized with every other cell locked, and its nets
+routed again). Its route equalled t13's, pass for pass, and the first
+antenna round failed::
+
+    drc eco: antenna round 1, 9 antenna nets
+    [INFO DPL-0035]  ANTENNA_48
+    [ERROR DPL-0036] Detailed placement failed.
+
+The stage had placed fill before its route, so the diodes found no room;
+the ECO stage repairs antennas before its fill. Repeating the stage with
+the fill taken out around the repairs takes about 90 minutes and its
+sign-off another two hours, so t14 was not repeated and the committed stage
+is t13's.
+
+Own checks on s9 and s11
+------------------------
+
+========================================  ==============================  ==============================
+check                                     s9 and s10 (e6, t12)            s9 and s11 (e6, t13)
+========================================  ==============================  ==============================
+flat setup, func, slow                    -0.738 ns                       -0.738 ns
+flat hold, func, slow / fast              +0.023 / +0.002 ns              -0.006 / -0.009 ns
+flat tree at slow, insertion / skew       4.108 / 0.900 ns                4.106 / 0.872 ns
+flat tree at fast, insertion / skew       1.820 / 0.339 ns                1.839 / 0.356 ns
+port budget figures over at slow          9                               11
+hold buffers named hold, top              0.02%                           0.02%
+scan shift, 20 chains                     pass                            pass
+========================================  ==============================  ==============================
+
+The flat hold misses are at the ``soft_data`` output ports: their registers
+in ``u_soft`` are clocked at 1.456 ns at fast, 0.18 ns before the
+partitions' mean that the ports' budget follows. The partitions' port
+registers now arrive 0.45 to 0.47 ns after the top's at slow (plan
+0.15 ns).
