@@ -233,7 +233,8 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $twins buffers twinned for fanout"
 
-# A level's own repairs on the finished netlist.
+# A level's own repairs on the finished netlist. A level can also wrap the
+# detailed route below, to repair on the routed wires.
 if {[file exists flow/$::env(DESIGN_NAME)/eco.tcl]} {
   source flow/$::env(DESIGN_NAME)/eco.tcl
 }
