@@ -188,10 +188,11 @@ proc data_slew_drivers {tag} {
 # given a buffer is left alone in later rounds, whose figures for it still
 # rest on its old wire.
 set slew_buffers 0
+set resized 0
 proc repair_data_slew {} {
   set buffered {}
   for {set round 1} {$round <= 3} {incr round} {
-    lassign [data_slew_drivers data_$round] drivers misses
+    lassign [data_slew_drivers data_$::electrical_round.$round] drivers misses
     foreach name [dict keys $buffered] {
       dict unset drivers $name
     }
@@ -203,6 +204,7 @@ proc repair_data_slew {} {
       set size [larger_master $master]
       if {$size ne ""} {
         $inst swapMaster [[ord::get_db] findMaster $size]
+        incr ::resized
         touch_cell $inst "slew $pin"
         edit_note [format "round %d: %s %s to %s (%s slews %.3f ns, limit %.3f ns)" \
           $round $name $master $size $pin {*}$figures]
@@ -319,7 +321,7 @@ proc repair_clock_slew {} {
 set twins 0
 proc repair_fanout {} {
   set block [ord::get_db_block]
-  dict for {pin figures} [check_violators max_fanout fanout] {
+  dict for {pin figures} [check_violators max_fanout fanout_$::electrical_round] {
     set term [db_term_of $pin]
     if {$term eq "" || ![string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
       edit_note "MISS fanout [lindex $figures 0] at $pin, which is no buffer"
@@ -356,23 +358,36 @@ proc repair_fanout {} {
 }
 
 # REPAIRS AFTER THE ROUTE
-# The stage's first route is followed by one round of these rules on its
+# The stage's first route is followed by rounds of these rules on its
 # extracted wires. Cells are added or resized, only those move, the nets
 # whose pins changed lose their wires, and the route runs again on them.
-# The stage's later routes, for antennas, are left as they are.
-proc electrical_repairs {} {
+# A net that keeps some of its registers is routed anew, and on t15 one
+# such register then slewed 0.196 ns, so the rules are read again after
+# each round, up to three. The stage's later routes, for antennas, are left
+# as they are. Returns the number of cells added or resized.
+proc electrical_repairs {round} {
+  set ::electrical_round $round
+  set ::touched {}
   set block [ord::get_db_block]
   set masters_before {}
   foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
   }
-  read_routed_parasitics routed
+  set cells_before $::new_cells
+  set resized_before $::resized
+  read_routed_parasitics routed_$round
   set_max_transition $::data_slew_limit [current_design]
 
   global_route -start_incremental
   repair_data_slew
   repair_clock_slew
   repair_fanout
+  set edits [expr {$::new_cells - $cells_before + $::resized - $resized_before}]
+  if {!$edits} {
+    global_route -end_incremental
+    edit_note "round $round: no edits"
+    return 0
+  }
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -399,8 +414,9 @@ proc electrical_repairs {} {
   }
   global_connect
   global_route -end_incremental
-  edit_note [format "%d new cells (%d slew buffers, %d clock repeaters, %d fanout twins), %d routed nets to route again" \
-    $::new_cells $::slew_buffers $::repeaters $::twins [dict size $::touched]]
+  edit_note [format "round %d: %d new cells, %d resized, %d routed nets to route again" \
+    $round [expr {$::new_cells - $cells_before}] [expr {$::resized - $resized_before}] [dict size $::touched]]
+  return $edits
 }
 
 # The same rules read again on the new wires. What is left is reported as a
@@ -427,6 +443,8 @@ proc electrical_misses {} {
     edit_note "MISS fanout [lindex $figures 0] at $pin after the repairs"
   }
   incr misses [dict size $fanout]
+  edit_note [format "%d new cells (%d slew buffers, %d clock repeaters, %d fanout twins), %d resized" \
+    $::new_cells $::slew_buffers $::repeaters $::twins $::resized]
   edit_note "$misses electrical misses after the repairs"
   close $::electrical_report
 }
@@ -437,7 +455,9 @@ proc detailed_route {args} {
   route_signal_nets {*}$args
   if {$::electrical_done} return
   set ::electrical_done 1
-  electrical_repairs
-  route_signal_nets {*}$args
+  for {set round 1} {$round <= 3} {incr round} {
+    if {![electrical_repairs $round]} break
+    route_signal_nets {*}$args
+  }
   electrical_misses
 }
