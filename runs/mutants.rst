@@ -106,3 +106,8 @@ proof.
      - ``decide`` inverted in the load of ``psk_q``
      - ``psk_q`` is read only with ``surv_valid``, which never follows
        ``bst_decide`` or a reset at once
+
+Sign-off run s12 ran the partition's mutants on the bench with
+``reset_trellis`` (11 runs). It passed with the same 7 survivors as s9, and
+gate simulation passed all 11 runs on both netlists there and at the top
+(s14).

@@ -378,6 +378,69 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - n/a
      - unchecked (6 of 9 decks clean when cut off); LVS passes
      - 926,610 (cells)
+   * - e7
+     - eq_branch (rebuild from synthesis on a new machine, 8 threads)
+     - ``make views-eq_branch``: final, GDS and views (equal to e6's)
+     - -0.748 (final; -0.466 placed; -0.830 before the ECO)
+     - -31.31
+     - +0.036
+     - 0
+     - 0
+     - 939,549 (cells)
+   * - s12
+     - eq_branch (sign-off run on e7, recorded)
+     - ``signoff run --record``, OPEN (size, setup)
+     - -0.748
+     - n/a (177 of 8,369 endpoints)
+     - +0.041
+     - n/a
+     - 0 (DRC and LVS pass)
+     - 939,549 (cells)
+   * - ex1
+     - eq_branch (ECO stage with the top's electrical rounds and lowered limits, on a copy of e7's route)
+     - ECO
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (router); 0 antenna nets
+     - n/a
+   * - t15
+     - redonda_eq (rebuild on e7's views; electrical rules in the ECO stage, one round)
+     - ``make final-redonda_eq``: final, GDS
+     - -0.657 (final; -0.143 placed; -1.252 before the ECO)
+     - -42.02
+     - +0.002
+     - 0
+     - 0 (router); 0 antenna nets
+     - 926,603 (cells)
+   * - s13
+     - redonda_eq (sign-off run on t15, every check but DRC, coverage, mutants, bench and gate simulation)
+     - ``signoff run --only``, FAIL (setup, hold at slow, one clock pin's slew, pending rows)
+     - -0.657
+     - n/a (280 of 10,295 endpoints)
+     - -0.0023 at slow
+     - n/a
+     - not run; LVS passes
+     - 926,603 (cells)
+   * - t16
+     - redonda_eq (ECO stage again on t15's route, rounds until no edit)
+     - ``make final-redonda_eq`` in a copy: ECO, final, GDS
+     - -0.657 (final)
+     - -42.00
+     - +0.002
+     - 0
+     - 0 (router); 0 antenna nets
+     - 926,627 (cells)
+   * - s14
+     - redonda_eq (sign-off run on t16, every check but DRC, coverage and mutants)
+     - ``signoff run --only``, FAIL (setup, hold at slow, pending rows to remove)
+     - -0.657
+     - n/a (279 of 10,295 endpoints)
+     - -0.0023 at slow
+     - n/a
+     - not run; LVS passes
+     - 926,627 (cells)
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
 fast, with route 46 min.
@@ -385,4 +448,4 @@ fast, with route 46 min.
 Records: placement.rst, outline.rst, top_placement.rst, backend_trial.rst,
 partition_rebuild.rst, top_clock.rst, top_route.rst, partition_square.rst,
 top_grown_band.rst, corner_parasitics_tree.rst, rebuild.rst,
-top_electrical_eco.rst.
+top_electrical_eco.rst, eco_electrical.rst.
