@@ -12,7 +12,9 @@ Partition, run e7
 ``make views-eq_branch`` with 8 threads (``make -j2``, so that the two
 syntheses ran side by side). Stage times: synthesis 120 s, placement 888 s,
 tree and hold repair 346 s, route 1,970 s, ECO 1,703 s, DRC ECO 304 s,
-final 129 s, GDS 12 s, views 126 s. Every figure equals e6's::
+final 129 s, GDS 12 s, views 126 s. Every figure equals e6's. The placed
+TNS of e6's record (-48.9 ns) is the placement log's last repair line,
+which e7 repeats (-48.945 ns); the placed report after it reads -19.638 ns::
 
     placed: wns -0.466 ns, tns -19.638 ns
     eco_before: setup slow wns -0.830 ns tns -74.330 ns
