@@ -88,8 +88,8 @@ Both levels were built again from synthesis by `make` on the committed
 files on a new machine: the partition (e7) equals e6, with 0 router
 violations and 0 antenna nets, DRC and LVS clean in sign-off (s12); the top
 (t15, then t16 from its ECO stage on) with 0 global-route cells over
-capacity, 0 router violations and 0 antenna nets, GDS written. The routed
-outline is 4,379.52 x 2,188.62 um.
+capacity, 0 router violations and 0 antenna nets, GDS and views written.
+The routed outline is 4,379.52 x 2,188.62 um.
 
 Open, as of the commit that carries this README:
 
