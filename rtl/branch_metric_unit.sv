@@ -55,6 +55,47 @@ module branch_metric_unit
     end
   end
 
+  // ADDERS
+  // The sums are written out bit by bit: rows of full adders that keep the
+  // carries apart, and one carry-lookahead adder at the end, so that no
+  // carry ripples through a whole word more than once. Bits above the width
+  // are dropped, as in the plain sum.
+  function automatic logic [21:0] majority(input logic [21:0] first, input logic [21:0] second,
+                                           input logic [21:0] third);
+    return (first & second) | (first & third) | (second & third);
+  endfunction
+
+  // Parallel prefix (Kogge-Stone) sum of two words and a carry in.
+  function automatic logic [21:0] prefix_sum(input logic [21:0] first, input logic [21:0] second,
+                                             input logic carry_in);
+    logic [21:0] generate_bits;
+    logic [21:0] propagate_bits;
+    logic [21:0] group_generate;
+    logic [21:0] group_propagate;
+    logic [21:0] next_generate;
+    logic [21:0] next_propagate;
+    logic [21:0] carries;
+
+    generate_bits = first & second;
+    propagate_bits = first ^ second;
+    group_generate = generate_bits;
+    group_generate[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    group_propagate = propagate_bits;
+    for (int span = 1; span < 22; span = 2 * span) begin
+      next_generate = group_generate;
+      next_propagate = group_propagate;
+      for (int bit_index = span; bit_index < 22; bit_index++) begin
+        next_generate[bit_index] = group_generate[bit_index]
+                                 | (group_propagate[bit_index] & group_generate[bit_index - span]);
+        next_propagate[bit_index] = group_propagate[bit_index] & group_propagate[bit_index - span];
+      end
+      group_generate = next_generate;
+      group_propagate = next_propagate;
+    end
+    carries = {group_generate[20:0], carry_in};
+    return propagate_bits ^ carries;
+  endfunction
+
   // SQUARES
   // x^2 is the sum of x(i) 2^2i and x(i) x(j) 2^(i+j+1) for i < j, which
   // halves the partial products of a plain multiplier.
@@ -64,14 +105,24 @@ module branch_metric_unit
     return value[row] ? ((wide >> (row + 1)) << (2 * row + 2)) | (22'd1 << (2 * row)) : 22'd0;
   endfunction
 
-  function automatic logic [21:0] sum_of_squares(input logic [10:0] first, input logic [10:0] second);
-    logic [21:0] total;
-    total = 22'd0;
-    for (int row = 0; row < 11; row++) begin
-      total = total + square_rows(first, row) + square_rows(second, row);
+  // The 22 rows of eI^2 + eQ^2 fall to two in seven levels of full adders,
+  // three rows into two at each group: 22, 15, 10, 7, 5, 4, 3, 2.
+  localparam int SQUARE_ROWS = 22;
+  localparam int SQUARE_LEVELS = 7;
+
+  function automatic int rows_at(input int level);
+    int count;
+    count = SQUARE_ROWS;
+    for (int step = 0; step < level; step++) begin
+      count = 2 * (count / 3) + count % 3;
     end
-    return total;
+    return count;
   endfunction
+
+  if (rows_at(SQUARE_LEVELS) != 2) begin : g_square_levels_check
+    $error("branch_metric_unit: %0d adder levels leave %0d rows", SQUARE_LEVELS,
+           rows_at(SQUARE_LEVELS));
+  end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     // Lane L always serves predecessor k = L mod 8, because a batch spans
@@ -146,25 +197,44 @@ module branch_metric_unit
     end
 
     // SELECT AND SUBTRACT
-    // e = W(k) - y - B(D(k)). W(k) - y is formed while the feedback term is
-    // still being selected, and the magnitude is taken from whichever of the
-    // two final differences is not negative.
+    // e = W(k) - y - B(D(k)), and the magnitude is taken from whichever of
+    // the two final differences is not negative.
     logic [21:0]      feedback;
     logic [1:0][10:0] magnitude;
     logic [1:0][10:0] magnitude_q;
 
     assign feedback = feedback_table[decision_q[3*lane +: 3]];
 
+    // difference = W - y - B = W + ~y + ~B + 2 and negated = B + y - W =
+    // B + y + ~W + 1, each one row of full adders and one prefix sum; the
+    // twos go in as the free low bit of the carry row and the carry in.
     for (genvar part = 0; part < 2; part++) begin : g_part
-      logic signed [11:0] partial;
-      logic signed [11:0] difference;
-      logic signed [11:0] negated;
+      logic [11:0] partial_operand;
+      logic [11:0] term_operand;
+      logic [11:0] feedback_operand;
+      logic [21:0] difference_sum;
+      logic [21:0] difference_majority;
+      logic [21:0] difference_carry;
+      logic [21:0] negated_sum;
+      logic [21:0] negated_majority;
+      logic [21:0] negated_carry;
+      logic [21:0] difference;
+      logic [21:0] negated;
 
-      assign partial = 12'($signed(partial_table[STATE][10*part +: 10]))
-                     - 12'($signed(term[11*part +: 11]));
-      assign difference = partial - 12'($signed(feedback[11*part +: 11]));
-      assign negated = 12'($signed(feedback[11*part +: 11])) - partial;
-      assign magnitude[part] = !active ? 11'd0 : difference < 0 ? negated[10:0] : difference[10:0];
+      assign partial_operand = 12'($signed(partial_table[STATE][10*part +: 10]));
+      assign term_operand = 12'($signed(term[11*part +: 11]));
+      assign feedback_operand = 12'($signed(feedback[11*part +: 11]));
+      assign difference_sum = 22'(partial_operand ^ ~term_operand ^ ~feedback_operand);
+      assign difference_majority = majority(22'(partial_operand), 22'(~term_operand),
+                                            22'(~feedback_operand));
+      assign difference_carry = {difference_majority[20:0], 1'b1};
+      assign negated_sum = 22'(feedback_operand ^ term_operand ^ ~partial_operand);
+      assign negated_majority = majority(22'(feedback_operand), 22'(term_operand),
+                                         22'(~partial_operand));
+      assign negated_carry = {negated_majority[20:0], 1'b1};
+      assign difference = prefix_sum(difference_sum, difference_carry, 1'b1);
+      assign negated = prefix_sum(negated_sum, negated_carry, 1'b0);
+      assign magnitude[part] = !active ? 11'd0 : difference[11] ? negated[10:0] : difference[10:0];
     end
 
     always_ff @(posedge datapath_clk) begin
@@ -174,9 +244,37 @@ module branch_metric_unit
     // SQUARE AND SCALE
     // The magnitude of e stays below 1,082, so eI^2 + eQ^2 < 2^21 and the
     // metric fits 18 bits without a limit.
+    logic [SQUARE_LEVELS:0][SQUARE_ROWS-1:0][21:0] square_tree;
     logic [21:0] energy;
 
-    assign energy = sum_of_squares(magnitude_q[0], magnitude_q[1]);
+    for (genvar row = 0; row < 11; row++) begin : g_square_row
+      assign square_tree[0][row] = square_rows(magnitude_q[0], row);
+      assign square_tree[0][11+row] = square_rows(magnitude_q[1], row);
+    end
+
+    for (genvar level = 0; level < SQUARE_LEVELS; level++) begin : g_square_level
+      localparam int COUNT = rows_at(level);
+      localparam int GROUPS = COUNT / 3;
+
+      for (genvar group = 0; group < GROUPS; group++) begin : g_group
+        assign square_tree[level+1][2*group] = square_tree[level][3*group]
+                                             ^ square_tree[level][3*group+1]
+                                             ^ square_tree[level][3*group+2];
+        logic [21:0] carries;
+
+        assign carries = majority(square_tree[level][3*group], square_tree[level][3*group+1],
+                                  square_tree[level][3*group+2]);
+        assign square_tree[level+1][2*group+1] = {carries[20:0], 1'b0};
+      end
+      for (genvar row = 3 * GROUPS; row < COUNT; row++) begin : g_pass
+        assign square_tree[level+1][row-GROUPS] = square_tree[level][row];
+      end
+      for (genvar row = COUNT - GROUPS; row < SQUARE_ROWS; row++) begin : g_unused
+        assign square_tree[level+1][row] = '0;
+      end
+    end
+
+    assign energy = prefix_sum(square_tree[SQUARE_LEVELS][0], square_tree[SQUARE_LEVELS][1], 1'b0);
 
     always_ff @(posedge datapath_clk) begin
       metric[METRIC_WIDTH*lane +: METRIC_WIDTH] <= energy[20:3];
