@@ -357,6 +357,68 @@ proc repair_fanout {} {
   }
 }
 
+# HOLD
+# The stage repairs hold before its route. The clock repeaters above then
+# move the arrival at their registers, and on t16 one scan path in the
+# sequencer missed hold by 2.3 ps at slow (sign-off run s14). An endpoint
+# under the floor on the extracted wires, at either corner, gets a delay
+# cell beside its pin that feeds that pin alone, where its setup slack
+# allows: a sg13g2_dlygate4sd1_1 with 1 ns of setup slack, else a
+# sg13g2_buf_1 with 0.3 ns, else it is a miss.
+set hold_floor 0.02
+set hold_cells 0
+proc hold_endpoints {tag floor} {
+  set found {}
+  set file $::reports/eco_hold_$tag.rpt
+  set channel [open $file w]
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+      -sort_by_slack -slack_max $floor] {
+    set pin [get_property [get_property $path_end endpoint] full_name]
+    set slack [get_property $path_end slack]
+    if {![string is double -strict $slack]} {
+      error "eco electrical: no hold slack at $pin"
+    }
+    puts $channel [format "%s %.4f" $pin $slack]
+    dict set found $pin $slack
+  }
+  close $channel
+  return $found
+}
+
+proc repair_hold {} {
+  set block [ord::get_db_block]
+  dict for {pin slack} [hold_endpoints $::electrical_round $::hold_floor] {
+    set term [db_term_of $pin]
+    if {$term eq ""} {
+      edit_note [format "MISS hold %.4f ns at %s, which is no instance pin" $slack $pin]
+      continue
+    }
+    set setup [get_property [sta_pin $term] slack_max]
+    if {![string is double -strict $setup]} {
+      error "eco electrical: no setup slack at $pin"
+    }
+    if {$setup > 1.0} {
+      set master sg13g2_dlygate4sd1_1
+    } elseif {$setup > 0.3} {
+      set master sg13g2_buf_1
+    } else {
+      edit_note [format "MISS hold %.4f ns at %s, with %.3f ns of setup slack" $slack $pin $setup]
+      continue
+    }
+    set net [$term getNet]
+    set cell hold_delay_$::hold_cells
+    set branch [odb::dbNet_create $block ${cell}_net]
+    touch $net "hold at $pin"
+    $term disconnect
+    $term connect $branch
+    lassign [[$term getInst] getLocation] x y
+    new_buffer $master $cell $net $branch $x $y
+    edit_note [format "%s (%s) feeds %s alone (hold %.4f ns, setup slack %.3f ns)" \
+      $cell $master $pin $slack $setup]
+    incr ::hold_cells
+  }
+}
+
 # REPAIRS AFTER THE ROUTE
 # The stage's first route is followed by rounds of these rules on its
 # extracted wires. Cells are added or resized, only those move, the nets
@@ -382,6 +444,7 @@ proc electrical_repairs {round} {
   repair_data_slew
   repair_clock_slew
   repair_fanout
+  repair_hold
   set edits [expr {$::new_cells - $cells_before + $::resized - $resized_before}]
   if {!$edits} {
     global_route -end_incremental
@@ -443,8 +506,13 @@ proc electrical_misses {} {
     edit_note "MISS fanout [lindex $figures 0] at $pin after the repairs"
   }
   incr misses [dict size $fanout]
-  edit_note [format "%d new cells (%d slew buffers, %d clock repeaters, %d fanout twins), %d resized" \
-    $::new_cells $::slew_buffers $::repeaters $::twins $::resized]
+  set hold [hold_endpoints repaired 0.0]
+  dict for {pin slack} $hold {
+    edit_note [format "MISS hold %.4f ns at %s after the repairs" $slack $pin]
+  }
+  incr misses [dict size $hold]
+  edit_note [format "%d new cells (%d slew buffers, %d clock repeaters, %d fanout twins, %d hold cells), %d resized" \
+    $::new_cells $::slew_buffers $::repeaters $::twins $::hold_cells $::resized]
   edit_note "$misses electrical misses after the repairs"
   close $::electrical_report
 }
