@@ -148,11 +148,17 @@ foreach y [list 0 $north] {
 # and a row below it: the upper SRAM is mirrored (MX) so that its pins face
 # the north strip, the lower one faces the south strip. Soft outputs sit near the east edge and survivors just
 # west of them, so that the ACS and the adder keep the band's centre. A
-# 40 um channel between the pairs' halos holds survivor and traceback logic.
+# 60 um channel between the pairs' halos holds survivor and traceback logic.
+# Its rows are fed only by the TopMetal1 straps that cross them, whose pitch
+# is 50.4 um: with a 40 um channel the rows of run t17's floorplan (39.84 um
+# between the halos) met a strap only at their end, got no via stack, and
+# the grid check stopped the stage (PSM-0069). A channel wider than the pitch
+# and a strap always holds one whole strap.
 set sram_halo 10.0
+set sram_channel 60.0
 set centreline [snap_down [expr {$partition_height + $band / 2}] $row_height]
 set soft_x [snap_down [expr {$width - $sram_width - 100.0}] $site_width]
-set survivor_x [snap_down [expr {$soft_x - $sram_width - 2 * $sram_halo - 40.0}] $site_width]
+set survivor_x [snap_down [expr {$soft_x - $sram_width - 2 * $sram_halo - $sram_channel}] $site_width]
 foreach pair [list $survivor_srams $soft_srams] x [list $survivor_x $soft_x] {
   lassign $pair upper lower
   place_macro -macro_name [$upper getName] -location [list $x [expr {$centreline + $pair_gap / 2}]] -orientation MX -exact
