@@ -441,6 +441,42 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - n/a
      - not run; LVS passes
      - 926,627 (cells)
+   * - s15
+     - redonda_eq (sign-off run on t16, DRC alone)
+     - ``signoff run --only drc``, FAIL on the pending row alone (nothing failed under it)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (862 rules, 11,012 s; partitions and SRAMs as black boxes)
+     - 926,627 (cells)
+   * - pe1
+     - eq_branch (probe in a clone: metric unit with full-adder rows and prefix sums)
+     - global placement
+     - -0.044
+     - -0.105
+     - n/a
+     - n/a
+     - -
+     - 914,207
+   * - e8
+     - eq_branch (commit c44c296, the same change, 8 threads)
+     - ``make views-eq_branch``: final, GDS and views
+     - -0.219 (final; -0.044 placed; -0.862 at global route; -0.764 before the ECO)
+     - -8.465
+     - +0.043
+     - 0
+     - 0
+     - 934,657 (cells)
+   * - s16
+     - eq_branch (sign-off run on e8, recorded)
+     - ``signoff run --record``, OPEN (size, setup)
+     - -0.219
+     - n/a (107 of 8,369 endpoints)
+     - +0.047
+     - n/a
+     - 0 (DRC and LVS pass)
+     - 934,657 (cells)
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
 fast, with route 46 min.
@@ -448,4 +484,4 @@ fast, with route 46 min.
 Records: placement.rst, outline.rst, top_placement.rst, backend_trial.rst,
 partition_rebuild.rst, top_clock.rst, top_route.rst, partition_square.rst,
 top_grown_band.rst, corner_parasitics_tree.rst, rebuild.rst,
-top_electrical_eco.rst, eco_electrical.rst.
+top_electrical_eco.rst, eco_electrical.rst, metric_unit_adders.rst.

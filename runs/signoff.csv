@@ -1,15 +1,15 @@
 name,figure,value
 eq_branch,bench_gmsk_burst_cycles,650
 eq_branch,bench_psk_burst_cycles,1798
-eq_branch,cell_area_um2,939549
-eq_branch,core_area_um2,1.82427e+06
-eq_branch,die_area_um2,1.84151e+06
+eq_branch,cell_area_um2,934657
+eq_branch,core_area_um2,1.83936e+06
+eq_branch,die_area_um2,1.85668e+06
 eq_branch,excepted_endpoints,0
 eq_branch,exceptions,2
-eq_branch,hold_slack_ns,0.041344
+eq_branch,hold_slack_ns,0.046963
 eq_branch,period_ns,7.14
-eq_branch,power_mw,22.1068
-eq_branch,setup_slack_ns,-0.747937
-eq_branch,synth_cells,59904
+eq_branch,power_mw,21.9742
+eq_branch,setup_slack_ns,-0.218585
+eq_branch,synth_cells,61274
 eq_branch,timed_endpoints,17786
-eq_branch,wire_length_um,3.21977e+06
+eq_branch,wire_length_um,3.21799e+06
