@@ -88,3 +88,57 @@ metal near its edges and none of its vias, so the wire stands alone there;
 the sign-off counts none of these markers. A probe on t16's own GDS, every cell flattened, vias included,
 found no Metal1 to Metal5 piece under the kit's minimum areas; the probe
 was not kept, since the rule is the sign-off's to check.
+
+Top, run t17
+------------
+
+``make views-redonda_eq`` (8 threads) on e8's views, with the hold rule in
+the ECO stage's electrical rounds (commit a679463). e8's partition is
+2,183.04 x 850.50 um, so the outline grew to 4,395.84 x 2,196.18 um
+(aspect 2.0016, channel 29.76 um). The first try stopped in the power grid
+stage: the rows of the 40 um channel between the SRAM pairs' halos
+(39.84 um) met a TopMetal1 strap (pitch 50.4 um) only at their ends, got no
+via stack, and the grid check failed on 35 row segments (PSM-0069). The
+channel is now 60 um (commit a575542), and the second try ran through::
+
+    placed:       wns -0.191 ns, tns -4.590 ns (t15: -0.143)
+    cts:          slow skew 0.440 ns on estimated wires, insertion mean 3.834 ns
+    global route: setup slow wns -0.538 ns, tns -70.570 ns
+    eco_before:   setup slow wns -1.424 ns, tns -485.137 ns
+    eco_repaired: setup slow wns -0.295 ns, tns -18.225 ns
+    eco electrical: round 1: 11 new cells, 1 resized, 13 routed nets to route again
+      (7 clock repeaters, 1 fanout twin, 3 hold cells on ACS scan paths at
+      0.0105 to 0.0145 ns); round 2: no edits; 0 electrical misses
+    final: setup slow wns -0.499 ns tns -22.366 ns (t16: -0.657, -42.002)
+    final: hold fast wns 0.031 ns, slow wns 0.067 ns (t16: +0.002, -0.002)
+    final: slow skew 0.655 ns, insertion mean 3.544 ns; the survivor SRAMs
+      clocked 0.214 and 0.230 ns early (limit 0.2)
+    route: 0 cells over capacity, 0 violations, 0 antenna nets
+
+Stage times: placement 720 s, tree and hold repair 362 s, route 2,663 s,
+ECO 2,504 s, final 140 s, GDS 25 s, views 126 s. The worst path is again
+the ACS, from an operand select to a candidate register.
+
+Top sign-off, run s17, and the own checks
+-----------------------------------------
+
+``signoff run --only`` on t17 with every check but DRC, coverage and
+mutants (not recorded) fails on setup alone: -0.499 ns at slow, 208 of
+10,295 endpoints, 22.36 ns in all, from ``u_acs/g_lane[10].operand_select[0]``
+to ``u_acs/candidate[138]``. Hold is met at every corner and mode, and the
+two hold rows of the pending list were removed. Antennas, electrical rules,
+LVS (764 s), equivalence, gate simulation (22 of 22), power, IR drop,
+routing and goals pass; ``levels`` is OPEN on the partition's own OPEN run.
+
+``make -k checks`` on s16 and s17 (about 30 minutes, most of it the four
+flat timing sessions)::
+
+    flat timing func  slow setup wns -0.499 ns, hold wns -0.012 ns (output soft_data[12])
+    flat timing func  fast setup wns  2.240 ns, hold wns -0.000 ns (the same output)
+    flat timing scan_shift slow hold wns -0.012 ns; fast hold -0.000 ns
+    clock tree slow: insertion 3.310 to 4.129 ns, skew 0.819 ns (limit 0.70): FAIL
+    clock tree fast: insertion 1.873 ns, skew 0.379 ns: PASS
+    port registers: the partitions' 0.47 to 0.50 ns after the top's on the means
+    port budgets slow: 10 figures over (12 in s14); fast: pass in all four placements
+    hold area: eq_branch 1.48 %, redonda_eq 1.64 % of buffers added since the tree: PASS
+    utilization and channels: PASS

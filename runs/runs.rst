@@ -477,6 +477,24 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - n/a
      - 0 (DRC and LVS pass)
      - 934,657 (cells)
+   * - t17
+     - redonda_eq (rebuild on e8's views, 8 threads; hold rule in the ECO's rounds; 60 um SRAM channel after a failed first try)
+     - ``make views-redonda_eq``: ECO, final, GDS and views
+     - -0.499 (final; -0.191 placed; -0.538 at global route; -1.424 before the ECO)
+     - -22.37
+     - +0.031 (+0.067 at slow)
+     - 0
+     - 0 (router); 0 antenna nets
+     - 921,118 (cells)
+   * - s17
+     - redonda_eq (sign-off run on t17 and s16's partition, every check but DRC, coverage and mutants)
+     - ``signoff run --only``, FAIL (setup; two hold rows to remove)
+     - -0.499
+     - n/a (208 of 10,295 endpoints)
+     - met
+     - n/a
+     - not run; LVS passes
+     - 921,118 (cells)
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
 fast, with route 46 min.
