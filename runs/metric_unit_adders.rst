@@ -142,3 +142,5 @@ flat timing sessions)::
     port budgets slow: 10 figures over (12 in s14); fast: pass in all four placements
     hold area: eq_branch 1.48 %, redonda_eq 1.64 % of buffers added since the tree: PASS
     utilization and channels: PASS
+    scan shift: 20 chains, 1,361 shift cycles, 5,867 bits compared: PASS
+    reset_x: 4,465 cycles, 25 control outputs, 0 unknown: PASS

@@ -55,8 +55,8 @@ alone; its DRC ran clean on the previous layout, t16 (s15).
 | flat clock tree, fast | insertion 5.1 ns, skew 0.70 ns | insertion 1.873 ns, skew 0.379 ns | `make check-clock-tree` on s16 and s17 |
 | clock-arrival table | written at both corners | written | `make check-clock-arrival` on s16 and s17 |
 | partition port budgets in four placements | budgets of the specification | fast passes; 10 figures over at slow, **open** | `make check-port-budgets` on s16 and s17 |
-| scan shift through all 20 chains | every bit | pass on s12 and s14; on s16 and s17 see the record | `make check-scan-shift` |
-| no control output unknown after reset | none unknown | pass on the synthesized netlists of s12 and s14; on e8 and t17 see the record | `make check-reset-x` |
+| scan shift through all 20 chains | every bit | pass (1,361 shift cycles, 5,867 bits) | `make check-scan-shift` on s16 and s17 |
+| no control output unknown after reset | none unknown | pass (4,465 cycles, 25 control outputs, 0 unknown) | `make check-reset-x` on the synthesized netlists of e8 and t17 |
 
 ## Status
 
@@ -108,8 +108,8 @@ Open, as of the commit that carries this README:
   after the top's and the survivor SRAMs clocked 0.214 and 0.230 ns early
   (limit 0.2), and 10 port-budget figures are over at slow, mostly the
   partitions' `rx_ready` and `est_res_valid` outputs. All are listed in
-  `signoff/pending`. The scan shift and reset checks on e8 and t17 are
-  described in `runs/metric_unit_adders.rst`.
+  `signoff/pending`. The scan shift through all 20 chains and the
+  four-state reset simulation pass.
 - Of the mutants that survived sign-off, one now fails a new test, 13 are
   judged unobservable at the ports (by reading the RTL, not by proof) and
   one, a table builder's early ready, is open (`runs/mutants.rst`). The
