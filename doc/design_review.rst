@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work began by engineers who had no part in
-it. They worked concrete cases through the requirements and the plan, and each
+The plan was reviewed before design work began, from the requirements and the
+plan alone. Concrete cases were worked through both documents, and each
 finding below came with its failing case. A second reading of the plan later
 gave cases S1 to S4, which were taken into the specification before the RTL
 was written. The plan in doc/plan.rst and doc/interface.rst carries every fix.
