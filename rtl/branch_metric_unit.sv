@@ -21,9 +21,9 @@ module branch_metric_unit
   // INPUT REGISTERS
   // Every unit keeps its own copy of the step controls, taken from the pins
   // beside the partition's own input registers. A shared copy would reach all
-  // units through a long buffer tree ahead of the subtract.
+  // units through a long buffer tree ahead of the subtract. The decisions
+  // are copied again for each half of each lane's select, below.
   logic                    psk_q;
-  logic [5:0]              decision_q;
   logic [PSK_BATCHES-1:0]  psk_select_q;    // one-hot batch of an 8PSK step
   logic [GMSK_BATCHES-1:0] gmsk_select_q;   // one-hot batch of a GMSK step
   logic [PSK_BATCHES-1:0]  psk_select_d;
@@ -32,9 +32,6 @@ module branch_metric_unit
   always_ff @(posedge clk) begin
     if (decide) begin
       psk_q <= decide_psk;
-    end
-    if (surv_valid) begin
-      decision_q <= surv_dec;
     end
   end
 
@@ -199,11 +196,8 @@ module branch_metric_unit
     // SELECT AND SUBTRACT
     // e = W(k) - y - B(D(k)), and the magnitude is taken from whichever of
     // the two final differences is not negative.
-    logic [21:0]      feedback;
     logic [1:0][10:0] magnitude;
     logic [1:0][10:0] magnitude_q;
-
-    assign feedback = feedback_table[decision_q[3*lane +: 3]];
 
     // difference = W - y - B = W + ~y + ~B + 2 and negated = B + y - W =
     // B + y + ~W + 1, each one row of full adders and one prefix sum; the
@@ -220,10 +214,22 @@ module branch_metric_unit
       logic [21:0] negated_carry;
       logic [21:0] difference;
       logic [21:0] negated;
+      logic [2:0]  decision_q;  // D(k) of this lane
+
+      // Each half of the select has its own copy of the decision, because
+      // one copy for both drove 88 multiplexer inputs a bit through four
+      // buffers, on the partition's worst path (run s16). The keep attribute
+      // stops synthesis from merging the copies.
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (surv_valid) begin
+          decision_q <= surv_dec[3*lane +: 3];
+        end
+      end
 
       assign partial_operand = 12'($signed(partial_table[STATE][10*part +: 10]));
       assign term_operand = 12'($signed(term[11*part +: 11]));
-      assign feedback_operand = 12'($signed(feedback[11*part +: 11]));
+      assign feedback_operand = 12'($signed(feedback_table[decision_q][11*part +: 11]));
       assign difference_sum = 22'(partial_operand ^ ~term_operand ^ ~feedback_operand);
       assign difference_majority = majority(22'(partial_operand), 22'(~term_operand),
                                             22'(~feedback_operand));
