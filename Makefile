@@ -43,12 +43,11 @@ synth-eq_branch:
 	  $(call orfs,eq_branch) clean_synth && $(call orfs,eq_branch) synth && \
 	  cp $(call synth_results,eq_branch)/1_2_yosys.v build/eq_branch/synth.v)
 
-# The partition's outline is solved together with the block's, so its
-# floorplan needs the top's cell area. It follows the area figures themselves,
-# so that a change at the top that leaves them alone rebuilds no partition.
-floorplan-eq_branch: synth-eq_branch area-redonda_eq
+# The partition's outline is fixed since RTL freeze, so its floorplan no
+# longer needs the top's cell area.
+floorplan-eq_branch: synth-eq_branch
 	$(call stage,build/eq_branch/floorplan.odb,\
-	  $(call synth_results,eq_branch)/1_synth.odb.hash build/redonda_eq/netlist_area.txt \
+	  $(call synth_results,eq_branch)/1_synth.odb.hash \
 	  flow/eq_branch/floorplan.tcl $(STAGE_SCRIPTS) constraints/eq_branch.sdc,\
 	  $(call run_tcl,eq_branch,flow/eq_branch/floorplan.tcl))
 
@@ -158,6 +157,7 @@ pictures: views-eq_branch views-redonda_eq
 
 -include flow/back_end.mk
 -include flow/checks.mk
+-include flow/handoff.mk
 
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on the partition and then on the

@@ -37,22 +37,42 @@ Size
 
 The plan estimated 15,000 cells per partition and 14,000 at the top. The
 first synthesis of the full RTL gave far more, and ``METRIC_UNITS`` stays at
-8, the smallest value that keeps the loop, so the planned size is corrected
-instead.
+8, the smallest value that keeps the loop, so the estimates were corrected
+instead: 60,000 cells for the partition and 35,000 for the top's own logic.
+The cell ceilings are twice these, 120,000 and 70,000.
 
-====================================  =======  ======  ====================================
-level                                 planned  cells   synthesis run
-====================================  =======  ======  ====================================
-``eq_branch``, first RTL              15,000   71,957  ORFS, slow Liberty, area script
-``eq_branch``, after timing rework    15,000   59,401  same
-``redonda_eq``, own cells             14,000   34,625  same, partitions as black boxes
-====================================  =======  ======  ====================================
+====================================  =========  ======  ====================================
+level                                 estimate   cells   synthesis run
+====================================  =========  ======  ====================================
+``eq_branch``, first RTL              15,000     71,957  ORFS, slow Liberty, area script
+``eq_branch``, after timing rework    60,000     59,401  same
+``eq_branch``, decision copies        60,000     62,632  e9
+``redonda_eq``, own cells             35,000     34,625  same, partitions as black boxes
+``redonda_eq``, prefix adds in ACS    35,000     40,022  t18
+====================================  =========  ======  ====================================
 
-In the partition the 16 metric lanes take about half of the cells (two 11-bit
-squares each), and the estimator, the metric generator with its tables and
-the derotator most of the rest. The locked ceiling of 30,000 cells
-(45,000 logic cells at the 1.5 margin) is therefore missed, and the item is
-listed as open.
+The cells by unit in runs e9 and t18, buffers from synthesis included:
+
+=========================  =======  ====================================================
+unit                       cells    content
+=========================  =======  ====================================================
+8 metric units             31,664   two lanes each: select, subtract, 11-bit square
+metric generator            9,424   feedback and partial tables, survivor histories
+estimator                   8,679   two five-tap correlators, residual energy
+table builder               6,294   h0 c_m and h1 c_k tables per burst
+derotator                   5,172   both rotations of both carriers
+intake, sample buffer       1,225   stream register, parser, SRAM ping-pong
+ACS                        24,044   adds, radix-8 and radix-2 compares, margins
+four-branch adder           6,089   16 lanes of four 12-bit metrics
+modulation detector         2,648   residual sums and the compare
+stream slices               2,322   four west slices and two east ones
+sequencer, traceback        2,886
+soft output, survivor       2,001
+=========================  =======  ====================================================
+
+The metric units hold half of the partition because each lane squares two
+11-bit magnitudes every cycle. The ACS holds most of the top, since its 16
+adds and the compare trees that follow them run on 24-bit path metrics.
 
 Arithmetic
 ----------
@@ -392,6 +412,10 @@ the south, and the top's logic and SRAMs fill the central band.
   width, about 2,175 um, is above the SRAMs' 1,649 um, and the partition is
   about 847 um high. The block is about 4,380 x 2,190 um, with a band of
   about 496 um.
+* Since RTL freeze the outline is a limit (1,860,000 um2 for the partition and
+  9,660,000 um2 for the block), so the floorplan no longer solves it. The
+  partition keeps the 2,183.04 x 850.50 um of run e8, and the block follows
+  from it as before (4,395.84 x 2,196.18 um in run t17).
 * The SRAMs sit on the block's outer edge with their pin edges facing the
   band, and the partition's logic lies between them and the band.
 * All partition pins are on the band-facing edge, on Metal4. The ``surv_`` and

@@ -37,13 +37,14 @@ endef
 
 # The top's tree and repairs follow the partition's timing views, while its
 # floorplan and placement follow only the partition's abstract.
-back_end_views_redonda_eq = $(addprefix build/eq_branch/views/,eq_branch.lef eq_branch_slow.lib eq_branch_typ.lib eq_branch_fast.lib)
+back_end_views_redonda_eq = $(addprefix build/eq_branch/views/,eq_branch.lef eq_branch_slow.lib eq_branch_typ.lib eq_branch_fast.lib) \
+  build/eq_branch/reports/final_clock.rpt
 
 # CLOCK TREE, SETUP AND HOLD REPAIR
 # $(call back_end_cts,LEVEL)
 define back_end_cts
 	$(call stage,build/$(1)/hold.odb,\
-	  build/$(1)/placed.odb.hash $(back_end_views_$(1)) flow/cts.tcl $(wildcard flow/$(1)/cts.tcl) $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
+	  build/$(1)/placed.odb.hash $(back_end_views_$(1)) flow/cts.tcl $(wildcard flow/$(1)/cts.tcl flow/$(1)/levels.tcl) $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
 	  $(call back_end_tcl,$(1),flow/cts.tcl))
 endef
 
@@ -61,7 +62,7 @@ endef
 # $(call back_end_eco,LEVEL)
 define back_end_eco
 	$(call stage,build/$(1)/eco.odb,\
-	  build/$(1)/route.odb.hash flow/eco.tcl flow/corner_rc.tcl $(wildcard flow/$(1)/route_layers.tcl flow/$(1)/eco.tcl) $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
+	  build/$(1)/route.odb.hash flow/eco.tcl flow/corner_rc.tcl $(wildcard flow/$(1)/route_layers.tcl flow/$(1)/eco.tcl flow/$(1)/levels.tcl) $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
 	  $(call back_end_tcl,$(1),flow/eco.tcl))
 endef
 

@@ -361,3 +361,97 @@ proc overflow_count {report} {
   close $channel
   return $count
 }
+
+# DELAY CHAINS
+# A chain stands at the net's driver, or with "loads" at the centre of its
+# loads, so that the wire from the driver stays on the driver's strength. On
+# run topz, leaf chains of sg13g2_buf_2 at the driver drove clock wires of
+# 1.2 to 1.4 mm at 0.25 ns a stage instead of 0.10, and their sinks ended
+# 0.2 to 0.3 ns after the latest sink that the balance aimed at.
+# The last stage may be of a stronger master where it drives sinks.
+proc delay_chain {net loads name count {master sg13g2_buf_2} {at driver} {last ""}} {
+  set block [ord::get_db_block]
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    }
+  }
+  if {$at eq "loads"} {
+    set xs {}
+    set ys {}
+    foreach term $loads {
+      lassign [$term getAvgXY] ok load_x load_y
+      lappend xs $load_x
+      lappend ys $load_y
+    }
+    set x [expr {round([mean $xs])}]
+    set y [expr {round([mean $ys])}]
+  } elseif {$driver eq ""} {
+    lassign [[[ord::get_db_block] findBTerm clk] getFirstPinLocation] ok x y
+  } else {
+    lassign [$driver getAvgXY] ok x y
+  }
+  set chain $net
+  for {set i 1} {$i <= $count} {incr i} {
+    set stage_master [expr {$i == $count && $last ne "" ? $last : $master}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $stage_master] ${name}_$i]
+    [$buffer findITerm A] connect $chain
+    set chain [odb::dbNet_create $block ${name}_${i}_net]
+    $chain setSigType CLOCK
+    [$buffer findITerm X] connect $chain
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  foreach term $loads {
+    $term disconnect
+    $term connect $chain
+  }
+}
+
+# GATED BRANCHES
+# Every top unit sits behind its own clock gate, and the tree builder balances
+# each gated branch on its own. Each sink is traced back through buffers to
+# its gate, or to the clk pin, and the arrivals are reported by group.
+proc clock_group {term} {
+  set net [$term getNet]
+  for {set depth 0} {$depth < 200} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return free
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      error "clock tree: $master [$inst getName] on a clock path has no input A"
+    }
+    set net [$input getNet]
+  }
+  error "clock tree: no gate or root found above [[$term getInst] getName]"
+}
+
+proc gate_groups {{corner slow}} {
+  set groups {}
+  dict for {pin corners} [sink_arrivals] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set term [$inst findITerm [get_name [$pin port]]]
+    dict lappend groups [clock_group $term] [dict get $corners $corner]
+  }
+  return $groups
+}
+
+proc report_gate_groups {} {
+  dict for {group times} [gate_groups] {
+    puts [format "clock groups: %-40s %5d sinks, min %.3f mean %.3f max %.3f ns at slow" \
+      $group [llength $times] [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times]]
+  }
+}

@@ -13,9 +13,8 @@ foreach {cell port} [list {*}$::env(TIELO_CELL_AND_PORT) {*}$::env(TIEHI_CELL_AN
 }
 
 # SIZE
-# The partition's core holds its cells and SRAMs at 52% utilization, counting
-# the scan flops that replace the plain ones in the next stage. Its width is
-# solved with the block's outline, which must be a 2:1 rectangle.
+# The utilization counts the scan flops that replace the plain ones in the
+# next stage.
 set site [[lindex [[ord::get_db] getLibs] 0] findSite $::env(PLACE_SITE)]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
@@ -32,8 +31,6 @@ set sram_gap 40.0
 set sram_span [expr {2 * $sram_width + 2 * $edge_margin + $sram_gap}]
 
 lassign [cell_areas] cell_area flops scan_growth
-set utilization 0.52
-set core_area [expr {($cell_area + $scan_growth + $sram_area) / $utilization}]
 
 # The core sits a site and a row inside the die, so that the cell rails
 # and their vias to TopMetal1 stay inside the outline.
@@ -43,82 +40,36 @@ set core_y $row_height
 # The band between the north and south partitions holds the top's cells and
 # SRAMs at the same utilization once placement repair, the tree and hold
 # repair have grown the cells. They grew by a factor of 1.43 in run t8
-# (657,165 to 941,830 um2 from placement to global route), and a band sized
-# for the synthesized area (388 um) left the top's global route over
-# capacity at the block's centre.
+# (657,165 to 941,830 um2 from placement to global route). The top's
+# floorplan reads this factor to report the band's use.
 set band_growth 1.43
-set top_file build/redonda_eq/netlist_area.txt
-if {![file readable $top_file]} {
-  error "$top_file is missing: run the top's synthesis and area step first"
-}
-set top_channel [open $top_file]
-set top [dict create {*}[read $top_channel]]
-close $top_channel
-foreach key {cell_area scan_growth sram_count sram_width sram_height} {
-  if {![dict exists $top $key]} {
-    error "$top_file has no $key"
-  }
-}
-set top_sram_area [expr {[dict get $top sram_count] * [dict get $top sram_width] * [dict get $top sram_height]}]
-set band_area [expr {(([dict get $top cell_area] + [dict get $top scan_growth]) * $band_growth + $top_sram_area) / $utilization}]
-set channel [snap_down 30.0 $site_width]
 
 # OUTLINE
-# W = 2 Wp + c, H = 2 Hp + Ab / W, Hp = Ap / (Wp - 2 core_x) + 2 core_y and
-# W = 2 H give one equation in Wp, whose left side grows with Wp. It is
-# solved by bisection.
-proc aspect_error {width} {
-  upvar core_area core_area band_area band_area channel channel core_x core_x core_y core_y
-  set height [expr {$core_area / ($width - 2 * $core_x) + 2 * $core_y}]
-  set block_width [expr {2 * $width + $channel}]
-  return [expr {$block_width - 2 * (2 * $height + $band_area / $block_width)}]
-}
-set low $sram_span
-set high [expr {10.0 * $sram_span}]
-if {[aspect_error $low] >= 0} {
-  error [format "the block is wider than 2:1 already at the SRAMs' width of %.2f um" $low]
-}
-for {set step 0} {$step < 60} {incr step} {
-  set middle [expr {($low + $high) / 2}]
-  if {[aspect_error $middle] < 0} {
-    set low $middle
-  } else {
-    set high $middle
-  }
-}
-set solved_width [expr {($low + $high) / 2}]
-set width [snap_up $solved_width $site_width]
+# Until RTL freeze the outline was solved with the block's, from both
+# levels' synthesized areas and a 2:1 block. It is a limit since then, so it
+# stays at the outline of run e8 (2,183.04 x 850.50 um, 1,856,676 um2 against
+# 1,860,000), and a change of either level's cells no longer moves it. The
+# top's floorplan derives the block from it.
+set width 2183.04
+set height 850.50
 set core_width [expr {$width - 2 * $core_x}]
-set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
-set height [expr {$core_height + 2 * $core_y}]
-set block_width [expr {2 * $width + $channel}]
-set block_height [expr {$block_width / 2}]
-set band [expr {$block_height - 2 * $height}]
+set core_height [expr {$height - 2 * $core_y}]
+set core_area [expr {$core_width * $core_height}]
+set used [expr {($cell_area + $scan_growth + $sram_area) / $core_area}]
+if {$width < $sram_span} {
+  error [format "the outline's width of %.2f um is under the SRAMs' %.2f" $width $sram_span]
+}
+if {$used > 0.60} {
+  error [format "the cells and SRAMs take %.1f%% of the fixed core, over 60%%" [expr {100 * $used}]]
+}
 
 puts "PARTITION SIZE"
 puts [format "  cells          %8d instances, %d flops" [llength [$block getInsts]] $flops]
 puts [format "  cell area      %10.0f um2 after synthesis" $cell_area]
 puts [format "  scan growth    %10.0f um2 (%d flops to scan twins)" $scan_growth $flops]
 puts [format "  SRAM area      %10.0f um2 (2 x %.2f x %.2f)" $sram_area $sram_width $sram_height]
-puts [format "  Ap             %10.0f um2 core area at %.0f%% utilization" $core_area [expr {100 * $utilization}]]
-puts "BAND SIZE"
-puts [format "  top cell area  %10.0f um2 after netlist cleanup" [dict get $top cell_area]]
-puts [format "  scan growth    %10.0f um2" [dict get $top scan_growth]]
-puts [format "  SRAM area      %10.0f um2 (%d x %.2f x %.2f)" $top_sram_area [dict get $top sram_count] [dict get $top sram_width] [dict get $top sram_height]]
-puts [format "  growth         %10.2f x the cells, from repair and the tree" $band_growth]
-puts [format "  Ab             %10.0f um2 at %.0f%% utilization after growth" $band_area [expr {100 * $utilization}]]
-puts "OUTLINE"
-puts "  W = 2 Wp + c, H = 2 Hp + Ab / W, Hp = Ap / (Wp - [format %.2f [expr {2 * $core_x}]]) + [format %.2f [expr {2 * $core_y}]], W = 2 H"
-puts [format "  c              %10.2f um channel between partitions" $channel]
-puts [format "  Wp solved      %10.2f um (at least %.2f for the SRAMs)" $solved_width $sram_span]
-puts [format "  Wp             %10.2f um on the site grid" $width]
-puts [format "  Hp             %10.2f um = core %.2f in whole rows + 2 x %.2f" $height $core_height $core_y]
-puts [format "  W              %10.2f um = 2 x %.2f + %.2f" $block_width $width $channel]
-puts [format "  H              %10.2f um = W / 2" $block_height]
-puts [format "  band           %10.2f um = H - 2 Hp, %.1f%% used by the top after growth" $band \
-  [expr {100 * $utilization * $band_area / ($block_width * $band)}]]
-puts [format "  utilization    %10.1f %% of the %.2f x %.2f um core" \
-  [expr {100 * ($cell_area + $scan_growth + $sram_area) / ($core_width * $core_height)}] $core_width $core_height]
+puts [format "  outline        %10.2f x %.2f um, %.0f um2" $width $height [expr {$width * $height}]]
+puts [format "  utilization    %10.1f %% of the %.2f x %.2f um core" [expr {100 * $used}] $core_width $core_height]
 
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list $core_x $core_y [expr {$width - $core_x}] [expr {$height - $core_y}]] -site $::env(PLACE_SITE)

@@ -419,6 +419,94 @@ proc repair_hold {} {
   }
 }
 
+# LEVEL BALANCE ON THE ROUTED WIRES
+# The tree's level balance runs on estimated wires. On run t17 the extracted
+# tree put the partitions' registers 0.47 to 0.50 ns after the top's, against
+# 0.06 ns estimated, because the top's own tree came out 0.29 ns faster than
+# its estimate while the trunk to the partition pins agreed with it. The first
+# two rounds measure the gap on the extracted wires and add stages ahead of
+# the early side, at the clk pin for the top and ahead of the H for the
+# partitions. A stage's delay is measured again in the second round.
+source flow/redonda_eq/levels.tcl
+set level_stage_delay {top 0.10 partitions 0.12}
+set level_masters {top sg13g2_buf_16 partitions sg13g2_buf_8}
+set level_last {}
+
+proc repair_level_gap {} {
+  set block [ord::get_db_block]
+  lassign [level_arrivals slow] partitions top
+  set gap [expr {$partitions - $top}]
+  edit_note [format "round %d: partitions' registers at %.3f ns, top's at %.3f ns, gap %+.3f ns at slow" \
+    $::electrical_round $partitions $top $gap]
+  if {[llength $::level_last]} {
+    lassign $::level_last side count previous
+    set moved [expr {abs($previous - $gap)}]
+    if {$moved > 0.01} {
+      dict set ::level_stage_delay $side [expr {$moved / $count}]
+    }
+  }
+  if {abs($gap) <= 0.05} return
+  set side [expr {$gap > 0 ? "top" : "partitions"}]
+  set count [expr {max(1, round(abs($gap) / [dict get $::level_stage_delay $side]))}]
+  if {$side eq "top"} {
+    set net [[$block findBTerm clk] getNet]
+    set loads [lsearch -all -inline -not -exact [$net getITerms] [[$block findInst clk_trunk_1] findITerm A]]
+  } else {
+    set net [$block findNet clk_partitions_net]
+    set loads [lsearch -all -inline -not -exact [$net getITerms] [[$block findInst clk_partitions] findITerm X]]
+  }
+  touch $net "level balance"
+  delay_chain $net $loads level_${side}_$::electrical_round $count [dict get $::level_masters $side]
+  incr ::new_cells $count
+  set ::level_last [list $side $count $gap]
+  edit_note [format "round %d: %d stages of %s (%.3f ns each) ahead of the %s" $::electrical_round $count \
+    [dict get $::level_masters $side] [dict get $::level_stage_delay $side] $side]
+}
+
+# SRAM CLOCKS ON THE ROUTED WIRES
+# The tree's SRAM balance also runs on estimated wires, and on t17 the
+# survivor SRAMs were clocked 0.214 and 0.230 ns before the top's registers
+# (limit 0.2). In the first two rounds an SRAM more than 0.12 ns early gets
+# more stages on its own clock net, aimed at 0.05 ns before the mean.
+proc repair_sram_clocks {} {
+  set flop_mean [register_mean slow]
+  dict for {pin corners} [sink_arrivals] {
+    if {![is_sram_pin $pin]} continue
+    set early [expr {$flop_mean - [dict get $corners slow]}]
+    if {$early <= 0.12} continue
+    set term [[sta::sta_to_db_inst [$pin instance]] findITerm A_CLK]
+    set count [expr {max(1, round(($early - 0.05) / 0.11))}]
+    touch [$term getNet] "SRAM clock"
+    delay_chain [$term getNet] [list $term] sram_eco_${::electrical_round}_$::sram_chains $count sg13g2_buf_2 loads
+    incr ::sram_chains
+    incr ::new_cells $count
+    edit_note [format "round %d: %s %.3f ns before the registers' mean, %d stages" $::electrical_round \
+      [get_full_name $pin] $early $count]
+  }
+}
+set sram_chains 0
+
+# SETUP ON THE ROUTED WIRES
+# The stage's setup repair reads the route stage's wires, which the stage then
+# routes anew: on t17 it left -0.295 ns, and the new wires read -0.499 ns. The
+# first round sizes cells again on the new wires, with the moves of the
+# stage's own repair.
+proc repair_routed_setup {masters_before} {
+  if {[sta::worst_slack -max] >= 0} return
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering \
+    -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      incr count
+    }
+  }
+  incr ::resized $count
+  edit_note [format "round %d: %d cells sized for setup, worst slack %.3f ns at slow" $::electrical_round \
+    $count [sta::worst_slack -max]]
+}
+
 # REPAIRS AFTER THE ROUTE
 # The stage's first route is followed by rounds of these rules on its
 # extracted wires. Cells are added or resized, only those move, the nets
@@ -441,6 +529,13 @@ proc electrical_repairs {round} {
   set_max_transition $::data_slew_limit [current_design]
 
   global_route -start_incremental
+  if {$round <= 2} {
+    repair_level_gap
+    repair_sram_clocks
+  }
+  if {$round == 1} {
+    repair_routed_setup $masters_before
+  }
   repair_data_slew
   repair_clock_slew
   repair_fanout
