@@ -158,6 +158,7 @@ pictures: views-eq_branch views-redonda_eq
 -include flow/back_end.mk
 -include flow/checks.mk
 -include flow/handoff.mk
+-include flow/pictures.mk
 
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on the partition and then on the
