@@ -169,6 +169,22 @@ foreach pair [list $survivor_srams $soft_srams] x [list $survivor_x $soft_x] {
     odb::dbBox_create $inst $margin $margin $margin $margin
   }
 }
+
+# WEST BLOCKAGE
+# The SRAM pairs and their halos take the east end of the band, so the
+# placer centred the loop logic in the space left and put it 132 um (ACS) to
+# 251 um (adder) west of the centreline where the loop pins meet (t17). A
+# blockage of the pairs' footprint, mirrored to the west end, balances the
+# band. Rows stay free above and below it for the stream slices.
+set pairs_west [expr {$survivor_x - $sram_halo}]
+set pairs_east [expr {$soft_x + $sram_width + $sram_halo}]
+set pairs_south [expr {$centreline - $pair_gap / 2 - $sram_height - $sram_halo}]
+set pairs_north [expr {$centreline + $pair_gap / 2 + $sram_height + $sram_halo}]
+odb::dbBlockage_create $block [dbu [expr {$width - $pairs_east}]] [dbu $pairs_south] \
+  [dbu [expr {$width - $pairs_west}]] [dbu $pairs_north]
+puts [format "west blockage: %.2f to %.2f um by %.2f to %.2f um" [expr {$width - $pairs_east}] \
+  [expr {$width - $pairs_west}] $pairs_south $pairs_north]
+
 check_macros
 cut_rows
 
