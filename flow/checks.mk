@@ -11,7 +11,7 @@ check_sta = mkdir -p $(CHECK_DIR) && CHECK_DIR=$(CHECK_DIR) CHECK_MODE=$(2) CHEC
 	check-hold-area check-floorplan-budget check-scan-shift check-reset-x
 
 checks: check-flat-timing check-clock-tree check-clock-arrival check-port-budgets \
-	check-hold-area check-floorplan-budget check-scan-shift check-reset-x
+	check-hold-area check-floorplan-budget check-scan-shift check-reset-x check-timing-model
 
 check-flat-timing:
 	@status=0; for mode in func scan_shift; do for corner in $(CHECK_CORNERS); do \
