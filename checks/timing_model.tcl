@@ -1,3 +1,6 @@
+# The block's views are written without the SDC's port drivers, so the flat
+# figures are taken without them too.
+set ::timing_view 1
 source checks/flat_session.tcl
 
 # NOMINAL TIMING

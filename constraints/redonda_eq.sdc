@@ -52,8 +52,13 @@ if {![info exists ::test_controls_free] || !$::test_controls_free} {
 }
 
 # PORT DRIVE AND LOAD
-set_driving_cell -lib_cell sg13g2_buf_8 [ports clk]
-set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs -no_clocks]
+# The block's timing views are written with ::timing_view set and no
+# drivers, because write_timing_model adds a driver's delay to every arc
+# (63 ps on the insertion and the clock-to-output at slow, t17).
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell sg13g2_buf_8 [ports clk]
+  set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs -no_clocks]
+}
 set_load 0.02 [all_outputs]
 
 set outside [at_mean_arrival clk]

@@ -37,8 +37,11 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [ports {scan_en test_mode}]
 
 # PORT DRIVE AND LOAD
-set_driving_cell -lib_cell sg13g2_buf_8 [ports clk]
-set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs -no_clocks]
+# Left out with ::timing_view set, as in the functional constraints.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell sg13g2_buf_8 [ports clk]
+  set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs -no_clocks]
+}
 set_load 0.02 [all_outputs]
 
 # PORT BUDGETS
