@@ -159,6 +159,7 @@ pictures: views-eq_branch views-redonda_eq
 -include flow/checks.mk
 -include flow/handoff.mk
 -include flow/pictures.mk
+-include flow/formal.mk
 
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on the partition and then on the

@@ -1,5 +1,5 @@
-Mutant survivors, runs s9, s11, m1 and m2
-=========================================
+Mutant survivors, runs s9, s11 and m1 to m5
+===========================================
 
 The sign-off mutants check passed at both levels in s9 (partition) and s11
 (top), but left survivors: 7 in the partition and 8 at the top. Each was
@@ -32,8 +32,8 @@ partition   pass, 7 survivors     28 of 30, 15 of 20
 m1 caught top mutant 9 in ``test=boundaries`` ("soft word 985 is 00001f,
 expected 000016"). ``reset_trellis`` has not run against the mutants.
 
-Remaining survivors
--------------------
+Survivors as read after m1 and m2
+---------------------------------
 
 Each of these was run with extra seeds of ``reset``, ``config``,
 ``stalls`` and ``reset_start`` (125 seeds of ``reset`` for top 90 and 110),
@@ -111,3 +111,208 @@ Sign-off run s12 ran the partition's mutants on the bench with
 ``reset_trellis`` (11 runs). It passed with the same 7 survivors as s9, and
 gate simulation passed all 11 runs on both netlists there and at the top
 (s14).
+
+Survivors answered, runs m3 to m5
+---------------------------------
+
+The reasons in the table above came from reading the RTL. We answered each
+survivor again, either with a test that fails on it or with an SBY proof that
+the mutant equals the original at the ports of a miter. A proof that timed
+out or ended undecided leaves its survivor open. The RTL moved during this
+work (commit dc3c7a8, decision copies in the metric units and prefix adds in
+the ACS), so the mutants were drawn again and some numbers shifted. Each
+survivor is named below by its change, with its number in the latest run.
+
+Bench changes
+~~~~~~~~~~~~~
+
+- ``reset_start`` used its seed nowhere, so every seed gave the same run. It
+  now feeds the ``workload`` streams from power-up, with no reset before them
+  and ``soft_ready`` low one cycle in four, for a drawn 0 to 4,000 cycles.
+  Only then is the reset asserted, and the ``reset`` case runs and is judged
+  as before. The state in which the reset lands therefore follows the seed:
+  seed 5 asserts it after cycle 2,371 with 637 words taken on stream 0,
+  seed 1 after cycle 1,165 with 478. The run stays ``+test=reset_start
+  +seed=5``.
+- ``workload`` checks every burst interval against the schedule: 1,797
+  cycles for an 8PSK burst and 649 for a GMSK burst, one more for carrier 0.
+  These are the RTL's own figures, not limits from the specification, and a
+  change of the schedule must update them. They are the only port-visible
+  effect of the table builder's early ready.
+
+The bench check passed at both levels with the 11 runs (h1_bench_eq_branch,
+78 s, and h1_bench_redonda_eq, 120 s), bench_psk_burst_cycles 1,798 and
+bench_gmsk_burst_cycles 650. Gate simulation was not run on the new bench.
+
+Proofs
+~~~~~~
+
+``make formal`` (flow/formal.mk) runs ``formal/run.py``, which rebuilds each
+mutant from the RTL by one text change, renames its modules, and proves it
+against the original with SBY. The kit's SRAMs are cut out, and where an SRAM
+output reaches a compared signal the SRAM pins are compared instead. Clock
+gates are modelled as the kit's latch gate and turned into clock enables
+(``formalff -declockgate``), and undefined bits are set to zero in both
+copies alike. Both copies start in the same state, with reset asserted in the
+first cycle. The top's control miter also assumes that no partition reports a
+third timeslot before a release, since a partition holds two. ``make
+formal-controls`` replaces each change by one that the ports do see, and every
+control must fail; each one did. Each proof has a time-out of 1,500 s, and a
+time-out or an undecided induction is a failure of ``make formal``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - mutant
+     - miter, engine
+     - result
+   * - ``top_write_count``
+     - top 8, ``write_remaining[2]`` stuck at 0 in ``write_remaining == 3'd1``
+     - survivor store, its outputs and SRAM pins; abc pdr
+     - PASS, "engine_0 (abc pdr) returned PASS"; control FAIL
+   * - ``top_mod_valid_reset``
+     - top 110, ``u_detector.mod_valid`` never reset
+     - sequencer, detector and soft store as wired in the top, every
+       register compared, ``mod_valid`` while the reset is high; smtbmc z3,
+       k-induction depth 4
+     - PASS, "successful proof by k-induction"; control FAIL
+   * - ``partition_close_report``
+     - partition 105, ``close_valid_pipe[1]`` stuck at 1 in the ``est_ts_*``
+       capture
+     - intake, every output in every cycle, the close report while
+       ``est_ts_valid`` is high; abc pdr
+     - PASS; control FAIL
+   * - ``partition_close_report_use``
+     - the same mutant at the top
+     - the top's control with free values on every partition's close report
+       while its ``est_ts_valid`` is low; smtbmc z3, k-induction depth 4
+     - PASS, "successful proof by k-induction"; control FAIL
+   * - ``top_bias_load``
+     - top 91, the WAIT_SOFT case match inverted in the load of ``bias``
+     - the top's control, ``bias`` compared inside a burst; smtbmc z3
+     - UNKNOWN: the base case passed to depth 4, the induction timed out at
+       depth 4, and at depth 2 it failed from states that no reset reaches
+       (last on a queue count of 3); the helper invariants added so far did
+       not close it
+   * - ``top_residual_accumulate``
+     - top 106, ``!sample_residual`` stuck at 1 in an estimator accumulator
+     - estimator, with a start only while it is idle, as the interface
+       allows ``bst_start``; smtbmc z3, k-induction depth 2
+     - TIMEOUT: abc pdr undecided after 1,500 s; k-induction with every
+       register compared passed the base case to depth 2 and timed out in
+       the induction step
+
+The proofs that passed were run again on the final scripts, each with its
+control, by ``formal/run.py`` as ``make formal`` and ``make formal-controls``
+call it. The two close-report proofs together cover partition 105: the intake
+differs only in the report outside its valid cycle, and the top, whose
+sequencer alone reads the report, does not see it there. The estimator proof
+rests on the interface's rule that ``bst_start`` comes only while the
+partition is idle; that the top keeps the rule was not proved.
+
+Mutants runs
+~~~~~~~~~~~~
+
+``signoff run -j 2 ... --only mutants`` on cores 8 and 9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level, bench
+     - all
+     - control
+     - survivors
+     - time
+   * - m3
+     - top, bench before this change
+     - 27 of 30 (1 proved equivalent)
+     - 16 of 20 (2 proved equivalent)
+     - 8, 20, 24; 90, 91, 106, 110
+     - 1,941 s
+   * - m4
+     - partition, new bench
+     - 28 of 30 (2 proved equivalent, 1 set aside)
+     - 16 of 20
+     - 9, 11; 97, 99, 102, 105
+     - 765 s
+   * - m5
+     - top, new bench
+     - 27 of 30 (1 proved equivalent)
+     - 16 of 20 (2 proved equivalent)
+     - 8, 20, 24; 90, 91, 106, 110
+     - 2,648 s
+
+m3 gave the same 7 survivors as the CI runs with ``reset_trellis``, and m5
+the same 7 again: the new ``reset_start`` and the schedule check catch no
+further top mutant. In m4 the table builder's early ready (91) was caught by
+``test=workload``, and mutant
+101 (``sample_valid`` stuck at 1 in an accumulator load) by
+``test=reset_start,seed=5``. The old partition 109 (``decide`` inverted in the
+load of ``psk_q``) is not in the new draw, and 102 is new.
+
+Survivors now
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mutant (m4, m5)
+     - change
+     - answer
+   * - partition 91
+     - ``busy_q && last_row`` inverted in ``stage1_last``
+     - caught by ``test=workload`` (schedule check)
+   * - top 8
+     - ``write_remaining[2]`` stuck at 0 in ``write_remaining == 3'd1``
+     - proved, ``top_write_count``
+   * - top 110
+     - ``u_detector.mod_valid`` never reset
+     - proved, ``top_mod_valid_reset``
+   * - partition 105 (was 103)
+     - ``close_valid_pipe[1]`` stuck at 1 in the ``est_ts_*`` capture
+     - proved, ``partition_close_report`` and ``partition_close_report_use``
+   * - top 91
+     - WAIT_SOFT case match inverted in the load of ``bias``
+     - open: ``top_bias_load`` undecided
+   * - top 106
+     - ``!sample_residual`` stuck at 1 in an estimator accumulator
+     - open: ``top_residual_accumulate`` timed out
+   * - top 20
+     - ``u_branch2.u_sample_buffer.capture_q[1]`` stuck at 1 at a clock gate
+     - open: the proof needs the estimator's and the generator's read timing
+       beside the cut SRAM, and was not written
+   * - top 24
+     - ``~rst_top_n`` inverted in ``soft_enable``
+     - open: the soft store sees it only if the traceback writes or ends a
+       burst while no soft slot is busy, which needs the trellis in the proof
+   * - top 90
+     - ``u_sequencer.surv_valid`` never reset
+     - open: a stale pulse lasts from the reset's assertion to the next edge,
+       while the partitions are in reset, but their decision registers take
+       the pin without a reset, so the proof needs the partition
+   * - partition 9
+     - ``u_metric_generator.unit_enable`` stuck at 1 at a clock gate
+     - open: ``bm_data`` changes while ``bm_valid`` is low, which the
+       partition's ports show and the top's adder and ACS must be proved to
+       ignore
+   * - partition 11
+     - ``test_mode`` inverted in the reset synchronizer's bypass
+     - open: the partition leaves reset one edge early, seen at its ports
+       only if the top drives it in that cycle
+   * - partition 97 (was 96)
+     - ``bst_start`` stuck at 1 in the load of ``code_q``
+     - open: equal while ``cfg_code`` is held between starts, which the top
+       does; not proved
+   * - partition 99 (was 98)
+     - ``fetch_address_q == LAST_STEP`` stuck at 0 in ``fetching_q``
+     - open: the extra reads end before the next start; not proved
+   * - partition 102 (new)
+     - ``surv_valid`` stuck at 1 in the load of a lane's ``decision_q``
+     - open: equal while ``surv_dec`` holds through a step's batches, which
+       the ACS does; not proved
+
+No test from the specification can see the open ones at the top's ports, as
+far as we can tell from the RTL; each needs a proof across modules that was
+not finished here.

@@ -7,9 +7,17 @@ module redonda_eq_tb;
   localparam int BURST_BUDGET = 2000;        // cycles allowed per expected burst
   localparam int PSK_LIMIT = 1900;
   localparam int GMSK_LIMIT = 800;
+
+  // BURST SCHEDULE
+  // Burst intervals of the workload run at full rate, as the RTL schedules
+  // them; a carrier 0 burst takes one more cycle to start its timeslot. These
+  // are measured figures, not limits: a change of the schedule must update them.
+  localparam int PSK_INTERVAL = 1797;
+  localparam int GMSK_INTERVAL = 649;
   localparam int RESET_CYCLES = 4;           // minimum rst_n low time
   localparam int STARTUP_CYCLES = 4;
   localparam int RELEASE_EDGES = 3;          // edges until the logic leaves reset
+  localparam int START_TRAFFIC_MAX = 4000;   // cycles of traffic ahead of the first reset
   localparam int DRAIN_CYCLES = 4000;
   localparam int IDLE_LIMIT = 6000;
   localparam int MAX_ERRORS = 8;
@@ -70,7 +78,7 @@ module redonda_eq_tb;
   mode_t mode = MODE_WORKLOAD;
 
   // CASE DATA
-  // Set 0 is fed from the start. Set 1 is the reset case of the mid-traffic reset run.
+  // Set 0 is fed from the start. Set 1 is the reset case of the reset runs.
   logic [35:0] load_buffer [MAX_WORDS];
   logic [31:0] rx_words [2][4][MAX_WORDS];
   int          rx_length [2][4];
@@ -251,7 +259,7 @@ module redonda_eq_tb;
       release_reset();
     end
 
-    if (startup_left > 0) begin
+    if (startup_left > 0 && mode != MODE_RESET_START) begin
       rx_valid = '0;
       soft_ready = 1'b0;
       return;
@@ -293,6 +301,11 @@ module redonda_eq_tb;
             soft_hold_low = draw(50, 400);
           soft_ready = roll[7:0] != 8'd0 && roll[9:8] != 2'd0;
         end
+      end
+      MODE_RESET_START: begin
+        logic [31:0] roll;
+        roll = next_random();
+        soft_ready = startup_left == 0 || roll[1:0] != 2'd0;
       end
       MODE_STALLS: begin
         if (stall_left > 0) begin
@@ -336,8 +349,22 @@ module redonda_eq_tb;
     // every register with a reset is cleared whatever its start value.
     if (startup_left > 0) begin
       startup_left--;
-      if (startup_left == 0)
+      if (mode == MODE_RESET_START) begin
+        taken = rx_valid & rx_ready;
+        for (int stream = 0; stream < 4; stream++) begin
+          if (taken[stream]) begin
+            rx_index[stream]++;
+            rx_offered[stream] = 1'b0;
+          end
+        end
+      end
+      if (startup_left == 0) begin
         reset_request = 1'b1;
+        mid_traffic_reset = mode == MODE_RESET_START;
+        if (mode == MODE_RESET_START)
+          $display("reset asserted after cycle %0d, stream words %0d %0d %0d %0d taken", cycle,
+                   rx_index[0], rx_index[1], rx_index[2], rx_index[3]);
+      end
       return;
     end
 
@@ -413,6 +440,10 @@ module redonda_eq_tb;
           bursts_done++;
           $display("burst %0d: timeslot %0d carrier %0d %s, last word in cycle %0d, interval %0d", bursts_done,
                    burst_number, soft_data[18], soft_data[19] ? "8PSK" : "GMSK", cycle, interval);
+          if (last_word_cycle >= 0 && mode == MODE_WORKLOAD
+              && interval != (soft_data[19] ? PSK_INTERVAL : GMSK_INTERVAL) + int'(!soft_data[18]))
+            fail($sformatf("%s burst interval %0d cycles, the schedule gives %0d", soft_data[19] ? "8PSK" : "GMSK",
+                           interval, (soft_data[19] ? PSK_INTERVAL : GMSK_INTERVAL) + int'(!soft_data[18])));
           if (last_word_cycle >= 0) begin
             if (soft_data[19]) begin
               psk_count++;
@@ -612,9 +643,13 @@ module redonda_eq_tb;
         load_case(1, "reset");
         judging = 1'b0;
       end
+      // The start state is set by traffic from power-up, with no reset
+      // before it, for a drawn number of cycles. Only the reset case is judged.
       "reset_start": begin
         mode = MODE_RESET_START;
-        load_case(0, "reset");
+        load_case(0, "workload");
+        load_case(1, "reset");
+        judging = 1'b0;
       end
       "stalls": begin
         mode = MODE_STALLS;
@@ -643,6 +678,11 @@ module redonda_eq_tb;
           $display("reset point: burst %0d, %0d cycles, then %0d stream transfers", trigger_burst, trigger_delay, trigger_moves);
         else
           $display("reset point: burst %0d, %0d cycles", trigger_burst, trigger_delay);
+      end
+      if (mode == MODE_RESET_START) begin
+        startup_left = STARTUP_CYCLES + draw(0, START_TRAFFIC_MAX);
+        watchdog_cycles += startup_left + case_budget(1);
+        $display("reset point: %0d cycles of traffic from power-up", startup_left);
       end
       if (mode == MODE_STALLS) begin
         watchdog_cycles += STALL_COUNT * (STALL_MAX + 1500);
