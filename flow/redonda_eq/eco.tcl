@@ -567,8 +567,13 @@ proc electrical_repairs {round} {
     if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} continue
     touch_cell $inst "new or resized cell $name"
   }
+  # A net resized by the setup repair can lose its wire to the incremental
+  # router first: on t18 a second destroy crashed the stage (signal 11 in
+  # dbWire::destroy).
   dict for {name reason} $::touched {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
   }
   global_connect
   global_route -end_incremental
