@@ -495,6 +495,51 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - n/a
      - not run; LVS passes
      - 921,118 (cells)
+   * - e9
+     - eq_branch (commit 419db6c: decision copies, gated-branch balance, outline fixed at e8's; 8 threads)
+     - ``make views-eq_branch``: final, GDS and views
+     - -0.184 (final; -0.106 placed; -0.103 after the tree; -0.839 at global route; -0.631 before the ECO)
+     - -4.128
+     - +0.029
+     - 0
+     - 0
+     - 948,138 (cells)
+   * - s18
+     - eq_branch (sign-off run on e9, every check but bench, gate simulation, coverage and mutants)
+     - ``signoff run --only``, FAIL (size row to remove, clock slew at typical on 3 pins)
+     - -0.184
+     - n/a (57 of 8,465 endpoints)
+     - +0.029
+     - n/a
+     - 0 (DRC and LVS pass)
+     - 948,138 (cells)
+   * - s19
+     - redonda_eq (the DRC alone, on t17, 4 jobs, started before e9)
+     - ``signoff run --only drc``, PASS (partitions and SRAMs as black boxes)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (15,567 s)
+     - 921,118 (cells)
+   * - t18
+     - redonda_eq (commits 419db6c to 089a4e3: ACS prefix sum, west blockage, level balance on the mean and on the routed wires; on e9's views, 8 threads)
+     - ``make views-redonda_eq``: ECO (second try), final, GDS and views
+     - -0.178 (final; -0.073 placed; +0.017 after the tree; -0.499 at global route; -1.190 before the ECO)
+     - -3.870
+     - +0.023 (+0.062 at slow)
+     - 0
+     - 0 (router); 0 antenna nets
+     - 929,254 (cells)
+   * - s20
+     - redonda_eq (sign-off run on t18 and s18's partition, timing, layout and LVS checks)
+     - ``signoff run --only``, FAIL (one SRAM pin's slew; levels on s18; goals without the bench)
+     - -0.178
+     - n/a (65 of 10,296 endpoints)
+     - met
+     - n/a
+     - not run; LVS passes
+     - 929,254 (cells)
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
 fast, with route 46 min.
@@ -502,4 +547,5 @@ fast, with route 46 min.
 Records: placement.rst, outline.rst, top_placement.rst, backend_trial.rst,
 partition_rebuild.rst, top_clock.rst, top_route.rst, partition_square.rst,
 top_grown_band.rst, corner_parasitics_tree.rst, rebuild.rst,
-top_electrical_eco.rst, eco_electrical.rst, metric_unit_adders.rst.
+top_electrical_eco.rst, eco_electrical.rst, metric_unit_adders.rst,
+clock_levels.rst, timing_model.rst, partition_vias.rst.
