@@ -11,9 +11,10 @@ SG13G2 for 140 MHz and carries 12 SRAMs.
 
 ![routed block, cells by unit](runs/redonda_eq_routed.png)
 
-The picture shows run t17 with the supply grid hidden: the four partitions,
-the band's cell groups and the four top SRAMs. The top's clock tree is in
-`runs/redonda_eq_clock.png`.
+The picture shows run t18 with the supply grid hidden: the four partitions,
+the band's cell groups, the four top SRAMs and, at the west end, the
+blockage that keeps the loop logic at the centreline. The top's clock tree
+is in `runs/redonda_eq_clock.png`.
 
 ## Targets
 
@@ -58,7 +59,7 @@ time. The top's DRC passed on t17 (s19) and was not run on t18.
 | flat clock tree, fast | insertion 5.1 ns, skew 0.70 ns | insertion 2.086 ns, skew 0.479 ns | `make checks` on s18 and s20 |
 | clock-arrival table | written at both corners | written | `make checks` on s18 and s20 |
 | partition port budgets in four placements | budgets of the specification | 667 figures over at slow and 703 at fast, mostly `bm_data` on the hold side, **open** | `make checks` on s18 and s20 |
-| block timing model against flat timing | 2% or 20 ps | fails on the `rst_n` arc, **open** (`runs/timing_model.rst`) | `make checks` on s20 |
+| block timing model against flat timing | 2% or 20 ps | insertion within 1 ps at slow and fast; fails on the `rst_n` arc and by 47 ps on `scan_in[5]` setup at slow, **open** (`runs/timing_model.rst`) | `make checks` on s20 |
 | scan shift through all 20 chains | every bit | pass | `make checks` on s18 and s20 |
 | no control output unknown after reset | none unknown | pass | `make checks` on e9 and t18 |
 
