@@ -216,15 +216,16 @@ over every flop and SRAM clock pin of both levels:
 corner  model min   model max   flat min     flat max     runs
 ======  ==========  ==========  ===========  ===========  ==============
 slow    3.310 ns    2.519 ns    3.310 ns     4.129 ns     t17, s16, s17
-typ     2.181 ns    2.636 ns    not timed    not timed    t17
-fast    1.494 ns    1.873 ns    1.494 ns     1.873 ns     t17, s16, s17
+slow    3.520 ns    4.543 ns    3.521 ns     4.543 ns     t18, s18, s20
+typ     2.264 ns    2.944 ns    not timed    not timed    t18
+fast    1.589 ns    2.068 ns    1.589 ns     2.068 ns     t18, s18, s20
 ======  ==========  ==========  ===========  ===========  ==============
 
-At slow the model's maximum is 1.61 ns short. It lies near the arrival at the
-partitions' ``clk`` pins, as if the partitions' own trees were left out. Until
-the view is corrected, the chip takes the block's insertion delay at slow
-from this table and not from the model. The typical model could not be
-compared, because the own flat checks have no typical corner.
+On t17 the slow model's maximum was 1.61 ns short, because the timer ends
+the clock tree paths at the partitions' ``clk`` pins. From t18 on, the views
+stage adds each partition's own paths to the model, and both corners agree
+with flat timing within 1 ps. The typical model could not be compared,
+because the own flat checks have no typical corner.
 
 The clock arrival at each partition ``clk`` pin and each SRAM clock pin, with
 the 5% derates, is below.

@@ -108,3 +108,19 @@ Not checked
   SDC without them (in a scratch folder, not kept), moved the insertion delay
   and every clock-to-output by 63 ps and the input constraints by 33 to 40
   ps.
+
+Run s20 on t18
+--------------
+
+The views stage now adds each partition's clock tree paths to the block's
+model, and the views are written without the SDC's port drivers (commit
+2b6a33e); the check times flat without them too. On t18 (make checks on
+s18 and s20) the insertion agrees at both corners, and two figures remain::
+
+    insertion max             4.543    4.543   +0.000   0.091  clk
+    setup    rst_n           0.346   -3.174   -3.520   0.020  rst_n  OVER
+    setup    scan_in         0.936    0.889   -0.047   0.020  scan_in[5]  OVER
+
+The ``rst_n`` arc ignores the SDC's max-delay exception, and ``scan_in[5]``
+misses by 47 ps at slow in both modes. Both are listed in
+``signoff/pending``.
