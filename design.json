@@ -5,6 +5,7 @@
     "rtl/sram_256x64.sv",
     "rtl/sram_256x32.sv",
     "rtl/clock_gate.sv",
+    "rtl/carry_select_add.sv",
     "rtl/reset_sync.sv",
     "rtl/branch_intake.sv",
     "rtl/branch_derotator.sv",

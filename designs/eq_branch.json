@@ -4,6 +4,7 @@
     "rtl/redonda_pkg.sv",
     "rtl/sram_256x64.sv",
     "rtl/clock_gate.sv",
+    "rtl/carry_select_add.sv",
     "rtl/reset_sync.sv",
     "rtl/branch_intake.sv",
     "rtl/branch_derotator.sv",

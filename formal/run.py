@@ -78,6 +78,18 @@ PROOFS = {
         "engine": "smtbmc z3",
         "depth": 4,
     },
+    "carry_select_sum": {
+        "mutant": "no mutant: the carry-select adders against the plain sum",
+        "files": ["rtl/carry_select_add.sv"],
+        "changes": [],
+        "controls": [("rtl/carry_select_add.sv", "assign carry[segment+1] = carry[segment] ? carry_one : carry_zero;",
+                      "assign carry[segment+1] = carry_zero;", 1)],
+        "control_defines": {"CONTROL": 1},
+        "miter": "formal/adder_miter.sv",
+        "top": "adder_miter",
+        "engine": "smtbmc z3",
+        "depth": 2,
+    },
     "top_residual_accumulate": {
         "mutant": "top: '!sample_residual' stuck at 1 in the accumulator load of u_branch3.u_estimator",
         "files": ["rtl/redonda_pkg.sv", "rtl/clock_gate.sv", "rtl/branch_estimator.sv"],

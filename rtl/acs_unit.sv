@@ -43,35 +43,6 @@ module acs_unit
     return 0;
   endfunction
 
-  // Parallel prefix (Kogge-Stone) sum of two path-width words. Written out,
-  // because synthesis mapped the plain sum to a carry chain of about twenty
-  // gates on the block's worst path (run s17).
-  function automatic path_t prefix_sum(input path_t first, input path_t second);
-    path_t generate_bits;
-    path_t propagate_bits;
-    path_t group_generate;
-    path_t group_propagate;
-    path_t next_generate;
-    path_t next_propagate;
-
-    generate_bits = first & second;
-    propagate_bits = first ^ second;
-    group_generate = generate_bits;
-    group_propagate = propagate_bits;
-    for (int span = 1; span < PATH_WIDTH; span = 2 * span) begin
-      next_generate = group_generate;
-      next_propagate = group_propagate;
-      for (int bit_index = span; bit_index < PATH_WIDTH; bit_index++) begin
-        next_generate[bit_index] = group_generate[bit_index]
-                                 | (group_propagate[bit_index] & group_generate[bit_index - span]);
-        next_propagate[bit_index] = group_propagate[bit_index] & group_propagate[bit_index - span];
-      end
-      group_generate = next_generate;
-      group_propagate = next_propagate;
-    end
-    return propagate_bits ^ {group_generate[PATH_WIDTH-2:0], 1'b0};
-  endfunction
-
   // Predecessor of GMSK lane `lane` in batch `batch`
   function automatic int gmsk_predecessor(int batch, int lane);
     int state = GMSK_SLOTS * batch + lane / 2;
@@ -161,7 +132,15 @@ module acs_unit
     assign operand[lane] = ({PATH_WIDTH{operand_select[FROM_PATH]}} & path[lane % 8])
                          | ({PATH_WIDTH{operand_select[FROM_GMSK0]}} & path_next[gmsk_predecessor(0, lane)])
                          | ({PATH_WIDTH{operand_select[FROM_GMSK1]}} & path_next[gmsk_predecessor(1, lane)]);
-    assign candidate_sum[lane] = prefix_sum(operand[lane], PATH_WIDTH'(sum_data[lane]));
+    // A carry select of three kept segments: the written-out prefix sum of
+    // commit dc3c7a8 came back from synthesis as a carry chain on the
+    // block's worst path (run s20).
+    carry_select_add #(.WIDTH(PATH_WIDTH), .SEGMENT(8)) u_add (
+      .x(operand[lane]),
+      .y(PATH_WIDTH'(sum_data[lane])),
+      .carry_in(1'b0),
+      .sum(candidate_sum[lane])
+    );
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

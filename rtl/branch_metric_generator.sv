@@ -220,10 +220,19 @@ module branch_metric_generator
 
   // FEEDBACK TERMS
   // B(p) = hc(2, p) + hc(3, H1(p)) + hc(4, H2(p)), zero for GMSK
+  // At a segment start every survivor's history holds the known symbols, so
+  // the two table rows they select are looked up once for all eight states.
+  // Selecting them per state put the training code's lookup ahead of a
+  // fanout tree into all sixteen row multiplexers, on the partition's worst
+  // path (run s18).
+  logic [17:0] known_row3;
+  logic [17:0] known_row4;
+
+  assign known_row3 = psk_table[3][known1];
+  assign known_row4 = psk_table[4][known2];
+
   for (genvar state = 0; state < 8; state++) begin : g_state
     logic [2:0]  decision;
-    logic [2:0]  index1;
-    logic [2:0]  index2;
     logic [17:0] symbol1;
     logic [17:0] row2;
     logic [17:0] row3;
@@ -256,16 +265,33 @@ module branch_metric_generator
       end
     end
 
-    assign index1 = seg_start ? known1 : history1_q[state];
-    assign index2 = seg_start ? known2 : history2_q[state];
     assign row2 = psk_table[2][state];
-    assign row3 = psk_table[3][index1];
-    assign row4 = psk_table[4][index2];
+    assign row3 = seg_start ? known_row3 : psk_table[3][history1_q[state]];
+    assign row4 = seg_start ? known_row4 : psk_table[4][history2_q[state]];
 
+    // The three terms go through one row of full adders and a carry-select
+    // sum of two kept segments; a plain three-term sum was mapped to a carry
+    // chain of about fourteen gates (run s18).
     for (genvar part = 0; part < 2; part++) begin : g_part
-      assign feedback[11*part +: 11] = 11'($signed(row2[9*part +: 9]))
-                                     + 11'($signed(row3[9*part +: 9]))
-                                     + 11'($signed(row4[9*part +: 9]));
+      logic [10:0] term2;
+      logic [10:0] term3;
+      logic [10:0] term4;
+      logic [10:0] row_sum;
+      logic [10:0] row_carry;
+
+      assign term2 = 11'($signed(row2[9*part +: 9]));
+      assign term3 = 11'($signed(row3[9*part +: 9]));
+      assign term4 = 11'($signed(row4[9*part +: 9]));
+      assign row_sum = term2 ^ term3 ^ term4;
+      assign row_carry = {(term2[9:0] & term3[9:0]) | (term2[9:0] & term4[9:0])
+                          | (term3[9:0] & term4[9:0]), 1'b0};
+
+      carry_select_add #(.WIDTH(11), .SEGMENT(6)) u_add (
+        .x(row_sum),
+        .y(row_carry),
+        .carry_in(1'b0),
+        .sum(feedback[11*part +: 11])
+      );
     end
 
     always_ff @(posedge gated_clk) begin

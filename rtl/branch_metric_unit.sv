@@ -200,7 +200,7 @@ module branch_metric_unit
     logic [1:0][10:0] magnitude_q;
 
     // difference = W - y - B = W + ~y + ~B + 2 and negated = B + y - W =
-    // B + y + ~W + 1, each one row of full adders and one prefix sum; the
+    // B + y + ~W + 1, each one row of full adders and one carry-select sum; the
     // twos go in as the free low bit of the carry row and the carry in.
     for (genvar part = 0; part < 2; part++) begin : g_part
       logic [11:0] partial_operand;
@@ -212,8 +212,8 @@ module branch_metric_unit
       logic [21:0] negated_sum;
       logic [21:0] negated_majority;
       logic [21:0] negated_carry;
-      logic [21:0] difference;
-      logic [21:0] negated;
+      logic [11:0] difference;
+      logic [11:0] negated;
       logic [2:0]  decision_q;  // D(k) of this lane
 
       // Each half of the select has its own copy of the decision, because
@@ -238,8 +238,22 @@ module branch_metric_unit
       assign negated_majority = majority(22'(feedback_operand), 22'(term_operand),
                                          22'(~partial_operand));
       assign negated_carry = {negated_majority[20:0], 1'b1};
-      assign difference = prefix_sum(difference_sum, difference_carry, 1'b1);
-      assign negated = prefix_sum(negated_sum, negated_carry, 1'b0);
+      // Only the low 12 bits are read. Each is a carry select of two kept
+      // 6-bit segments: the prefix sums of commit dc3c7a8 came back from
+      // synthesis as carry chains on the partition's failing paths (run s18).
+      carry_select_add #(.WIDTH(12), .SEGMENT(6)) u_difference (
+        .x(difference_sum[11:0]),
+        .y(difference_carry[11:0]),
+        .carry_in(1'b1),
+        .sum(difference)
+      );
+
+      carry_select_add #(.WIDTH(12), .SEGMENT(6)) u_negated (
+        .x(negated_sum[11:0]),
+        .y(negated_carry[11:0]),
+        .carry_in(1'b0),
+        .sum(negated)
+      );
       assign magnitude[part] = !active ? 11'd0 : difference[11] ? negated[10:0] : difference[10:0];
     end
 

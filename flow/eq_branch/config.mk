@@ -3,6 +3,7 @@ export PLATFORM = ihp-sg13g2
 
 export VERILOG_FILES = rtl/redonda_pkg.sv \
                        rtl/clock_gate.sv \
+                       rtl/carry_select_add.sv \
                        rtl/reset_sync.sv \
                        rtl/sram_256x64.sv \
                        $(sort $(wildcard rtl/branch_*.sv)) \
