@@ -44,7 +44,7 @@ back_end_views_redonda_eq = $(addprefix build/eq_branch/views/,eq_branch.lef eq_
 # $(call back_end_cts,LEVEL)
 define back_end_cts
 	$(call stage,build/$(1)/hold.odb,\
-	  build/$(1)/placed.odb.hash $(back_end_views_$(1)) flow/cts.tcl $(wildcard flow/$(1)/cts.tcl flow/$(1)/levels.tcl) $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
+	  build/$(1)/placed.odb.hash $(back_end_views_$(1)) flow/cts.tcl $(wildcard flow/$(1)/cts.tcl flow/$(1)/levels.tcl flow/$(1)/output_budgets.tcl) $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
 	  $(call back_end_tcl,$(1),flow/cts.tcl))
 endef
 
@@ -62,7 +62,7 @@ endef
 # $(call back_end_eco,LEVEL)
 define back_end_eco
 	$(call stage,build/$(1)/eco.odb,\
-	  build/$(1)/route.odb.hash flow/eco.tcl flow/corner_rc.tcl $(wildcard flow/$(1)/route_layers.tcl flow/$(1)/eco.tcl flow/$(1)/levels.tcl) $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
+	  build/$(1)/route.odb.hash flow/eco.tcl flow/electrical.tcl flow/corner_rc.tcl $(wildcard flow/$(1)/route_layers.tcl flow/$(1)/eco.tcl flow/$(1)/levels.tcl flow/$(1)/output_budgets.tcl) $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
 	  $(call back_end_tcl,$(1),flow/eco.tcl))
 endef
 

@@ -139,6 +139,29 @@ proc attach_sram_clock {term original} {
     [[$term getInst] getName] [$original getName] [$net getName] $distance]
 }
 
+# SRAM CLOCK OFFSET
+# An SRAM more than 0.2 ns before the flops' mean, once a level's balance has
+# moved the flops, gets a chain of its own, aimed at 0.05 ns before the mean.
+proc balance_srams {} {
+  set flop_mean [register_mean slow]
+  set count 0
+  dict for {pin corners} [sink_arrivals] {
+    if {![is_sram_pin $pin]} continue
+    set early [expr {$flop_mean - 0.05 - [dict get $corners slow]}]
+    if {$early < 0.15} continue
+    set term [[sta::sta_to_db_inst [$pin instance]] findITerm A_CLK]
+    set stages [expr {max(1, round($early / 0.11))}]
+    delay_chain [$term getNet] [list $term] sram_delay_$count $stages sg13g2_buf_2 loads
+    puts [format "sram balance: %s %.3f ns early, %d stages" [get_full_name $pin] [expr {$early + 0.05}] $stages]
+    incr count
+  }
+  if {$count} {
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
 # CLOCK TREE REPORT
 # Insertion delay and skew over every flop and SRAM clock pin, at each loaded
 # corner, and each SRAM's offset from the flops' mean.

@@ -316,3 +316,57 @@ Survivors now
 No test from the specification can see the open ones at the top's ports, as
 far as we can tell from the RTL; each needs a proof across modules that was
 not finished here.
+
+Carry-select adders, runs m6 and m7
+-----------------------------------
+
+Commit 437599e replaced the ACS add, the metric units' differences and the
+metric generator's feedback sum by carry-select adders
+(``rtl/carry_select_add.sv``), so the mutants were drawn again. The bench
+stayed bit-exact, and the proof ``carry_select_sum`` shows each adder equal
+to the plain sum at the three widths used (its control fails).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - result
+     - survivors, all; control
+     - time
+   * - m6
+     - partition, 3 jobs
+     - PASS
+     - 11, 13; 97, 99, 102, 105
+     - 206 s
+   * - m7
+     - top, 3 jobs
+     - PASS
+     - 9, 10, 22, 26; 90, 91, 106, 110
+     - 945 s
+
+The partition's survivors are those of m4 under new numbers (11 is the old 9,
+``unit_enable`` stuck at 1 at a clock gate; 13 is the old 11, ``test_mode``
+inverted in the reset synchronizer). At the top, 10, 22 and 26 are the old 8,
+20 and 24. Top 9 is new:
+
+- ``u_branch0.g_unit[6].u_metric_unit.g_lane[1].g_part[0].u_negated.sum[9]``
+  stuck at 0, the 512 bit of a lane's negative error magnitude.
+
+We tried to kill it with a bench case of two 8PSK carriers whose samples were
+chosen step by step for the largest errors of both signs. Every partition,
+lane and part saw errors of 256 or more of each sign, but the widest in that
+lane were 278 (negative) and 386 (positive), and the case ran clean with the
+bit forced to 0 (it failed with the bit forced to 1). The case was not kept,
+since it killed neither this mutant nor the 256-bit version of it.
+
+The reason is a bound, found by reasoning and not by proof. Each tap is a
+correlation of midamble samples 66 to 85 with the training code, so a sum of
+taps is at most the largest sample over 16 times the sum of the code's
+correlation magnitudes over the symbol pattern. Over every 8PSK and GMSK
+pattern and all eight codes, with the rounding of samples, taps and table
+entries and the sample itself, the error magnitude stays at or under 485
+(codes 1 and 3, 8PSK). Bits 9 and 10 of every lane's magnitude are therefore
+never set for any input, and top 9 stays open as a survivor that no test from
+the specification can kill. Its draw passes with 26 of 30 mutants caught,
+exactly the check's bar.

@@ -418,29 +418,6 @@ proc trim_leaf_chains {window rounds} {
   }
 }
 
-# SRAM CLOCK OFFSET
-# An SRAM more than 0.2 ns before the flops' mean gets a chain of its own,
-# aimed at 0.05 ns before the mean.
-proc balance_srams {} {
-  set flop_mean [register_mean slow]
-  set count 0
-  dict for {pin corners} [sink_arrivals] {
-    if {![is_sram_pin $pin]} continue
-    set early [expr {$flop_mean - 0.05 - [dict get $corners slow]}]
-    if {$early < 0.15} continue
-    set term [[sta::sta_to_db_inst [$pin instance]] findITerm A_CLK]
-    set stages [expr {max(1, round($early / 0.11))}]
-    delay_chain [$term getNet] [list $term] sram_delay_$count $stages sg13g2_buf_2 loads
-    puts [format "sram balance: %s %.3f ns early, %d stages" [get_full_name $pin] [expr {$early + 0.05}] $stages]
-    incr count
-  }
-  if {$count} {
-    global_connect
-    detailed_placement
-    estimate_parasitics -placement
-  }
-}
-
 proc balance_levels {} {
   set block [ord::get_db_block]
   report_gate_groups
@@ -497,4 +474,16 @@ proc balance_levels {} {
     }
   }
   return $failures
+}
+
+# OUTPUT BUDGETS
+# After the stage's hold repair, the top's loads of partition outputs are
+# padded to the partition's output budget (flow/redonda_eq/output_budgets.tcl).
+source flow/redonda_eq/output_budgets.tcl
+rename repair_timing flow_repair_timing
+proc repair_timing {args} {
+  flow_repair_timing {*}$args
+  if {"-hold" in $args} {
+    repair_output_budgets 2
+  }
 }
