@@ -123,6 +123,18 @@ proc touch_cell {inst reason} {
   }
 }
 
+# A new cell's name, with a suffix where the stage or an earlier one has
+# used it: the tree stage's output budget cells and the ECO stage's own
+# fanout twins share their names' counters with these rules.
+proc unique_cell {name} {
+  set block [ord::get_db_block]
+  set cell $name
+  for {set suffix 1} {[$block findInst $cell] ne "NULL" || [$block findNet ${cell}_net] ne "NULL"} {incr suffix} {
+    set cell ${name}_$suffix
+  }
+  return $cell
+}
+
 set new_cells 0
 proc new_buffer {master name input output x y} {
   set block [ord::get_db_block]
@@ -246,7 +258,7 @@ proc repair_data_slew {} {
         continue
       }
       set net [$driver getNet]
-      set cell slew_buffer_$::slew_buffers
+      set cell [unique_cell slew_buffer_$::slew_buffers]
       set branch [odb::dbNet_create [ord::get_db_block] ${cell}_net]
       touch $net "slew $pin"
       foreach load [loads_of $net] {
@@ -346,7 +358,7 @@ proc repair_clock_slew {} {
       set ys [lmap term $group {lindex [term_xy $term] 1}]
       set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
       set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-      set cell clock_repeater_$::repeaters
+      set cell [unique_cell clock_repeater_$::repeaters]
       set branch [odb::dbNet_create $block ${cell}_net]
       $branch setSigType CLOCK
       foreach term $group {
@@ -388,7 +400,7 @@ proc repair_fanout {} {
     touch $input "twin of [$inst getName]"
     lassign [$inst getLocation] x y
     for {set part 1} {$part < $parts} {incr part} {
-      set cell fanout_twin_$::twins
+      set cell [unique_cell fanout_twin_$::twins]
       set branch [odb::dbNet_create $block ${cell}_net]
       $branch setSigType [$net getSigType]
       set group [lrange $loads [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
@@ -454,7 +466,7 @@ proc repair_hold {} {
       continue
     }
     set net [$term getNet]
-    set cell hold_delay_$::hold_cells
+    set cell [unique_cell hold_delay_$::hold_cells]
     set branch [odb::dbNet_create $block ${cell}_net]
     touch $net "hold at $pin"
     $term disconnect

@@ -540,6 +540,33 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - n/a
      - not run; LVS passes
      - 929,254 (cells)
+   * - e10
+     - eq_branch (commits 437599e and d1b4436: carry-select sums, free leaves balanced, electrical rules on the routed wires; 8 threads; the first try was stopped at the route after -0.388 ns after the tree, and the second stopped once at the ECO's EST-0104)
+     - ``make views-eq_branch``: final, GDS and views
+     - -0.084 (final; -0.095 placed; -0.308 after the tree; -0.705 at global route; -0.577 before the ECO)
+     - -0.225
+     - +0.026
+     - 0
+     - 0 (router); 0 antenna nets; 0 electrical misses
+     - 1,019,468 (cells)
+   * - s21
+     - redonda_eq (the DRC alone, on t18, 4 jobs)
+     - ``signoff run --only drc``, PASS (partitions and SRAMs as black boxes)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (8,700 s)
+     - n/a
+   * - s22
+     - eq_branch (sign-off run on e10, recorded, 3 jobs)
+     - ``signoff run --record``, FAIL (two clock slew rows to remove; setup open)
+     - -0.112
+     - n/a (4 of 8,465 endpoints)
+     - +0.068
+     - n/a
+     - 0 (DRC and LVS pass, 4,327 s)
+     - 1,019,468 (cells)
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
 fast, with route 46 min.
@@ -548,4 +575,5 @@ Records: placement.rst, outline.rst, top_placement.rst, backend_trial.rst,
 partition_rebuild.rst, top_clock.rst, top_route.rst, partition_square.rst,
 top_grown_band.rst, corner_parasitics_tree.rst, rebuild.rst,
 top_electrical_eco.rst, eco_electrical.rst, metric_unit_adders.rst,
-clock_levels.rst, timing_model.rst, partition_vias.rst.
+clock_levels.rst, timing_model.rst, partition_vias.rst,
+adders_and_budgets.rst.

@@ -10,6 +10,14 @@
 source flow/electrical.tcl
 source flow/redonda_eq/output_budgets.tcl
 
+# The tree stage's output budget cells keep their names: on t19 the first
+# round's new cell took the name of one of them, and the stage stopped.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^output_budget_(\d+)$} [$inst getName] -> index] && $index >= $output_budget_cells} {
+    set output_budget_cells [expr {$index + 1}]
+  }
+}
+
 # LEVEL BALANCE ON THE ROUTED WIRES
 # The tree's level balance runs on estimated wires. On run t17 the extracted
 # tree put the partitions' registers 0.47 to 0.50 ns after the top's, against
