@@ -415,7 +415,10 @@ the south, and the top's logic and SRAMs fill the central band.
 * Since RTL freeze the outline is a limit (1,860,000 um2 for the partition and
   9,660,000 um2 for the block), so the floorplan no longer solves it. The
   partition keeps the 2,183.04 x 850.50 um of run e8, and the block follows
-  from it as before (4,395.84 x 2,196.18 um in run t17).
+  from it as before (4,395.84 x 2,196.18 um in run t17). The starting
+  utilization then follows the RTL. It was 56.2% after the carry-select sums
+  of run e10, which routed with no violations, and the floorplan check holds
+  it at 60% or less.
 * The SRAMs sit on the block's outer edge with their pin edges facing the
   band, and the partition's logic lies between them and the band.
 * All partition pins are on the band-facing edge, on Metal4. The ``surv_`` and
