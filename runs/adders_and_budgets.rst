@@ -83,3 +83,51 @@ select, a sg13g2_a221oi_1 (the kit's only size), drives a long wire in
 The ECO stage's weak-driver rule runs before the route on estimated wires
 and missed it. Repairing it now would change the partition's views and
 rebuild the top, so it is left open for the next partition build.
+
+Top, t19 (not finished)
+-----------------------
+
+t19 is the top on e10's views with the carry-select ACS add, the output
+budget padding after the tree's hold repair, and the ECO's early-leaf rule
+and twin clock repeaters. Its ECO stage stopped once in its first electrical
+round (the first output budget cell took the name of a tree-stage budget
+cell, so ``dbInst_create`` returned nothing) and was started again from the
+routed database after the fix of commit 49c21ea. That second ECO had not
+ended when this record was written, so t19 has no final figures, no sign-off
+run and no flat checks.
+
+===============================  ==================  ==========================
+figure, top                      t18                 t19
+===============================  ==================  ==========================
+placed setup, slow               -0.073 ns           -0.071 ns (traceback)
+setup after the tree             +0.017 ns           +0.032 ns
+tree skew, slow, estimated       n/a                 0.455 ns (plan 0.35)
+level gap after the tree, slow   +0.058 ns           +0.043 ns
+hold buffers after the tree      n/a                 2.31% (905 budget cells)
+global route setup               -0.499 ns           -1.005 ns
+before the ECO                   -1.190 ns           -1.228 ns
+ECO round 1, after sizing        -0.181 ns           -0.336 ns
+===============================  ==================  ==========================
+
+The output budgets held on estimated wires. After the tree's hold repair
+778 top loads of partition outputs were under the floor of -0.11 ns (worst
+-0.284 ns at fast), 127 after the first round of delay cells and none after
+the second. On the routed, extracted wires of the ECO's first round, after
+the level balance had moved the top's registers by three stages, 2 loads
+were under it (worst -0.186 ns at slow)::
+
+    output budgets: round 3, 1485 top loads of partition outputs, 0 under -0.110 ns, worst 0.097 ns at slow, -0.110 ns at fast
+    eco electrical: output budgets: round 1, 1485 top loads of partition outputs, 2 under -0.110 ns, worst -0.186 ns at slow, -0.058 ns at fast
+
+The ACS add no longer fails. At global route the worst paths run from the
+sequencer's ``psk`` register to the traceback's ``write_data`` and into the
+survivor store's write buffer, across the band through wire buffers, with
+the launching register 0.45 ns later than the capturing one::
+
+    -1.005  u_sequencer/psk -> u_traceback/write_data[10]   clock 4.082 ns at launch, 3.636 ns at capture
+
+The first electrical round read the level gap at +0.266 ns and added three
+stages ahead of the top, and gave the four top SRAMs one or two stages
+each. No leaf was more than 0.3 ns early, so the early-leaf rule added
+nothing, and the clock slew rule put nine twins beside leaf buffers of the
+traceback, a west slice and the detector.

@@ -567,6 +567,15 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - n/a
      - 0 (DRC and LVS pass, 4,327 s)
      - 1,019,468 (cells)
+   * - t19
+     - redonda_eq (commits d1b4436 and 49c21ea: carry-select ACS add, output budget padding, early leaves, twin clock repeaters; on e10's views, 8 threads; ECO stopped once on a cell name and started again)
+     - ``make views-redonda_eq``: the second ECO had not ended when this table was written
+     - -0.336 (after the ECO's first sizing round; -0.071 placed; +0.032 after the tree; -1.005 at global route; -1.228 before the ECO)
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
 fast, with route 46 min.

@@ -19,47 +19,46 @@ is in `runs/redonda_eq_clock.png`.
 ## Targets
 
 Every figure names the run that made it; the runs are described in
-`runs/runs.rst` and the last ones in `runs/clock_levels.rst`. Nothing is
-signed off. Both levels were rebuilt by `make` on commit 089a4e3 and before:
-the partition as e9 and the top as t18, after the RTL changes of commit
-dc3c7a8 (decision copies in the metric units, prefix adds in the ACS) and the
-clock work of commits 419db6c and 541c1b4. The partition's sign-off run s18
-left out the bench, gate simulation, coverage and mutants, which CI runs; the
-top's run s20 left out those and DRC, power, IR drop and the RTL match, for
-time. The top's DRC passed on t17 (s19) and was not run on t18.
+`runs/runs.rst` and the last ones in `runs/adders_and_budgets.rst`. Nothing
+is signed off. The partition was rebuilt as e10 on commit d1b4436 (the
+carry-select sums of commit 437599e and the free-leaf balance) and checked
+in full by the recorded sign-off run s22 (`runs/signoff.csv`). The top's
+rebuild on e10's views (t19, commit 49c21ea) had not finished its ECO stage
+when this README was written, so the top's figures below are still those of
+t18 on e9's views (s20, s21), and the flat checks were not run on e10.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| 8PSK burst | 1,900 cycles | 1,798 | bench workload, CI trial on 561f68d |
-| GMSK burst | 800 cycles | 650 | bench workload, CI trial on 561f68d |
-| bench, mutants, coverage, both levels | sign-off limits | pass | CI trial on 561f68d (27 min on 3 cores) |
-| gate simulation | sign-off limits | not run on e9 or t18; passed on e8 and t17 (s16, s17) | s16, s17 |
-| mutant survivors | a better test or a proof for each | 1 killed by a new test, 4 proved equal at the ports, 9 open (`runs/mutants.rst`) | m3 to m5 |
-| cells, partition | 120,000 | 58,610 | s18 |
+| 8PSK burst | 1,900 cycles | 1,798 | bench workload, s22 |
+| GMSK burst | 800 cycles | 650 | bench workload, s22 |
+| bench, mutants, coverage, both levels | sign-off limits | pass | s22, m7, CI trial on 9875723 (19 min on 7 cores) |
+| gate simulation | sign-off limits | partition pass (s22); top not run on t18 or t19, passed on t17 (s17) | s22, s17 |
+| mutant survivors | a better test or a proof for each | 4 proved equal at the ports, 1 killed, 10 open, of which top 9 is out of reach of any input by a bound found by reasoning (`runs/mutants.rst`) | m3 to m7 |
+| cells, partition | 120,000 | 64,287 | s22 |
 | cells, top | 70,000 | pass | s20 |
-| outline, partition | 1,860,000 um2 | 2,183.04 x 850.50 um, 1,856,676 um2 | s18 |
+| outline, partition | 1,860,000 um2 | 2,183.04 x 850.50 um, 1,856,676 um2 | s22 |
 | outline, block | 9,660,000 um2, 2:1 | 4,395.84 x 2,196.18 um, 9,654,056 um2 | s20 |
 | channel between partitions | 30 um | 29.76 um | `make check-floorplan-budget` on t18 |
-| setup, slow, extracted, partition | 0 ns | -0.184 ns (57 endpoints), **open** | s18 |
-| hold, all corners and modes, partition | 0 ns | met (+0.029 ns) | s18 |
+| setup, slow, extracted, partition | 0 ns | -0.112 ns (4 endpoints), **open** | s22 |
+| hold, all corners and modes, partition | 0 ns | met (+0.068 ns) | s22 |
 | setup, slow, extracted, top | 0 ns | -0.178 ns (65 endpoints), **open** | s20 |
 | hold, all corners and modes, top | 0 ns | met (+0.023 ns) | s20 |
-| clock slew, partition | 150 ps at typical | 174.69 ps on 3 pins, **open** | s18 |
+| clock slew, partition | 150 ps at typical | 85.08 ps | s22 |
 | slew, top | kit and SRAM limits | 0.693 ns on one survivor SRAM address pin against 0.595, **open** | s20 |
-| equivalence, structure, crossings, constraints, grid, routing, antennas, both levels | clean | pass | s18, s20 |
-| DRC and LVS, partition | clean | pass | s18 |
+| equivalence, structure, crossings, constraints, grid, routing, antennas, both levels | clean | pass | s22, s20 |
+| DRC, LVS, power, IR drop and RTL match, partition | clean, drop 1.5% | pass; 25.46 mW at typical on the workload, drop 0.05% | s22 |
 | LVS, top | clean | pass | s20 |
-| DRC, top | clean | pass on t17 (15,567 s, partitions as black boxes); not run on t18, **open** | s19 |
+| DRC, top | clean | pass on t18 (8,700 s, partitions as black boxes), **open** on t19 | s21 |
 | route, top | no overflow, no violations | 0 cells over capacity, 0 violations, 0 antenna nets | t18 |
-| skew in the partition tree | 0.35 ns | 0.454 ns at slow, **open** | e9 final report |
+| skew in the partition tree | 0.35 ns | 0.410 ns at slow extracted, 0.293 ns after the tree, **open** | e10 final report |
 | skew in the top tree | 0.35 ns | 1.022 ns at slow with 4 outlying registers, 0.55 ns without, **open** | t18 final report |
-| hold buffers | 8% of standard-cell area | partition 1.50%, top 1.75% (all buffers added since the tree) | `make check-hold-area` on e9 and t18 |
+| hold buffers | 8% of standard-cell area | partition 1.32% on e10, top 1.75% on t18 (all buffers added since the tree) | `checks/hold_area.py` on e10, `make check-hold-area` on t18 |
 | flat timing, slow and fast, both modes | 0 ns | setup -0.178 ns at slow in `func`, **open**; hold met (+0.018 ns at fast) | `make checks` on s18 and s20 |
-| flat clock tree, slow | insertion 5.1 ns, skew 0.70 ns | insertion 4.596 ns; skew 1.022 ns, **open**; levels 0.078 ns apart on the means | `make checks` on s18 and s20 |
+| flat clock tree, slow | insertion 5.1 ns, skew 0.70 ns | insertion 4.596 ns; skew 1.022 ns, **open** | `make checks` on s18 and s20 |
 | flat clock tree, fast | insertion 5.1 ns, skew 0.70 ns | insertion 2.086 ns, skew 0.479 ns | `make checks` on s18 and s20 |
 | clock-arrival table | written at both corners | written | `make checks` on s18 and s20 |
 | partition port budgets in four placements | budgets of the specification | 667 figures over at slow and 703 at fast, mostly `bm_data` on the hold side, **open** | `make checks` on s18 and s20 |
-| block timing model against flat timing | 2% or 20 ps | insertion within 1 ps at slow and fast; fails on the `rst_n` arc and by 47 ps on `scan_in[5]` setup at slow, **open** (`runs/timing_model.rst`) | `make checks` on s20 |
+| block timing model against flat timing | 2% or 20 ps | insertion within 1 ps; fails on the `rst_n` arc and by 47 ps on `scan_in[5]` setup at slow, **open** (`runs/timing_model.rst`) | `make checks` on s20 |
 | scan shift through all 20 chains | every bit | pass | `make checks` on s18 and s20 |
 | no control output unknown after reset | none unknown | pass | `make checks` on e9 and t18 |
 
@@ -69,45 +68,56 @@ The RTL of both levels is full size with `METRIC_UNITS` = 8, and the bench
 passes all its runs bit-exactly against the reference model.
 
 **RTL freeze** is declared at commit eae72aa. Since then the RTL changed in
-commits c44c296 (the metric unit's sums as full-adder rows and prefix sums)
-and dc3c7a8 (a decision copy for each half of each metric lane's select, and
-the ACS add written as a prefix sum), each with its report reason and the
-arithmetic shown unchanged in its commit. The outline is a limit since
-freeze and the floorplan keeps e8's partition outline.
+commits c44c296 (the metric unit's sums as full-adder rows and prefix sums),
+dc3c7a8 (a decision copy for each half of each metric lane's select, and
+the ACS add written as a prefix sum) and 437599e (carry-select sums with
+kept segments for the ACS add, the metric units' differences and the
+metric generator's feedback sum, and the known symbols' table rows looked
+up once), each with its report reason and the arithmetic shown unchanged
+in its commit (for 437599e by the proof `carry_select_sum` of `make
+formal`). The outline is a limit since freeze and the floorplan keeps e8's
+partition outline, so the partition's starting utilization follows the RTL
+(56.2% on e10, held at 60% or less by the floorplan check).
 
 `make` builds both levels through placement. `make views-eq_branch` takes
 the partition through the clock tree, routing, the ECO stage, the DRC ECO
 stage, GDS and its views; `make views-redonda_eq` takes the top through the
-same stages on the partition's views. At the top, the ECO stage measures the
-level gap and the SRAM clock offsets on its routed, extracted wires and adds
-clock stages, sizes cells for setup on those wires, and repairs fanout, slew,
-clock slew and hold (`flow/redonda_eq/eco.tcl`). `make signoff` builds both
-levels to GDS and runs the sign-off command and the own checks, `make
-handoff` gathers the hand-off set into `build/handoff` (listed in
-`doc/integration.rst`), `make formal` runs the mutant proofs and `make
-pictures` writes the pictures in `runs/`. CI (`make ci`) runs the model
-tests, the bench, mutants and coverage at both levels, the partition through
-placement with its floorplan and scan check, and `signoff --early` on both
-levels.
+same stages on the partition's views. The tree stage balances gated branches
+and free leaves to one target (`flow/eq_branch/cts.tcl`), and at the top pads
+the loads of partition outputs to the partition's output budget
+(`flow/redonda_eq/output_budgets.tcl`). The ECO stage of both levels sizes
+cells for setup on its routed, extracted wires and repairs fanout, slew,
+clock slew and hold there (`flow/electrical.tcl`); at the top it also
+measures the level gap, the SRAM clock offsets, early leaves and the output
+budgets and adds cells where they are off (`flow/redonda_eq/eco.tcl`).
+`make signoff` builds both levels to GDS and runs the sign-off command and
+the own checks, `make handoff` gathers the hand-off set into `build/handoff`
+(listed in `doc/integration.rst`), `make formal` runs the mutant proofs and
+`make pictures` writes the pictures in `runs/`. CI (`make ci`) runs the
+model tests, the bench, mutants and coverage at both levels, the partition
+through placement with its floorplan and scan check, and `signoff --early`
+on both levels.
 
 Open, as of the commit that carries this README, each with its row in
 `signoff/pending`:
 
-- Setup misses by 0.184 ns in the partition (s18), now in the metric
-  generator's feedback-table sum, and by 0.178 ns at the top (s20), on the
-  ACS add. Both sums map to carry chains: at the top the written-out prefix
-  sum did not survive synthesis's area mapping.
-- The partition's tree spreads over 0.454 ns once extracted, and three
-  clock pins of its new decision copies slew 174.69 ps at typical. The top's
-  tree holds four outlying registers (reset synchronizer early, two behind
-  the ECO's clock repeaters late), so the flat skew is 1.022 ns at slow.
-- The partitions' `bm_data` outputs miss the hold-side port budget now that
-  the levels are aligned, while flat hold passes.
+- Setup misses by 0.112 ns in the partition on 4 endpoints (s22), from the
+  input `surv_valid` into metric unit 3's term registers behind a
+  `sg13g2_a221oi_1` that drives a long wire. The top misses by 0.178 ns on
+  t18 (s20); its rebuild t19 no longer fails on the ACS add, but read
+  -1.005 ns at global route on traceback and survivor-store paths and
+  -0.336 ns after the ECO's first sizing round.
+- The partition's tree spreads over 0.410 ns once extracted (0.293 ns after
+  the tree). On t18 the top's tree holds four outlying registers, so the flat
+  skew is 1.022 ns at slow; t19 adds the rules against them.
+- The partitions' `bm_data` outputs miss the hold-side port budget on t18
+  while flat hold passes; t19 pads them (0 loads under the budget after the
+  tree, 2 padded in the ECO's first round). `rx_ready` and `est_res_valid`
+  exceed the output maximum.
 - One survivor SRAM address pin slews 0.693 ns at slow against 0.595 (s20).
 - The block's timing model misses flat timing on the `rst_n` arc.
-- The top's DRC was not run on t18, and neither level's gate simulation ran
-  on the current layouts.
-- Nine mutant survivors have neither a test nor a proof
+- The top's DRC, gate simulation and flat checks were not run on t19.
+- Ten mutant survivors have neither a test nor a proof
   (`runs/mutants.rst`).
 
 ## Tools
