@@ -527,6 +527,60 @@ proc repair_routed_setup {masters_before} {
     $count [sta::worst_slack -max]]
 }
 
+# WEAK DRIVERS ON THE ROUTED WIRES
+# The stage's weak-driver rule runs before its route, on the route stage's
+# wires. On e10 the partition's last four setup misses (sign-off run s22,
+# -0.112 ns) ran through a sg13g2_a221oi_1, which the kit has in one size
+# only, driving 40 fF of the new wires with a slew of 0.85 ns at slow. In
+# the first two rounds, after the sizing, a cell on a failing path whose
+# output slews more than 0.3 ns gets a sg13g2_buf_8 beside it that takes its
+# loads; antenna diodes stay on the driver's net. Buffers are left to the
+# sizing and the slew rules.
+set weak_limit 0.3
+set weak_buffers 0
+proc repair_weak_drivers {} {
+  if {[sta::worst_slack -max] >= 0} return
+  set block [ord::get_db_block]
+  set weak {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
+      -sort_by_slack -slack_max 0] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew]} {
+        error "eco electrical: no slew at [get_full_name $pin]"
+      }
+      if {$slew <= $::weak_limit} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || $inst eq "" || [[$inst getMaster] isBlock]} continue
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set term [sta::sta_to_db_pin $pin]
+      if {$term eq "NULL" || $term eq "" || [$term getNet] eq "NULL"} continue
+      if {![dict exists $weak [$inst getName]]} {
+        dict set weak [$inst getName] [list $term $slew [get_property $path_end slack]]
+      }
+    }
+  }
+  dict for {name entry} $weak {
+    lassign $entry term slew slack
+    set net [$term getNet]
+    set cell [unique_cell weak_buffer_$::weak_buffers]
+    set branch [odb::dbNet_create $block ${cell}_net]
+    touch $net "weak driver $name"
+    foreach load [loads_of $net] {
+      if {[is_diode $load]} continue
+      $load disconnect
+      $load connect $branch
+    }
+    lassign [[$term getInst] getLocation] x y
+    new_buffer sg13g2_buf_8 $cell $net $branch $x $y
+    edit_note [format "round %d: %s (sg13g2_buf_8) takes the loads of %s (%s, output slew %.3f ns at slow, path slack %.3f ns)" \
+      $::electrical_round $cell $name [[[$term getInst] getMaster] getName] $slew $slack]
+    incr ::weak_buffers
+  }
+}
+
 # REPAIRS AFTER THE ROUTE
 # The stage's first route is followed by rounds of these rules on its
 # extracted wires. Cells are added or resized, only those move, the nets
@@ -551,6 +605,7 @@ proc electrical_repairs {round} {
   global_route -start_incremental
   if {$round <= 2} {
     repair_routed_setup $masters_before
+    repair_weak_drivers
   }
   if {[llength [info procs level_rules]]} {
     level_rules $round
@@ -630,8 +685,8 @@ proc electrical_misses {} {
     edit_note [format "MISS hold %.4f ns at %s after the repairs" $slack $pin]
   }
   incr misses [dict size $hold]
-  edit_note [format "%d new cells (%d slew buffers, %d clock repeaters, %d fanout twins, %d hold cells), %d resized" \
-    $::new_cells $::slew_buffers $::repeaters $::twins $::hold_cells $::resized]
+  edit_note [format "%d new cells (%d slew buffers, %d weak-driver buffers, %d clock repeaters, %d fanout twins, %d hold cells), %d resized" \
+    $::new_cells $::slew_buffers $::weak_buffers $::repeaters $::twins $::hold_cells $::resized]
   edit_note "$misses electrical misses after the repairs"
   close $::electrical_report
 }
