@@ -569,11 +569,38 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - 1,019,468 (cells)
    * - t19
      - redonda_eq (commits d1b4436 and 49c21ea: carry-select ACS add, output budget padding, early leaves, twin clock repeaters; on e10's views, 8 threads; ECO stopped once on a cell name and started again)
-     - ``make views-redonda_eq``: the second ECO had not ended when this table was written
-     - -0.336 (after the ECO's first sizing round; -0.071 placed; +0.032 after the tree; -1.005 at global route; -1.228 before the ECO)
-     - n/a
+     - ``make views-redonda_eq``: ECO stage, stopped in its second round by the machine's shutdown; no final database
+     - -0.510 (after the ECO's second sizing round; -0.336 after the first; -0.068 after the repair on the route stage's wires; -0.071 placed; +0.032 after the tree; -1.005 at global route; -1.228 before the ECO)
+     - -0.306 (after the repair on the route stage's wires)
      - n/a
      - 0
+     - n/a
+     - n/a
+   * - e11
+     - eq_branch (commit 137cb21: weak drivers buffered in the ECO's rounds; ECO on e10's route, 6 threads)
+     - ``make views-eq_branch``: final, GDS and views
+     - +0.041 (final; -0.146 after the first round's sizing, -0.014 after the second)
+     - 0
+     - +0.026
+     - 0
+     - 0 (router); 0 antenna nets; 0 electrical misses
+     - 1,019,468 (cells)
+   * - s24
+     - eq_branch (sign-off run on e11, 3 jobs)
+     - ``signoff run --record``, stopped by the machine's shutdown after 11 checks had passed (design, size, structure, crossings, antenna, grid, placement, macros, equiv, lvs, routing); no verdict
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - LVS passes; DRC not reached
+     - n/a
+   * - t20
+     - redonda_eq (commit 137cb21 on e11's views, 4 threads)
+     - ``make views-redonda_eq``: stopped in the route stage by the machine's shutdown
+     - +0.032 (after the tree)
+     - n/a
+     - +0.046 (after the tree; hold buffers 21,887 um2, 2.32%)
+     - n/a
      - n/a
      - n/a
 
