@@ -62,7 +62,7 @@ endef
 # $(call back_end_eco,LEVEL)
 define back_end_eco
 	$(call stage,build/$(1)/eco.odb,\
-	  build/$(1)/route.odb.hash flow/eco.tcl flow/electrical.tcl flow/corner_rc.tcl $(wildcard flow/$(1)/route_layers.tcl flow/$(1)/eco.tcl flow/$(1)/eco_wires.tcl flow/$(1)/levels.tcl flow/$(1)/output_budgets.tcl) $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
+	  build/$(1)/route.odb.hash flow/eco.tcl flow/electrical.tcl flow/corner_rc.tcl $(wildcard flow/$(1)/route_layers.tcl flow/$(1)/eco.tcl flow/$(1)/levels.tcl flow/$(1)/output_budgets.tcl) $(BACK_END_SCRIPTS) constraints/$(1).sdc,\
 	  $(call back_end_tcl,$(1),flow/eco.tcl))
 endef
 

@@ -21,14 +21,6 @@ read_corner_spefs $spef
 read_tree_constraints
 report_slack eco_before
 
-# KEPT WIRES
-# A level with flow/LEVEL/eco_wires.tcl keeps the route stage's wires on the
-# nets that the edits below leave alone, and routes only the others again.
-set keep_wires [file exists flow/$::env(DESIGN_NAME)/eco_wires.tcl]
-if {$keep_wires} {
-  source flow/$::env(DESIGN_NAME)/eco_wires.tcl
-}
-
 
 # SNAPSHOT
 # Masters and places before the edits, so that the unchanged cells can be
@@ -36,9 +28,6 @@ if {$keep_wires} {
 set insts_before {}
 foreach inst [$block getInsts] {
   dict set insts_before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-}
-if {$keep_wires} {
-  snapshot_wires
 }
 
 remove_fillers
@@ -77,9 +66,6 @@ if {[dict size $strung]} {
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $layers
 level_global_route
-if {$keep_wires} {
-  global_route -start_incremental
-}
 
 # SETUP AND HOLD
 # Setup is repaired by sizing and pin swaps, so that the other nets keep
@@ -274,25 +260,22 @@ foreach inst $locked {
 check_placement
 
 # SIGNAL WIRES
-# Every signal wire is routed again from fresh guides, unless the level keeps
-# its wires. Kept wires whose pins had been buffered or moved came back with
-# diagonal jogs (DRT-1010).
-file delete $reports/congestion_eco.rpt
-if {$keep_wires} {
-  reroute_changed_wires $reports/congestion_eco.rpt
-} else {
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
+# Every signal wire is routed again from fresh guides. Kept wires whose pins
+# had been buffered or moved came back with diagonal jogs (DRT-1010).
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
   }
-  puts "eco: $rerouted nets to route again"
-  level_global_route -congestion_report_file $reports/congestion_eco.rpt
 }
+puts "eco: $rerouted nets to route again"
+
+# GLOBAL ROUTE FOR THE GUIDES
+file delete $reports/congestion_eco.rpt
+level_global_route -congestion_report_file $reports/congestion_eco.rpt
 set overflow [overflow_count $reports/congestion_eco.rpt]
 puts "eco: $overflow global-route cells over capacity"
 
