@@ -7,8 +7,7 @@
 # placement, but global routing overflowed by 51,000 tracks on Metal3 across
 # it, and hold buffers inserted after the tree displaced its cells by up to
 # 200 um. The reset synchronizer and the top's retiming register go with
-# them. Each east stream slice is mapped onto a small box just west of that
-# one. The cells keep their order, and only the start is set. The placer is
+# them. The cells keep their order, and only the start is set. The placer is
 # free to move them afterwards.
 #
 # Fences were tried instead, as groups of power domains (the only fence the
@@ -98,11 +97,37 @@ set loop_east [expr {min(($die_width + $loop_width) / 2, $survivor_west - 15.0)}
 set loop_west [expr {$loop_east - $loop_width}]
 seed loop $loop_insts [list $loop_west $band_low $loop_east $band_high]
 
-# Stream 1 runs to a north partition and stream 3 to a south one.
-foreach stream {1 3} low [list [expr {$band_high - 120.0}] $band_low] {
-  set insts [group_insts [list "g_east\[$stream\].u_slice/"]]
-  set east [expr {$loop_west - 5.0}]
-  seed slice$stream $insts [list [expr {$east - 100.0}] $low $east [expr {$low + 120.0}]]
+# PARTITION-FACING SLICES
+# A slice's out_ready, from the partition's rx_ready register, reaches the
+# load enable of its 70 registers with no register between. On t21's
+# placement the east slices, seeded just west of the loop box, spread over
+# 2.7 mm of the band, and that path took 5.2 ns against the top's budget of
+# 4.284 ns. Each slice that feeds a partition is seeded in a box of the band
+# beside the partition's rx pins, and is mapped back into it after global
+# placement, so that only legalization moves it from there.
+set facing {}
+foreach {slice partition} {g_west[0] u_branch0 g_east[1] u_branch1 g_west[2] u_branch2 g_east[3] u_branch3} {
+  set inst [$block findInst $partition]
+  set xs {}
+  foreach term [$inst getITerms] {
+    if {![string match rx_* [[$term getMTerm] getName]]} continue
+    lassign [$term getAvgXY] ok x y
+    lappend xs [microns $x]
+  }
+  if {[llength $xs] != 34} {
+    error "$partition has [llength $xs] rx pins, expected 34"
+  }
+  set xs [lsort -real $xs]
+  set box_x0 [expr {[lindex $xs 0] - 40.0}]
+  set box_x1 [expr {[lindex $xs end] + 40.0}]
+  if {[[$inst getBBox] yMin] == 0} {
+    set box [list $box_x0 $band_low $box_x1 [expr {$band_low + 120.0}]]
+  } else {
+    set box [list $box_x0 [expr {$band_high - 120.0}] $box_x1 $band_high]
+  }
+  set insts [group_insts [list "$slice.u_slice/"]]
+  seed $slice $insts $box
+  dict set facing $slice [list $insts $box]
 }
 
 # The target density is 0.50. On the band of 388 um it was two points above
@@ -115,3 +140,7 @@ foreach stream {1 3} low [list [expr {$band_high - 120.0}] $band_low] {
 set density 0.50
 puts [format "placement: top target density %.2f" $density]
 global_placement -skip_initial_place -routability_driven {*}$timing_driven -density $density -overflow 0.1
+
+dict for {slice entry} $facing {
+  seed $slice {*}$entry
+}
