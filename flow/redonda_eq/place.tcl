@@ -97,16 +97,19 @@ set loop_east [expr {min(($die_width + $loop_width) / 2, $survivor_west - 15.0)}
 set loop_west [expr {$loop_east - $loop_width}]
 seed loop $loop_insts [list $loop_west $band_low $loop_east $band_high]
 
-# PARTITION-FACING SLICES
+# EAST SLICES
 # A slice's out_ready, from the partition's rx_ready register, reaches the
 # load enable of its 70 registers with no register between. On t21's
 # placement the east slices, seeded just west of the loop box, spread over
 # 2.7 mm of the band, and that path took 5.2 ns against the top's budget of
-# 4.284 ns. Each slice that feeds a partition is seeded in a box of the band
-# beside the partition's rx pins, and is mapped back into it after global
-# placement, so that only legalization moves it from there.
+# 4.284 ns. Each east slice is seeded in a box of the band beside its
+# partition's rx pins, and is mapped back into it after global placement,
+# so that only legalization moves it from there. Its input comes from the
+# west slice's registers and has the whole period. The west slices stay
+# free: placed beside the partitions as well (t22's first placement), their
+# rx*_valid inputs from the west edge missed by 0.203 ns after the tree.
 set facing {}
-foreach {slice partition} {g_west[0] u_branch0 g_east[1] u_branch1 g_west[2] u_branch2 g_east[3] u_branch3} {
+foreach {slice partition} {g_east[1] u_branch1 g_east[3] u_branch3} {
   set inst [$block findInst $partition]
   set xs {}
   foreach term [$inst getITerms] {
