@@ -165,8 +165,8 @@ module control_miter
       // The mutant's extra loads fall in IDLE, HOLD and WAIT_SOFT before a
       // carrier 0 burst and in its first estimation cycle, and a load in a
       // burst takes the value of the timeslot at the head of the queue.
-      if (!(gold.g_sequencer.u_sequencer.state inside {0, 1, 2} && !gold.g_sequencer.u_sequencer.carrier)
-          && !gold.burst_begin) begin
+      if (!((gold.g_sequencer.u_sequencer.state inside {0, 1, 2} || gold.burst_begin)
+            && !gold.g_sequencer.u_sequencer.carrier)) begin
         `SAME(g_sequencer.u_sequencer.bias);
       end
       if (started) begin
@@ -182,8 +182,22 @@ module control_miter
         end
         for (int b = 0; b < 4; b++) begin
           assert (gold.g_sequencer.u_sequencer.queue_count[b] != 2'd3);
+          if (gold.g_sequencer.u_sequencer.release_mask[b]
+              || gold.g_sequencer.u_sequencer.state inside {2, 3, 4, 5, 6, 7}
+              || gold.g_sequencer.u_sequencer.state == 8 && !gold.g_sequencer.u_sequencer.carrier) begin
+            assert (gold.g_sequencer.u_sequencer.queue_count[b] != 2'd0);
+          end
         end
-        if (gold.g_detector.u_detector.pair_valid || gold.g_detector.u_detector.total_valid) begin
+        assert (gold.burst_active == (gold.g_sequencer.u_sequencer.state inside {2, 3, 4, 5, 6, 7, 8}));
+        assert (gold.g_sequencer.u_sequencer.state <= 8);
+        if (gold.g_detector.u_detector.pair_valid) begin
+          assert (!gold.g_detector.u_detector.total_valid && !gold.g_detector.u_detector.mod_valid);
+        end
+        if (gold.g_detector.u_detector.total_valid) begin
+          assert (!gold.g_detector.u_detector.mod_valid);
+        end
+        if (gold.g_detector.u_detector.pair_valid || gold.g_detector.u_detector.total_valid
+            || gold.g_detector.u_detector.mod_valid) begin
           assert (gold.g_sequencer.u_sequencer.state == 4);
         end
         if (gold.burst_begin) begin

@@ -370,3 +370,259 @@ entries and the sample itself, the error magnitude stays at or under 485
 never set for any input, and top 9 stays open as a survivor that no test from
 the specification can kill. Its draw passes with 26 of 30 mutants caught,
 exactly the check's bar.
+
+Survivors, run m8
+-----------------
+
+We took the eleven survivors of m6 and m7 that had no answer yet, on commit
+137cb21. Six are now proved equal to the original at the ports of a miter,
+each proof with a control change that fails, and five stay open. No bench
+case was added: none of the eleven changes the block's ports for an input
+that the specification allows, as far as the proofs and the reading below
+go, so a case from the specification cannot fail on it. The RTL, the bench
+and the sign-off configuration did not change, and the sign-off mutants
+check was not run again, so the numbers are those of m6 (partition) and m7
+(top).
+
+Proof changes
+~~~~~~~~~~~~~
+
+- ``formal/run.py`` takes a few optional keys per proof: a time-out (1,200 s
+  for each new proof), ``aigsmt z3`` for the ``abc pdr`` proofs, a deeper
+  base case for the control of a proof that needs only 1-induction, units
+  cut out of a partition miter (``--blackboxed-module``), and Yosys commands
+  ahead of the cut.
+- The estimator and the top's control keep registers in arrays, which Yosys
+  passes to z3 as memories. With ``memory_map`` ahead of the cut, z3 decides
+  those miters in seconds instead of timing out. This, with helper
+  assertions on the queue counts and the detector's valid bits, closed
+  ``top_bias_load`` by 1-induction. It had first passed with abc pdr in
+  734 s (m8a), but timed out at 1,200 s on a shared core (m8z).
+- Where the change cannot reach the logic after a register, the miter
+  compares that register instead of the output behind it: the metric units
+  at ``magnitude_q``, and the estimator's residual energies at ``taps``,
+  ``sample`` and the sign registers. The squares behind those registers are
+  alike in both copies, and the solvers did not get through them (m8b, the
+  metric units with the metric compared, smtbmc z3: base case passed,
+  induction timed out at 1,200 s; m8c, the same with abc pdr: undecided when
+  stopped after 14 minutes).
+- A change that would need two whole partitions in one miter is split into
+  a proof of the changed unit and proofs that its neighbours read the
+  changed signal only where it is equal. ``partition_code_load`` cuts out
+  every unit of the partition and compares what the partition's own
+  registers feed them, with ``code_q`` only in the cycles in which a unit
+  reads it. For the sample buffer, both copies read one model of each SRAM,
+  which holds while their SRAM pins agree wherever the original reads.
+
+Every assumption in the new miters states a rule of the interface or of the
+RTL that drives the miter's pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - miter
+     - assumption
+     - reason
+   * - ``metric_unit_miter``
+     - ``surv_dec`` changes only with ``surv_valid`` or in reset
+     - the ACS loads its decision register only at the edge where the
+       sequencer raises ``surv_valid``, and both are reset with the
+       partitions
+   * - ``metric_unit_miter``
+     - no ``bst_decide`` during a step
+     - the interface sends ``bst_decide`` only while the partition is idle
+   * - ``estimator_miter``
+     - no start between a start and its ``est_res_valid``
+     - the interface sends ``bst_start`` only while the partition is idle
+   * - ``partition_input_miter``
+     - ``cfg_code`` holds from one ``bst_start`` to the next, except that
+       reset clears it
+     - the sequencer writes ``cfg_code`` only with ``bst_start``
+   * - ``partition_input_miter``
+     - ``bst_seg_start`` only after a ``bst_start`` since reset
+     - the interface's burst sequence
+   * - ``fetch_miter``
+     - a start only while idle, one decide after it, steps only after
+       ``est_ready``, exactly the plan's 122 (8PSK) or 123 (GMSK) of them
+       and each at least its batch count after the one before
+     - the interface's burst sequence and step spacing
+   * - ``fetch_miter``
+     - the carrier and the modulation change only with start and decide
+     - the partition's input registers load them with ``start_q`` and
+       ``decide_q``
+   * - ``sample_buffer_miter``
+     - no read of the original and write of one SRAM in the same cycle
+     - a marker opens a timeslot only in an SRAM that holds no unreleased
+       timeslot, and a timeslot is read only between its ``bst_start`` and
+       its release
+
+Proofs, run m8am
+~~~~~~~~~~~~~~~~
+
+Run m8am ran all seventeen proofs of ``formal/run.py`` as ``make formal``
+calls it, with ``--out`` in a scratch folder, and their controls with
+``--controls``, three at a time on one core each. All seventeen passed and
+all seventeen controls failed. The new or changed proofs are below, with
+SBY's elapsed time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - survivor
+     - miter, engine
+     - m8am
+   * - ``top_bias_load``
+     - top 91
+     - the top's control as before, with helper assertions; smtbmc z3,
+       1-induction
+     - PASS, 6 s; control FAIL
+   * - ``top_residual_accumulate``
+     - top 106
+     - estimator, the pipeline flags tied to the cycle count; smtbmc z3,
+       1-induction
+     - PASS, 10 s; control FAIL
+   * - ``partition_code_load``
+     - partition 97
+     - the partition with its units cut out; smtbmc z3, depth 4
+     - PASS, under 1 s; control FAIL
+   * - ``partition_estimator_code``
+     - partition 97
+     - estimator, another training code outside its start cycle; smtbmc z3,
+       1-induction
+     - PASS, 9 s; control FAIL
+   * - ``partition_generator_code``
+     - partition 97
+     - metric generator, another training code outside a segment start; smtbmc
+       z3, 1-induction
+     - PASS, 172 s; control FAIL
+   * - ``partition_decision_load``
+     - partition 102
+     - the eight metric units at ``magnitude_q``; abc pdr
+     - PASS, 145 s; control FAIL
+   * - ``top_read_capture``
+     - top 22
+     - sample buffer, read data compared three cycles after each request;
+       smtbmc z3, depth 4
+     - PASS, under 1 s; control FAIL
+   * - ``partition_estimator_read``
+     - top 22, partition 99
+     - estimator, other read data outside the third cycle after each of its
+       reads; smtbmc z3, 1-induction
+     - PASS, 11 s; control FAIL
+   * - ``partition_generator_read``
+     - top 22, partition 99
+     - metric generator, the same rule; smtbmc z3, 1-induction
+     - PASS, 275 s; control FAIL
+   * - ``partition_fetch_stop``
+     - partition 99
+     - metric generator with the burst sequence at its pins, both copies on the
+       same read data, the partial sums compared in a step's batch cycles;
+       smtbmc z3, 4-induction
+     - PASS, 604 s; control FAIL
+   * - ``partition_read_extra``
+     - partition 99
+     - sample buffer, the second copy with further read requests, read data
+       compared three cycles after each request of the first; smtbmc z3, depth
+       4
+     - PASS, under 1 s; control FAIL
+   * - ``partition_partial_use``
+     - partition 99
+     - the eight metric units, other partial sums outside a step's batch
+       cycles; abc pdr
+     - PASS, 182 s; control FAIL
+
+For the estimator's read rule the magnitudes could not be compared either
+(m8q, smtbmc z3: timed out at 1,200 s; m8u, abc pdr: undecided when stopped
+after 20 minutes, both before ``memory_map``), so ``sample`` is compared in
+its valid cycles, and the energy takes a sample's magnitude only one cycle
+after ``sample_valid`` and ``sample_residual`` were both high.
+
+Partition 99 rests on five proofs. The generator (``partition_fetch_stop``)
+needs, besides the burst sequence, invariants that tie its fetch, queue and
+step counts to the burst: the queue and the reads in flight hold four
+samples while the fetch runs, so the queue never runs dry before the last
+step, and the mutant's extra samples sit behind the original's and are taken
+only by the last step's partial-sum load. The partial sums it then loads
+differ until the next burst's first load, and ``partition_partial_use``
+shows that the metric units do not read them there. The extra read requests
+change the sample buffer's capture registers, and ``partition_read_extra``
+shows that the read data is still equal wherever the original's readers take
+it. That the mutant generator, like the original, takes read data only three
+cycles after its own request was not proved separately: it takes it at the
+same queue load, which the change does not touch.
+
+Survivors after m8
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor (m6, m7)
+     - change
+     - answer
+     - run
+   * - partition 97
+     - ``bst_start`` stuck at 1 in the load of ``code_q``
+     - proved, ``partition_code_load`` with ``partition_estimator_code`` and
+       ``partition_generator_code``
+     - m8am
+   * - partition 99
+     - ``fetch_address_q == LAST_STEP`` stuck at 0 in ``fetching_q``
+     - proved, ``partition_fetch_stop`` with ``partition_read_extra``,
+       ``partition_partial_use``, ``partition_estimator_read`` and
+       ``partition_generator_read``
+     - m8am
+   * - partition 102
+     - ``surv_valid`` stuck at 1 in the load of a lane's ``decision_q``
+     - proved, ``partition_decision_load``
+     - m8am
+   * - top 91
+     - WAIT_SOFT case match inverted in the load of ``bias``
+     - proved, ``top_bias_load``
+     - m8a, m8am
+   * - top 106
+     - ``!sample_residual`` stuck at 1 in an estimator accumulator
+     - proved, ``top_residual_accumulate``
+     - m8am
+   * - top 22
+     - ``u_branch2.u_sample_buffer.capture_q[1]`` stuck at 1 at a clock gate
+     - proved, ``top_read_capture`` with ``partition_estimator_read`` and
+       ``partition_generator_read``
+     - m8am
+   * - top 10
+     - ``write_remaining[2]`` stuck at 0 in ``write_remaining == 3'd1``
+     - proved before, ``top_write_count``
+     - m8am
+   * - partition 11
+     - ``u_metric_generator.unit_enable`` stuck at 1 at a clock gate
+     - open: ``bm_data`` then changes while ``bm_valid`` is low, and the
+       top's adder and ACS load their data registers in every cycle behind
+       valid bits, so a proof must follow those bits through the ACS, which
+       was not written
+     - none
+   * - partition 13
+     - ``test_mode`` inverted in the reset synchronizer's bypass
+     - open: the partition leaves reset one edge before the top, while every
+       input it sees is still idle, and a proof needs every unit of the
+       partition across that edge, which was not written
+     - none
+   * - top 9
+     - a lane's negative error magnitude, bit 9, stuck at 0
+     - open: out of reach of any input by the bound of m7 (magnitudes of at
+       most 485), found by reasoning. A proof needs the estimator, the table
+       builder and the metric units together
+     - m7
+   * - top 26
+     - ``~rst_top_n`` inverted in ``soft_enable``
+     - open: the soft store then runs its clock in every cycle out of reset,
+       which is equal only while the traceback writes and ends bursts in a
+       busy slot, so a proof needs the trellis in the miter
+     - none
+   * - top 90
+     - ``u_sequencer.surv_valid`` never reset
+     - open: a step pulse held through a reset reaches the partitions as the
+       reset ends, so a proof needs the partitions and the trellis together
+     - none
+
+With m8 the open survivors are partition 11 and 13 and top 9, 26 and 90.
