@@ -211,15 +211,26 @@ module soft_output (
 
 `ifndef SYNTHESIS
   // CHECK ARMING
-  // Checks start after the first reset, since a simulation may begin with
-  // random register contents and the reset still high.
-  logic reset_seen;
+  // Checks start after a reset of at least four edges, since a simulation
+  // may begin with random register contents and the reset still high. From
+  // random synchronizer contents at power-up this reset can also be low for
+  // up to three edges while the partitions stay unreset, which armed the
+  // checks too early in gate simulation run s26 (reset_start, seed 5).
+  logic       reset_seen;
+  logic [1:0] reset_edges;
 
-  initial reset_seen = 1'b0;
+  initial begin
+    reset_seen = 1'b0;
+    reset_edges = 2'd0;
+  end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_edges <= 2'd0;
+    end else if (reset_edges == 2'd3) begin
       reset_seen <= 1'b1;
+    end else begin
+      reset_edges <= reset_edges + 2'd1;
     end
   end
 
