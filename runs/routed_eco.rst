@@ -69,3 +69,44 @@ router keeps its own state between calls. Wires read back from a database
 by a new session did not serve, so commit c90c700 was withdrawn, and the
 top's ECO routes every signal net again as on t19. The repair on the new
 wires stays in the rounds.
+
+Sign-off runs s25 to s27
+------------------------
+
+The machine's restart had also taken s24. s25 (3 jobs) found nothing failing
+under the pending setup row, which was then removed, and was stopped there.
+s26 (4 jobs) failed gate simulation on one run of 22, ``reset_start`` with
+seed 5 and the simulator's third start seed::
+
+    reset point: 2371 cycles of traffic from power-up
+    [2313000] %Error: burst_sequencer.sv:429: ... timeslot queue 1 overflows
+
+The error came before the bench's reset. With random synchronizer contents
+the top's synchronized reset can be low for up to three edges at power-up
+while the partitions stay unreset, and that armed the top's checks on a
+state that no reset had set. Commit 089eed7 arms them after four low edges,
+the port's minimum reset, in the five top units that carry checks. Only code
+under ``ifndef SYNTHESIS`` changed, so the partition's netlist and the top's
+did not. The partition's gate simulation then passed 22 of 22 runs, and the
+top's bench 14 of 14.
+
+s27 (6 jobs, 3,300 s) ran every check on e12's database, to which e13's is
+equal in every view, and gave SIGNOFF PASS:
+
+==========================  ==================  ==================
+figure, partition           s22 (e10)           s27 (e12)
+==========================  ==================  ==================
+setup slack, slow           -0.112 ns           +0.041 ns
+hold slack, fast            +0.026 ns           +0.026 ns
+setup slack, typical        n/a                 +1.048 ns
+cells (sign-off count)      64,287              64,287
+clock skew, slow            0.410 ns            0.410 ns
+clock slew, typical         85.08 ps            85.08 ps
+power, workload, typical    25.46 mW            25.46 mW
+IR drop                     0.05%               0.05%
+DRC, LVS                    pass                pass
+verdict                     FAIL                PASS
+==========================  ==================  ==================
+
+The plan's tree skew of 0.35 ns inside the partition is no sign-off bar and
+still misses at 0.410 ns. The top is not signed off.

@@ -603,6 +603,87 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - n/a
      - n/a
      - n/a
+   * - e12
+     - eq_branch (commit c90c700 on a new machine, from synthesis; 8 threads)
+     - ``make views-eq_branch``: final, GDS and views (route 1,290 s, ECO 2,635 s)
+     - +0.041 (final; -0.308 after the tree; -0.705 at global route; -0.577 before the ECO; -0.068 after the repair on the route's wires)
+     - 0
+     - +0.026
+     - 0
+     - 0 (router); 0 antenna nets; 0 electrical misses
+     - 1,019,578 (cells)
+   * - kw1 to kw3
+     - eq_branch (trials of kept wires in the ECO stage on e12's route, scratch build, 4 threads)
+     - stopped in the ECO's first detailed route each time (``runs/routed_eco.rst``)
+     - -0.068 (after the repair on the route's wires)
+     - -0.306
+     - n/a
+     - 0
+     - DRT-1010 on 25 nets (kw1); 542,484 and 544,236 violations after the first iteration (kw2, kw3)
+     - n/a
+   * - s25
+     - eq_branch (sign-off run on e12, recorded, 3 jobs)
+     - ``signoff run --record``, stopped after its timing group: setup passes, and the pending setup row had to go
+     - met
+     - 0
+     - met
+     - n/a
+     - LVS passes; DRC not reached
+     - n/a
+   * - e13
+     - eq_branch (commit 61e9fe9: ECO stage as in 137cb21; ECO to views on e12's route, scratch build, 4 threads)
+     - ``make views-eq_branch``: final, GDS and views (ECO 4,839 s); LEF, Liberty views and clock report equal e12's byte for byte
+     - +0.041
+     - 0
+     - +0.026
+     - 0
+     - 0 (router); 0 antenna nets; 0 electrical misses
+     - 1,019,578 (cells)
+   * - s26
+     - eq_branch (sign-off run on e12, recorded, 4 jobs)
+     - ``signoff run --record``, stopped before DRC after gate simulation had failed one run (reset_start, seed 5) on the top's check arming; 26 other checks passed
+     - met
+     - 0
+     - met
+     - n/a
+     - LVS passes; DRC not reached
+     - n/a
+   * - t21
+     - redonda_eq (commit 23ff6fb on e12's views, 8 threads)
+     - placement and tree; stopped in the route once the east slices' rx_ready paths were read (``runs/stream_slices.rst``)
+     - -0.069 (placed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - t22
+     - redonda_eq (commit 59ab2d5: all four partition-facing slices held beside their partitions)
+     - tree; stopped in the route after the west slices' inputs missed setup after the tree
+     - -0.096 (after the tree; -0.028 placed)
+     - n/a
+     - +0.050
+     - n/a
+     - n/a
+     - n/a
+   * - t23
+     - redonda_eq (commit c34ab44: only the east slices held)
+     - tree; stopped in the route for the RTL change of commit 089eed7
+     - +0.039 (after the tree; -0.087 placed)
+     - 0
+     - +0.050 (skew 0.394 ns at slow after the tree)
+     - n/a
+     - n/a
+     - n/a
+   * - s27
+     - eq_branch (sign-off run on e12 and e13, commit 089eed7, recorded, 6 jobs)
+     - ``signoff run --record``, **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record not applicable)
+     - +0.041
+     - 0 (17,978 endpoints timed)
+     - +0.026
+     - n/a
+     - 0 (DRC 3,271 s, LVS pass)
+     - 1,019,578 (cells)
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
 fast, with route 46 min.

@@ -19,38 +19,40 @@ is in `runs/redonda_eq_clock.png`.
 ## Targets
 
 Every figure names the run that made it; the runs are described in
-`runs/runs.rst` and the last ones in `runs/adders_and_budgets.rst`. Nothing
-is signed off. The partition was rebuilt as e10 on commit d1b4436 (the
-carry-select sums of commit 437599e and the free-leaf balance) and checked
-in full by the recorded sign-off run s22 (`runs/signoff.csv`). The top's
-rebuild on e10's views (t19, commit 49c21ea) had not finished its ECO stage
-when this README was written, so the top's figures below are still those of
-t18 on e9's views (s20, s21), and the flat checks were not run on e10.
+`runs/runs.rst` and the last ones in `runs/routed_eco.rst` and
+`runs/stream_slices.rst`. **The partition `eq_branch` is signed off**: the
+recorded sign-off run s27 on commit 089eed7 gave SIGNOFF PASS on e12, the
+partition built from synthesis on commit c90c700, whose ECO stage equals
+that of 089eed7 (e13 rebuilt it on e12's route with every view unchanged).
+The top is not signed off. Its rebuild on e12's views (t24, commit 089eed7)
+had reached its route stage when this README was written, so the top's
+figures below are still those of t18 on e9's views (s20, s21), and the flat
+checks were not run on e12.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | 8PSK burst | 1,900 cycles | 1,798 | bench workload, s22 |
 | GMSK burst | 800 cycles | 650 | bench workload, s22 |
-| bench, mutants, coverage, both levels | sign-off limits | pass | s22, m7, CI trial on 9875723 (19 min on 7 cores) |
-| gate simulation | sign-off limits | partition pass (s22); top not run on t18 or t19, passed on t17 (s17) | s22, s17 |
-| mutant survivors | a better test or a proof for each | 4 proved equal at the ports, 1 killed, 10 open, of which top 9 is out of reach of any input by a bound found by reasoning (`runs/mutants.rst`) | m3 to m7 |
-| cells, partition | 120,000 | 64,287 | s22 |
+| bench, mutants, coverage, both levels | sign-off limits | pass | s27, m7, CI trial ci1 on c90c700 (19 min on 4 cores) |
+| gate simulation | sign-off limits | partition pass, 22 of 22 runs (s27; s26 failed one run on the top's check arming, fixed in 089eed7); top not run on t18 or later, passed on t17 (s17) | s27, s17 |
+| mutant survivors | a better test or a proof for each | 10 proved equal at their miters' ports, 1 killed, 5 open, of which top 9 is out of reach of any input by a bound found by reasoning (`runs/mutants.rst`) | m3 to m8am |
+| cells, partition | 120,000 | 64,287 | s27 |
 | cells, top | 70,000 | pass | s20 |
-| outline, partition | 1,860,000 um2 | 2,183.04 x 850.50 um, 1,856,676 um2 | s22 |
+| outline, partition | 1,860,000 um2 | 2,183.04 x 850.50 um, 1,856,676 um2 | s27 |
 | outline, block | 9,660,000 um2, 2:1 | 4,395.84 x 2,196.18 um, 9,654,056 um2 | s20 |
 | channel between partitions | 30 um | 29.76 um | `make check-floorplan-budget` on t18 |
-| setup, slow, extracted, partition | 0 ns | -0.112 ns (4 endpoints), **open** | s22 |
-| hold, all corners and modes, partition | 0 ns | met (+0.068 ns) | s22 |
+| setup, slow, extracted, partition | 0 ns | met (+0.041 ns) | s27 |
+| hold, all corners and modes, partition | 0 ns | met (+0.026 ns at fast) | s27 |
 | setup, slow, extracted, top | 0 ns | -0.178 ns (65 endpoints), **open** | s20 |
 | hold, all corners and modes, top | 0 ns | met (+0.023 ns) | s20 |
-| clock slew, partition | 150 ps at typical | 85.08 ps | s22 |
+| clock slew, partition | 150 ps at typical | 85.08 ps | s27 |
 | slew, top | kit and SRAM limits | 0.693 ns on one survivor SRAM address pin against 0.595, **open** | s20 |
-| equivalence, structure, crossings, constraints, grid, routing, antennas, both levels | clean | pass | s22, s20 |
-| DRC, LVS, power, IR drop and RTL match, partition | clean, drop 1.5% | pass; 25.46 mW at typical on the workload, drop 0.05% | s22 |
+| equivalence, structure, crossings, constraints, grid, routing, antennas, both levels | clean | pass | s27, s20 |
+| DRC, LVS, power, IR drop and RTL match, partition | clean, drop 1.5% | pass; 25.46 mW at typical on the workload, drop 0.05% | s27 |
 | LVS, top | clean | pass | s20 |
 | DRC, top | clean | pass on t18 (8,700 s, partitions as black boxes), **open** on t19 | s21 |
 | route, top | no overflow, no violations | 0 cells over capacity, 0 violations, 0 antenna nets | t18 |
-| skew in the partition tree | 0.35 ns | 0.410 ns at slow extracted, 0.293 ns after the tree, **open** | e10 final report |
+| skew in the partition tree | 0.35 ns | 0.410 ns at slow extracted, 0.293 ns after the tree, **open** | e12 final report, s27 |
 | skew in the top tree | 0.35 ns | 1.022 ns at slow with 4 outlying registers, 0.55 ns without, **open** | t18 final report |
 | hold buffers | 8% of standard-cell area | partition 1.32% on e10, top 1.75% on t18 (all buffers added since the tree) | `checks/hold_area.py` on e10, `make check-hold-area` on t18 |
 | flat timing, slow and fast, both modes | 0 ns | setup -0.178 ns at slow in `func`, **open**; hold met (+0.018 ns at fast) | `make checks` on s18 and s20 |
@@ -75,9 +77,10 @@ kept segments for the ACS add, the metric units' differences and the
 metric generator's feedback sum, and the known symbols' table rows looked
 up once), each with its report reason and the arithmetic shown unchanged
 in its commit (for 437599e by the proof `carry_select_sum` of `make
-formal`). The outline is a limit since freeze and the floorplan keeps e8's
+formal`). Commit 089eed7 changed only simulation checks, which now arm after
+a reset of four edges or more. The outline is a limit since freeze and the floorplan keeps e8's
 partition outline, so the partition's starting utilization follows the RTL
-(56.2% on e10, held at 60% or less by the floorplan check).
+(56.2% on e10 and e12, held at 60% or less by the floorplan check).
 
 `make` builds both levels through placement. `make views-eq_branch` takes
 the partition through the clock tree, routing, the ECO stage, the DRC ECO
@@ -89,7 +92,12 @@ the loads of partition outputs to the partition's output budget
 cells for setup on its routed, extracted wires and repairs fanout, slew,
 clock slew and hold there (`flow/electrical.tcl`); at the top it also
 measures the level gap, the SRAM clock offsets, early leaves and the output
-budgets and adds cells where they are off (`flow/redonda_eq/eco.tcl`).
+budgets and adds cells where they are off (`flow/redonda_eq/eco.tcl`). Both
+levels route every signal net again after the ECO's first repair, since
+wires read back from the route stage's database did not serve the detailed
+router (trials kw1 to kw3, `runs/routed_eco.rst`). The top's placement holds
+each east stream slice beside its partition's rx pins
+(`flow/redonda_eq/place.tcl`).
 `make signoff` builds both levels to GDS and runs the sign-off command and
 the own checks, `make handoff` gathers the hand-off set into `build/handoff`
 (listed in `doc/integration.rst`), `make formal` runs the mutant proofs and
@@ -101,23 +109,24 @@ on both levels.
 Open, as of the commit that carries this README, each with its row in
 `signoff/pending`:
 
-- Setup misses by 0.112 ns in the partition on 4 endpoints (s22), from the
-  input `surv_valid` into metric unit 3's term registers behind a
-  `sg13g2_a221oi_1` that drives a long wire. The top misses by 0.178 ns on
-  t18 (s20); its rebuild t19 no longer fails on the ACS add, but read
-  -1.005 ns at global route on traceback and survivor-store paths and
-  -0.336 ns after the ECO's first sizing round.
+- The top misses setup by 0.178 ns on t18 (s20). Its rebuild t19 read
+  -0.510 ns after the ECO's second sizing round when the machine stopped.
+  t24 met setup after the tree (+0.039 ns) and was routing when this README
+  was written.
 - The partition's tree spreads over 0.410 ns once extracted (0.293 ns after
-  the tree). On t18 the top's tree holds four outlying registers, so the flat
-  skew is 1.022 ns at slow; t19 adds the rules against them.
+  the tree), against the plan's 0.35 ns, which is no sign-off bar. On t18
+  the top's tree holds four outlying registers, so the flat skew is
+  1.022 ns at slow; t19 added the rules against them.
 - The partitions' `bm_data` outputs miss the hold-side port budget on t18
-  while flat hold passes; t19 pads them (0 loads under the budget after the
-  tree, 2 padded in the ECO's first round). `rx_ready` and `est_res_valid`
-  exceed the output maximum.
+  while flat hold passes; t19 pads them. `rx_ready` exceeded the output
+  maximum on t18 because the east stream slices were spread over the band.
+  On t24's placement the top's part of those paths is 2.2 to 3.7 ns against
+  4.284 ns (ideal clocks); the flat check has not run on it.
+  `est_res_valid` also exceeded the output maximum on t18.
 - One survivor SRAM address pin slews 0.693 ns at slow against 0.595 (s20).
 - The block's timing model misses flat timing on the `rst_n` arc.
-- The top's DRC, gate simulation and flat checks were not run on t19.
-- Ten mutant survivors have neither a test nor a proof
+- The top's DRC, gate simulation and flat checks were not run after t18.
+- Five mutant survivors have neither a test nor a proof
   (`runs/mutants.rst`).
 
 ## Tools
