@@ -684,6 +684,20 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - n/a
      - 0 (DRC 3,271 s, LVS pass)
      - 1,019,578 (cells)
+   * - t24
+     - redonda_eq (commit 089eed7 on e12's views, 8 threads)
+     - ``make route-redonda_eq``: routed (route stage 6,094 s); the ECO was not started in this session
+     - -1.333 (extracted, before the ECO, on the detector's energy registers, the adder and the ACS; +0.039 after the tree; -0.626 at global route, -0.887 after its hold repair; -0.087 placed)
+     - -468.1 (extracted)
+     - +0.021 (extracted; +0.050 after the tree)
+     - 0
+     - 0 (router); 4 antenna nets, left to the ECO's antenna rounds
+     - 970,114 (cells)
+
+On t24's extracted route the partitions' registers arrive 0.311 ns after
+the top's at slow (4.150 against 3.839 ns), where the tree stage had
+estimated them 0.186 ns before (4.194 against 4.380 ns), and the top's own
+tree spreads over 0.402 ns. The ECO's level rule adds stages for that gap.
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
 fast, with route 46 min.
