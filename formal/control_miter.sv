@@ -42,6 +42,13 @@ module control_miter
     end
   end
 
+  // RESET HISTORY
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= rst_n;
+  end
+
   // TWO TIMESLOTS
   // A partition holds two timeslots, so its close reports never overfill the
   // sequencer's queue of two.
@@ -158,7 +165,15 @@ module control_miter
       `SAME(g_sequencer.u_sequencer.bst_mod);
       `SAME(g_sequencer.u_sequencer.bst_seg_start);
       `SAME(g_sequencer.u_sequencer.bst_seg);
+`ifndef RELAX_SURV_VALID
       `SAME(g_sequencer.u_sequencer.surv_valid);
+`else
+      // The mutant's stale step pulse lasts only until the first edge of a
+      // reset. The partitions' rst_n pins fall with the top's reset.
+      if (started && (rst_n || !reset_q)) begin
+        assert (gold.g_sequencer.u_sequencer.surv_valid == gate.g_sequencer.u_sequencer.surv_valid);
+      end
+`endif
 `ifndef RELAX_BIAS
       `SAME(g_sequencer.u_sequencer.bias);
 `else

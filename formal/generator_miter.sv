@@ -1,7 +1,8 @@
 // Metric generator against a second copy, same inputs, from reset. With
 // CODE_USE the second copy sees another training code outside a segment
-// start, and with READ_USE other read data outside the third cycle after
-// each of its reads.
+// start, with READ_USE other read data outside the third cycle after each of
+// its reads, and with DECISION_USE other decisions outside a step pulse.
+// UNIT_CLOCK adds the metric units' clock enable around each bm_valid.
 `ifndef GATE_GENERATOR
 `define GATE_GENERATOR branch_metric_generator_mutant
 `endif
@@ -23,6 +24,7 @@ module generator_miter
   input  logic                  seg,
   input  logic                  surv_valid,
   input  logic [23:0]           surv_dec,
+  input  logic [23:0]           other_dec,
   input  logic [63:0]           read_data,
   input  logic [63:0]           other_data
 );
@@ -42,12 +44,19 @@ module generator_miter
   end
 
   // COPIES
-  logic [2:0] gate_code;
+  logic [2:0]  gate_code;
+  logic [23:0] gate_dec;
 
 `ifdef CODE_USE
   assign gate_code = seg_start ? code : other_code;
 `else
   assign gate_code = code;
+`endif
+
+`ifdef DECISION_USE
+  assign gate_dec = surv_valid ? surv_dec : other_dec;
+`else
+  assign gate_dec = surv_dec;
 `endif
 
   logic [2:0]           taken;
@@ -82,7 +91,7 @@ module generator_miter
   `GATE_GENERATOR gate (
     .clk(clk), .reset_n(reset_n), .scan_en(1'b0), .start(start), .carrier(carrier), .code(gate_code),
     .decide(decide), .decide_psk(decide_psk), .table_done(table_done), .psk_table(psk_table),
-    .seg_start(seg_start), .seg(seg), .surv_valid(surv_valid), .surv_dec(surv_dec),
+    .seg_start(seg_start), .seg(seg), .surv_valid(surv_valid), .surv_dec(gate_dec),
     .read_valid(read_valid[1]), .read_address(read_address[1]), .read_data(gate_data),
     .unit_enable(unit_enable[1]), .partial_table(partial_table[1]), .feedback_table(feedback_table[1]),
     .est_ready(est_ready[1]), .bm_valid(bm_valid[1])
@@ -117,6 +126,30 @@ module generator_miter
     end
 `endif
   end
+
+  // UNIT CLOCK
+  // A metric register loads at the end of each issue_q cycle for the bm_valid
+  // cycle that follows, from the magnitude_q loaded one edge before.
+  logic enabled_q;
+  logic issue_history;
+
+  always_ff @(posedge clk) begin
+    enabled_q <= unit_enable[0];
+    issue_history <= gold.issue_q;
+  end
+
+`ifdef UNIT_CLOCK
+  always_comb begin
+    if (started) begin
+      if (gold.issue_q) begin
+        assert (unit_enable[0] && enabled_q);
+      end
+      if (reset_n) begin
+        assert (bm_valid[0] == issue_history);
+      end
+    end
+  end
+`endif
 
   // OUTPUTS
   always_comb begin

@@ -3,7 +3,8 @@
 // A metric register is loaded from magnitude_q alone, through logic that the
 // change does not reach, so the units are compared at magnitude_q. With
 // PARTIAL_USE the second copy sees other partial sums outside the batch
-// cycles of a step instead.
+// cycles of a step instead, with STALE_STEP step pulses while its reset is
+// low, and with UNIT_CLOCK its datapath clock in every cycle.
 `ifndef GATE_UNIT
 `define GATE_UNIT branch_metric_unit_mutant
 `endif
@@ -22,7 +23,8 @@ module metric_unit_miter
   input  logic [7:0][19:0]      other_partial,
   input  logic [7:0][21:0]      feedback_table,
   input  logic [7:0][17:0]      symbol_table,
-  input  logic [31:0][21:0]     gmsk_table
+  input  logic [31:0][21:0]     gmsk_table,
+  input  logic                  stale_step
 );
 
   // START
@@ -83,10 +85,38 @@ module metric_unit_miter
   assign gate_partial = partial_table;
 `endif
 
+  // STALE STEP
+  // A pulse in reset loads a batch term at the next edge, but active is
+  // cleared by the same reset and keeps it out of the magnitude.
+  logic gate_surv_valid;
+  logic reset_q;
+
+`ifdef STALE_STEP
+  assign gate_surv_valid = surv_valid || !reset_n && stale_step;
+`else
+  assign gate_surv_valid = surv_valid;
+`endif
+
+  always_ff @(posedge clk) begin
+    reset_q <= reset_n;
+  end
+
   // COPIES
   logic unit_clk;
+  logic gate_clk;
+  logic enabled_q;
 
   clock_gate u_unit_gate (.clk(clk), .enable(unit_enable), .scan_en(1'b0), .gated_clk(unit_clk));
+
+`ifdef UNIT_CLOCK
+  clock_gate u_gate_gate (.clk(clk), .enable(1'b1), .scan_en(1'b0), .gated_clk(gate_clk));
+`else
+  assign gate_clk = unit_clk;
+`endif
+
+  always_ff @(posedge clk) begin
+    enabled_q <= unit_enable;
+  end
 
   for (genvar unit = 0; unit < METRIC_UNITS; unit++) begin : g_unit
     branch_metric_unit #(.UNIT(unit)) gold (
@@ -97,7 +127,7 @@ module metric_unit_miter
     );
 
     `GATE_UNIT #(.UNIT(unit)) gate (
-      .clk(clk), .datapath_clk(unit_clk), .reset_n(reset_n), .surv_valid(surv_valid),
+      .clk(clk), .datapath_clk(gate_clk), .reset_n(reset_n), .surv_valid(gate_surv_valid),
       .surv_dec(surv_dec[6*(unit%4) +: 6]), .decide(decide), .decide_psk(decide_psk),
       .partial_table(gate_partial), .feedback_table(feedback_table), .symbol_table(symbol_table),
       .gmsk_table(gmsk_table), .metric()
@@ -112,12 +142,26 @@ module metric_unit_miter
       `SAME(psk_q);
       `SAME(psk_select_q);
       `SAME(gmsk_select_q);
-      `SAME(g_lane[0].term);
-      `SAME(g_lane[1].term);
+`ifdef STALE_STEP
+      if (reset_q) begin
+`else
+      if (1'b1) begin
+`endif
+        `SAME(g_lane[0].term);
+        `SAME(g_lane[1].term);
+      end
       `SAME(g_lane[0].active);
       `SAME(g_lane[1].active);
+`ifdef UNIT_CLOCK
+      // The first copy loads magnitude_q only at an enabled edge.
+      if (started && enabled_q) begin
+        assert (gold.g_lane[0].magnitude_q == gate.g_lane[0].magnitude_q);
+        assert (gold.g_lane[1].magnitude_q == gate.g_lane[1].magnitude_q);
+      end
+`else
       `SAME(g_lane[0].magnitude_q);
       `SAME(g_lane[1].magnitude_q);
+`endif
 `ifdef PARTIAL_USE
       if (1'b1) begin
 `else

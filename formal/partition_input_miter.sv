@@ -1,6 +1,11 @@
 // The partition's own input registers against a mutant copy. Every unit
 // inside is cut out, and the copies share each unit's outputs, so the miter
-// compares the inputs that each unit reads.
+// compares the inputs that each unit reads. With STALE_STEP the second copy
+// also sees step pulses while its reset pin is low.
+`ifndef GATE_BRANCH
+`define GATE_BRANCH eq_branch_mutant
+`endif
+
 module partition_input_miter
   import redonda_pkg::*;
 (
@@ -17,7 +22,8 @@ module partition_input_miter
   input  logic        bst_seg_start,
   input  logic        bst_seg,
   input  logic        surv_valid,
-  input  logic [23:0] surv_dec
+  input  logic [23:0] surv_dec,
+  input  logic        stale_step
 );
 
   // START
@@ -63,6 +69,14 @@ module partition_input_miter
   end
 
   // COPIES
+  logic gate_surv_valid;
+
+`ifdef STALE_STEP
+  assign gate_surv_valid = surv_valid || !rst_n && stale_step;
+`else
+  assign gate_surv_valid = surv_valid;
+`endif
+
   eq_branch gold (
     .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .scan_en(1'b0), .scan_in(4'd0), .scan_out(),
     .rx_data(rx_data), .rx_valid(rx_valid), .rx_ready(), .est_ts_valid(), .est_ts_number(), .est_ts_bad(),
@@ -72,19 +86,21 @@ module partition_input_miter
     .surv_valid(surv_valid), .surv_dec(surv_dec), .bm_valid(), .bm_data()
   );
 
-  eq_branch_mutant gate (
+  `GATE_BRANCH gate (
     .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .scan_en(1'b0), .scan_in(4'd0), .scan_out(),
     .rx_data(rx_data), .rx_valid(rx_valid), .rx_ready(), .est_ts_valid(), .est_ts_number(), .est_ts_bad(),
     .cfg_code0(), .cfg_code1(), .cfg_bias(), .bst_release(bst_release), .bst_start(bst_start),
     .bst_carrier(bst_carrier), .cfg_code(cfg_code), .est_res_valid(), .est_res_gmsk(), .est_res_psk(),
     .bst_decide(bst_decide), .bst_mod(bst_mod), .est_ready(), .bst_seg_start(bst_seg_start), .bst_seg(bst_seg),
-    .surv_valid(surv_valid), .surv_dec(surv_dec), .bm_valid(), .bm_data()
+    .surv_valid(gate_surv_valid), .surv_dec(surv_dec), .bm_valid(), .bm_data()
   );
 
   // UNIT INPUTS
   // The estimator reads code_q only with start, as its training register's
   // load, and the metric generator only with seg_start, through the known
   // symbols (proofs partition_estimator_code and partition_generator_code).
+  // The metric generator reads surv_dec_q only with surv_valid_q (proof
+  // partition_generator_decision).
 `define SAME(name) if (started) assert (gold.name == gate.name); else assume (gold.name == gate.name)
 
   always_comb begin
@@ -97,7 +113,14 @@ module partition_input_miter
     `SAME(carrier_q);
     `SAME(mod_q);
     `SAME(seg_q);
+`ifndef STALE_STEP
     `SAME(surv_dec_q);
+`else
+    if (gold.surv_valid_q) begin
+      `SAME(surv_dec_q);
+    end
+`endif
+`ifndef STALE_STEP
     if (gold.start_q || gold.seg_start_q) begin
       `SAME(code_q);
     end
@@ -112,6 +135,9 @@ module partition_input_miter
         assert (armed);
       end
     end
+`else
+    `SAME(code_q);
+`endif
   end
 
 endmodule
