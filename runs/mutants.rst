@@ -626,3 +626,252 @@ Survivors after m8
      - none
 
 With m8 the open survivors are partition 11 and 13 and top 9, 26 and 90.
+
+Survivors, run m9
+-----------------
+
+We took the five survivors that m8 left open, on commit 762feb3. The RTL,
+the bench, the test cases and the sign-off configuration did not change, so
+no bench case was added and none was dropped. None of the five changes the
+block's ports for an input that the specification allows, as far as the
+proofs below go, so a case from the specification cannot fail on it.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+``signoff run --only lock,design,bench,mutants`` on cores 12 to 14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level, jobs
+     - all
+     - control
+     - survivors, all; control
+     - bench, mutants
+   * - m9a
+     - partition, 3
+     - 28 of 30 (2 proved equivalent, 1 set aside)
+     - 16 of 20
+     - 11, 13; 97, 99, 102, 105
+     - 49 s, 231 s
+   * - m9b
+     - top, 2
+     - 26 of 30 (1 proved equivalent)
+     - 16 of 20 (2 proved equivalent)
+     - 9, 10, 22, 26; 90, 91, 106, 110
+     - 48 s, 1,347 s
+
+Both passed, with the survivors of m6 and m7 under the same numbers. The
+bench check takes 48 to 49 s with its build, as before this work, and CI
+runs no proof.
+
+Proof changes
+~~~~~~~~~~~~~
+
+Four miters gained a variant behind a define, and four miters are new:
+
+- ``control_miter`` (``RELAX_SURV_VALID``) compares the sequencer's
+  ``surv_valid`` in every cycle but the first of a reset.
+- ``partition_input_miter`` and ``metric_unit_miter`` (``STALE_STEP``) give
+  the second copy step pulses while its reset is low. ``generator_miter``
+  (``DECISION_USE``) gives it other decisions outside a step pulse.
+- ``metric_unit_miter`` (``UNIT_CLOCK``) runs the second copy's datapath
+  clock in every cycle, and ``generator_miter`` (``UNIT_CLOCK``) checks the
+  units' clock enable around each ``bm_valid``.
+- ``reset_release_miter`` takes the partition with its retiming bypassed
+  through one edge with the pin high and the top still in reset.
+- ``metric_use_miter`` is the top's adder and ACS with other branch metrics
+  whenever ``bm_valid`` is low.
+- ``soft_clock_miter`` is the soft store on the mutant's clock.
+  ``soft_write_miter`` is the sequencer, the adder, the ACS, the survivor
+  store, the traceback and the soft store, with the interface's batch
+  timing in place of the partitions.
+
+Every assumption in the new miters states a rule of the interface, of the
+RTL that drives the miter's pins, or of another proof:
+
+.. list-table::
+   :header-rows: 1
+
+   * - miter
+     - assumption
+     - reason
+   * - ``partition_input_miter``, ``metric_unit_miter`` (``STALE_STEP``)
+     - extra step pulses only while the reset is low
+     - ``top_step_reset``, and the partitions' ``rst_n`` pins fall with the
+       top's reset
+   * - ``reset_release_miter``
+     - no valid or pulse input in the first cycle with the pin high
+     - the top's own logic has not yet left reset there, through its twin
+       register in functional mode and because the pin has just risen in
+       test mode
+   * - ``metric_use_miter``
+     - one ``bm_valid`` for all four partitions
+     - the top drives the four partitions alike
+   * - ``soft_clock_miter``
+     - ``burst_begin`` only for a slot that is not busy
+     - the sequencer's WAIT_SOFT condition
+   * - ``soft_clock_miter``
+     - soft writes and burst ends only in the slot of a burst that has
+       begun and not ended
+     - ``top_soft_write``
+   * - ``soft_write_miter``
+     - batch i of a step at the partition pins 3 + i cycles after its pulse
+     - the interface's step timing
+
+The partition-13 mutant inverts the bypass condition of the partition's
+reset synchronizer, and ``test_mode`` reaches nothing else in the
+partition. The mutant with ``test_mode`` low therefore behaves as the
+original with it high, and the other way round. In either mode one of the
+two leaves reset one edge before the other, in the first cycle with the pin
+high, and ``partition_reset_release`` shows that this edge leaves every
+register that the retimed reset clears at its reset value.
+
+Proofs
+~~~~~~
+
+Each proof ran by ``formal/run.py`` with its control, one core each, in runs
+m9c (first pass), m9d (the older proofs on the four changed miters), m9e,
+m9f, m9g and m9h. SBY's elapsed time is given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - survivor
+     - miter, engine
+     - result
+     - run
+   * - ``top_step_reset``
+     - top 90
+     - the top's control, ``surv_valid`` compared but in a reset's first
+       cycle; smtbmc z3, depth 4
+     - PASS, 7 s; control FAIL
+     - m9c
+   * - ``partition_input_stale``
+     - top 90
+     - the partition's own registers, ``surv_dec_q`` compared with
+       ``surv_valid_q``; smtbmc z3, depth 4
+     - PASS, under 1 s; control FAIL
+     - m9c
+   * - ``partition_generator_decision``
+     - top 90
+     - metric generator, other decisions outside a step pulse; smtbmc z3,
+       1-induction
+     - PASS, 222 s; control FAIL
+     - m9g
+   * - ``partition_unit_stale``
+     - top 90
+     - the eight metric units at ``magnitude_q``; abc pdr
+     - PASS, 119 s; control FAIL
+     - m9g
+   * - ``partition_reset_release``
+     - partition 13
+     - the partition with its retiming bypassed, every register of the
+       retimed reset after the release edge; smtbmc z3, depth 3
+     - PASS, 4 s; control FAIL
+     - m9c
+   * - ``partition_unit_clock``
+     - partition 11
+     - the eight metric units, ``magnitude_q`` compared after each enabled
+       edge; abc pdr
+     - PASS, 193 s; control FAIL
+     - m9f
+   * - ``partition_unit_enable``
+     - partition 11
+     - metric generator, the units' enable around each ``bm_valid``;
+       smtbmc z3, 1-induction
+     - PASS, 357 s; control FAIL
+     - m9f
+   * - ``partition_metric_use``
+     - partition 11
+     - the top's adder and ACS, every register compared in its valid
+       cycles; smtbmc z3, 1-induction
+     - TIMEOUT at 1,800 s in the induction step; control not run
+     - m9g
+   * - ``top_soft_clock``
+     - top 26
+     - soft store, outputs and SRAM pins; abc pdr
+     - PASS, 936 s; control FAIL
+     - m9f
+   * - ``top_soft_write``
+     - top 26
+     - the top's burst control and trellis; abc pdr
+     - TIMEOUT at 1,200 s, one of its two assertions proved; the control
+       also timed out without a trace
+     - m9g
+
+Two earlier forms did not finish. A miter of two whole partitions with the
+other units cut out and their outputs tied (m9c, smtbmc z3) timed out at
+1,200 s in the induction step, so partition 11 was split into
+``partition_unit_clock`` and ``partition_unit_enable``.
+``partition_metric_use`` also timed out with abc pdr at 1,200 s, both with
+every register compared (m9e) and with the outputs alone (m9h), and an
+earlier smtbmc z3 run was stopped after about 10 minutes in its induction
+step (m9c).
+
+The eight older proofs that use the changed miters (``top_mod_valid_reset``,
+``top_bias_load``, ``partition_close_report_use``, ``partition_code_load``,
+``partition_decision_load``, ``partition_partial_use``,
+``partition_generator_code`` and ``partition_generator_read``) passed again
+in m9d and m9g, and each control failed. The other nine proofs of ``make
+formal`` were not run again, since their miters did not change.
+
+Survivors after m9
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor (m9a, m9b)
+     - change
+     - answer
+     - run
+   * - top 90
+     - ``u_sequencer.surv_valid`` never reset
+     - proved, ``top_step_reset`` with ``partition_input_stale``,
+       ``partition_generator_decision`` and ``partition_unit_stale``
+     - m9c, m9g
+   * - partition 13
+     - ``test_mode`` inverted in the reset synchronizer's bypass
+     - proved, ``partition_reset_release``
+     - m9c
+   * - partition 11
+     - ``u_metric_generator.unit_enable`` stuck at 1 at a clock gate
+     - open: ``partition_unit_clock`` and ``partition_unit_enable`` show
+       ``bm_data`` equal in every ``bm_valid`` cycle and the other outputs
+       untouched, but ``partition_metric_use``, that the top ignores
+       ``bm_data`` outside them, timed out
+     - m9f, m9g
+   * - top 26
+     - ``~rst_top_n`` inverted in ``soft_enable``
+     - open: ``top_soft_clock`` shows the soft store equal while the
+       traceback writes only in the slot of an open burst, but
+       ``top_soft_write``, that it does, timed out
+     - m9f, m9g
+   * - top 9
+     - a lane's negative error magnitude, bit 9, stuck at 0
+     - open: out of reach of any input by the bound of m7, found by
+       reasoning, and no proof was attempted in this run
+     - none
+
+With m9 the open survivors are partition 11 and top 9 and 26. ``make
+formal`` fails while ``partition_metric_use`` and ``top_soft_write`` time
+out, as it did for the open proofs of m3 to m5.
+
+Weaknesses and what was not done:
+
+- The metric registers sit behind the squares, so ``partition_unit_clock``
+  compares ``magnitude_q``. That a metric register loads the square of the
+  ``magnitude_q`` of the cycle before rests on reading the RTL.
+- That ``test_mode`` reaches only the bypass, and that the top's outputs are
+  idle in the first cycle with the pin high, rest on reading the RTL.
+- ``top_step_reset`` covers the top's reset. That the partitions' ``rst_n``
+  pins are low in the same cycle follows from the synchronizers' reset
+  paths and was not proved.
+- The control of ``partition_metric_use`` was not run, and that of
+  ``top_soft_write`` did not fail within its time-out, so neither miter has
+  been seen to fail.
+- No test was written, and gate simulation and coverage were not run.
