@@ -54,7 +54,7 @@ checks were not run on e12.
 | route, top | no overflow, no violations | 0 cells over capacity, 0 violations, 0 antenna nets | t18 |
 | skew in the partition tree | 0.35 ns | 0.410 ns at slow extracted, 0.293 ns after the tree, **open** | e12 final report, s27 |
 | skew in the top tree | 0.35 ns | 1.022 ns at slow with 4 outlying registers, 0.55 ns without, **open** | t18 final report |
-| hold buffers | 8% of standard-cell area | partition 1.32% on e10, top 1.75% on t18 (all buffers added since the tree) | `checks/hold_area.py` on e10, `make check-hold-area` on t18 |
+| hold buffers | 8% of standard-cell area | partition 0.50% named hold, 1.33% counting every buffer added since the tree (e13, whose views equal e12's byte for byte), top 1.75% on t18 | `checks/hold_area.py` on e13, `make check-hold-area` on t18 |
 | flat timing, slow and fast, both modes | 0 ns | setup -0.178 ns at slow in `func`, **open**; hold met (+0.018 ns at fast) | `make checks` on s18 and s20 |
 | flat clock tree, slow | insertion 5.1 ns, skew 0.70 ns | insertion 4.596 ns; skew 1.022 ns, **open** | `make checks` on s18 and s20 |
 | flat clock tree, fast | insertion 5.1 ns, skew 0.70 ns | insertion 2.086 ns, skew 0.479 ns | `make checks` on s18 and s20 |
