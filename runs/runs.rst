@@ -686,7 +686,7 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - 1,019,578 (cells)
    * - t24
      - redonda_eq (commit 089eed7 on e12's views, 8 threads)
-     - ``make route-redonda_eq``: routed (route stage 6,094 s); the ECO was not started in this session
+     - ``make route-redonda_eq``: routed (route stage 6,094 s); ``make views-redonda_eq`` then ran the ECO stage through its three electrical rounds and was in its antenna round after 5.4 h on 8 threads, when this row was written
      - -1.333 (extracted, before the ECO, on the detector's energy registers, the adder and the ACS; +0.039 after the tree; -0.626 at global route, -0.887 after its hold repair; -0.087 placed)
      - -468.1 (extracted)
      - +0.021 (extracted; +0.050 after the tree)
@@ -698,6 +698,29 @@ On t24's extracted route the partitions' registers arrive 0.311 ns after
 the top's at slow (4.150 against 3.839 ns), where the tree stage had
 estimated them 0.186 ns before (4.194 against 4.380 ns), and the top's own
 tree spreads over 0.402 ns. The ECO's level rule adds stages for that gap.
+
+t24's ECO stage, as its log and ``eco_electrical.rpt`` give it:
+
+==============================================  ===============  ==========
+step                                            setup at slow    level gap
+==============================================  ===============  ==========
+before, on the route stage's extraction         -1.333 ns        +0.311 ns
+after sizing on those wires                     -0.158 ns        n/a
+round 1, new wires, after sizing                -0.377 ns        +0.272 ns
+round 2, after sizing                           -0.049 ns        -0.017 ns
+==============================================  ===============  ==========
+
+Round 1 put three sg13g2_buf_16 stages ahead of the top's tree for the gap,
+and round 2 measured it at -0.017 ns. The rounds added 51 cells (6 slew
+buffers, 9 weak-driver buffers, 9 clock repeaters, a fanout twin and 21 hold
+cells) and resized 242. The partitions' outputs met the top's output-budget
+floor of -0.110 ns at every load (worst +0.007 ns at slow, -0.045 ns at
+fast). Two pins were left as electrical misses, the antenna diodes on the
+undriven ``test_mode`` port net, which the stage reads without a driving
+cell. Each round's detailed route took 40 to 90 minutes, most of it in
+iterations on 50 or fewer violations. The stage had not written its
+database when this record was written, so the final figures, the sign-off
+run and the flat checks are still to come.
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
 fast, with route 46 min.

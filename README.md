@@ -25,9 +25,9 @@ recorded sign-off run s27 on commit 089eed7 gave SIGNOFF PASS on e12, the
 partition built from synthesis on commit c90c700, whose ECO stage equals
 that of 089eed7 (e13 rebuilt it on e12's route with every view unchanged).
 The top is not signed off. Its rebuild on e12's views (t24, commit 089eed7)
-had been routed but had not run its ECO stage when this README was written, so the top's
-figures below are still those of t18 on e9's views (s20, s21), and the flat
-checks were not run on e12.
+was routed, and its ECO stage was still in its antenna round when this
+README was written, so the top's figures below are still those of t18 on
+e9's views (s20, s21), and the flat checks were not run on e12.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -112,8 +112,11 @@ Open, as of the commit that carries this README, each with its row in
 - The top misses setup by 0.178 ns on t18 (s20). Its rebuild t19 read
   -0.510 ns after the ECO's second sizing round when the machine stopped.
   t24 met setup after the tree (+0.039 ns) and was routed with no router
-  violations, reading -1.333 ns extracted before its ECO stage, which had
-  not run when this README was written.
+  violations, reading -1.333 ns extracted before its ECO stage. In that
+  stage the sizing on the new wires left -0.377 ns in its first round and
+  -0.049 ns in its second, with the levels brought from 0.272 ns apart to
+  0.017 ns (`runs/runs.rst`); the stage had not ended, and no final or
+  sign-off figure exists for t24.
 - The partition's tree spreads over 0.410 ns once extracted (0.293 ns after
   the tree), against the plan's 0.35 ns, which is no sign-off bar. On t18
   the top's tree holds four outlying registers, so the flat skew is
