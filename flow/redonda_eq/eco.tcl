@@ -109,3 +109,37 @@ proc level_rules {round} {
   }
   repair_output_budgets 1 1
 }
+
+# ANTENNAS IN THE ROUNDS' ROUTES
+# On t24 each of the stage's detailed routes spent most of its time in a
+# tail of iterations of 10 to 18 minutes on 1 to 84 violations, on Metal2 in
+# the band's densest rows (ACS compare logic at about 2,340 x 1,260 um, 0.85
+# placement density over 100 x 100 um against 0.6 to 0.7 beside it). After
+# its three rounds the stage found 43 antenna nets, and the route of the
+# first antenna round was still in that tail after 70 minutes (iteration 9,
+# 51 violations), when the stage was stopped. Here the antenna nets among
+# the routed nets get their diodes in each round, after the round's edits,
+# so that one route takes both; the stage's antenna rounds then see only the
+# nets that the last round routed again.
+proc repair_round_antennas {round} {
+  set nets [check_antennas -report_file $::reports/eco_antennas_round_$round.rpt]
+  edit_note "round $round: $nets routed nets over the antenna ratio"
+  if {$nets > 0} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    global_connect
+  }
+  return $nets
+}
+
+proc detailed_route {args} {
+  route_signal_nets {*}$args
+  if {$::electrical_done} return
+  set ::electrical_done 1
+  for {set round 1} {$round <= 3} {incr round} {
+    set edits [electrical_repairs $round]
+    set antenna_nets [repair_round_antennas $round]
+    if {!$edits && !$antenna_nets} break
+    route_signal_nets {*}$args
+  }
+  electrical_misses
+}
