@@ -4,6 +4,12 @@
 `ifndef GATE_ACS
 `define GATE_ACS acs_unit_mutant
 `endif
+`ifndef GOLD_ACS
+`define GOLD_ACS acs_unit
+`endif
+`ifndef ADDER
+`define ADDER metric_adder
+`endif
 
 module metric_use_miter
   import redonda_pkg::*;
@@ -30,11 +36,13 @@ module metric_use_miter
     started <= 1'b1;
   end
 
+`ifndef STEP_GROUP
   always_comb begin
     if (!started) begin
       assume (!rst_n);
     end
   end
+`endif
 
   // COPIES
   // The top drives the four partitions alike, so their bm_valid pins are one
@@ -58,17 +66,17 @@ module metric_use_miter
     end
   end
 
-  metric_adder gold_adder (
+  `ADDER gold_adder (
     .clk(clk_trellis), .rst_n(rst_n), .bm_valid({4{bm_valid}}), .bm_data(bm_data), .sum_valid(sum_valid[0]),
     .sum_data(sum_data[0])
   );
 
-  metric_adder gate_adder (
+  `ADDER gate_adder (
     .clk(clk_trellis), .rst_n(rst_n), .bm_valid({4{bm_valid}}), .bm_data(gate_data), .sum_valid(sum_valid[1]),
     .sum_data(sum_data[1])
   );
 
-  acs_unit gold (
+  `GOLD_ACS gold (
     .clk(clk_trellis), .rst_n(rst_n), .psk(psk), .segment_init(segment_init), .start_state(start_state),
     .issue(issue), .issue_first(issue_first), .first_decision(first_decision), .sum_valid(sum_valid[0]),
     .sum_data(sum_data[0]), .surv_dec(surv_dec[0]), .step_done(step_done[0]), .capture(capture[0]),
@@ -93,6 +101,8 @@ module metric_use_miter
     `SAME_ADDER(sum_valid);
     if (started) begin
       assert (gold_adder.input_valid == '0 || gold_adder.input_valid == '1);
+    end else begin
+      assume (gold_adder.input_valid == '0 || gold_adder.input_valid == '1);
     end
     if (gold_adder.input_valid[0]) begin
       for (int b = 0; b < 4; b++) begin
@@ -155,6 +165,69 @@ module metric_use_miter
       `SAME(g_lane[lane].operand_select);
     end
   end
+
+`ifdef STEP_GROUP
+  // ONE STEP
+  // From a free state, the first cycle holds both copies alike except for one
+  // data group whose valid bit is low, and the second cycle must pass every
+  // comparison. Changing the unused groups one at a time then keeps the
+  // copies equal wherever they are compared.
+  always_comb begin
+    if (!started) begin
+      if (`STEP_GROUP == 0) begin
+        assume (!bm_valid);
+      end else begin
+        for (int b = 0; b < 4; b++) begin
+          assume (other_data[b] == bm_data[b]);
+        end
+      end
+
+      if (`STEP_GROUP == 1) begin
+        assume (!gold_adder.input_valid[0]);
+      end else begin
+        for (int b = 0; b < 4; b++) begin
+          assume (gold_adder.input_data[b] == gate_adder.input_data[b]);
+        end
+      end
+
+      if (`STEP_GROUP == 2) begin
+        assume (!gold_adder.sum_valid);
+      end else begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          assume (gold_adder.sum_data[lane] == gate_adder.sum_data[lane]);
+        end
+      end
+
+      if (`STEP_GROUP == 3) begin
+        assume (!gold.add_valid);
+      end else begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          assume (gold.candidate[lane] == gate.candidate[lane]);
+        end
+      end
+
+      if (`STEP_GROUP == 4) begin
+        assume (!gold.compare_valid);
+      end else begin
+        for (int slot = 0; slot < LANES / 8; slot++) begin
+          assume (gold.winner[slot] == gate.winner[slot]);
+          for (int bit_index = 0; bit_index < 3; bit_index++) begin
+            assume (gold.set_min[slot][bit_index][0] == gate.set_min[slot][bit_index][0]);
+            assume (gold.set_min[slot][bit_index][1] == gate.set_min[slot][bit_index][1]);
+          end
+        end
+      end
+
+      if (`STEP_GROUP == 5) begin
+        assume (!gold.gmsk_valid);
+      end else begin
+        for (int slot = 0; slot < LANES / 2; slot++) begin
+          assume (gold.gmsk_difference[slot] == gate.gmsk_difference[slot]);
+        end
+      end
+    end
+  end
+`endif
 
   // OUTPUTS
   always_comb begin

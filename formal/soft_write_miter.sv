@@ -5,6 +5,9 @@
 `ifndef SEQUENCER
 `define SEQUENCER burst_sequencer_mutant
 `endif
+`ifndef TRACEBACK
+`define TRACEBACK traceback_unit
+`endif
 
 module soft_write_miter
   import redonda_pkg::*;
@@ -138,7 +141,7 @@ module soft_write_miter
     .read_address(survivor_address), .read_data(survivor_data)
   );
 
-  traceback_unit u_traceback (
+  `TRACEBACK u_traceback (
     .clk(clk_trellis), .rst_n(rst_n), .psk(psk), .training(training), .segment_written(segment_written),
     .written_segment(written_segment), .path_zero(path_zero), .path_eight(path_eight),
     .read_enable(survivor_read), .read_segment(survivor_read_segment), .read_address(survivor_address),
@@ -169,6 +172,191 @@ module soft_write_miter
     end
   end
 
+  // BURST INVARIANTS
+  // Each step is followed through the trellis by its age since surv_valid.
+  // These hold in every reachable state and make the two checks below
+  // inductive.
+  localparam logic [3:0] IDLE = 4'd0;
+  localparam logic [3:0] ESTIMATE = 4'd3;
+  localparam logic [3:0] SEGMENT_START = 4'd6;
+  localparam logic [3:0] STEPS = 4'd7;
+  localparam logic [3:0] TAIL = 4'd8;
+
+  logic [10:0] step_age;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_age <= '0;
+    end else begin
+      step_age <= {step_age[9:0], surv_valid};
+    end
+  end
+
+  logic [3:0] state;
+  logic       in_burst;
+  logic       in_trellis;
+  logic [4:0] in_flight;
+  logic       trellis_idle;
+  logic       survivor_idle;
+  logic       traceback_busy;
+  logic       traceback_idle;
+
+  assign state = 4'(u_sequencer.state);
+  assign in_burst = state >= ESTIMATE && state <= TAIL;
+  assign in_trellis = state >= SEGMENT_START && state <= TAIL;
+
+  always_comb begin
+    in_flight = 5'(surv_valid);
+    for (int age = 0; age <= 10; age++) begin
+      if (age <= (psk ? 10 : 7)) begin
+        in_flight = in_flight + 5'(step_age[age]);
+      end
+    end
+  end
+
+  assign trellis_idle = !surv_valid && step_age == '0 && u_adder.input_valid == '0 && !u_adder.sum_valid
+                     && !u_acs.add_valid && !u_acs.compare_valid && !u_acs.select_valid && !u_acs.gmsk_valid
+                     && !u_acs.margin_valid;
+  assign survivor_idle = u_survivor.write_remaining == '0 && !u_survivor.segment_written;
+  assign traceback_busy = u_traceback.phase != 2'd0 || u_traceback.issued_valid || u_traceback.data_valid
+                       || soft_write;
+  assign traceback_idle = !traceback_busy && u_traceback.pending == '0 && !u_traceback.read_enable && !burst_done;
+
+  always_comb begin
+    if (started && rst_n) begin
+      // sequencer
+      assert (state <= TAIL);
+      assert (u_sequencer.burst_active == (state != IDLE && state != 4'd1));
+      assert (!burst_begin || state == ESTIMATE);
+      assert (open_burst == ((in_burst && !burst_begin) ? 2'(1) << write_slot : 2'b00));
+      assert (step_history == step_age[5:0]);
+      assert (!surv_valid || state == STEPS);
+      if (!in_trellis) begin
+        assert (trellis_idle && survivor_idle && traceback_idle);
+      end
+
+      // steps in flight
+      if (state == STEPS || state == TAIL) begin
+        assert (u_sequencer.last_step == ((!psk && !u_sequencer.segment) ? 6'd61 : 6'd60));
+        assert (u_sequencer.steps_issued <= u_sequencer.last_step + 6'd1);
+        assert (u_sequencer.steps_done <= u_sequencer.steps_issued);
+        assert (u_sequencer.steps_issued == u_sequencer.steps_done + 6'(in_flight));
+        assert (u_survivor.last_step == u_sequencer.last_step);
+        assert (u_survivor.fill_segment == u_sequencer.segment);
+        assert (u_survivor.fill_step + 6'(!psk && step_age[8]) == u_sequencer.steps_done);
+      end
+      if (state == SEGMENT_START || state == TAIL) begin
+        assert (!surv_valid && step_age[7:0] == '0 && (!psk || step_age[10:8] == '0));
+      end
+      if (state == TAIL) begin
+        assert (u_sequencer.segment);
+        assert (u_survivor.write_remaining == '0 || u_survivor.write_last && u_survivor.write_segment
+                || !psk && step_age[8] && u_survivor.write_remaining == 3'd1);
+        assert (u_sequencer.steps_done == u_sequencer.last_step + 6'd1);
+      end
+      assert (u_sequencer.gap_count <= 3'd4);
+      if (psk) begin
+        assert (in_flight <= 5'd1);
+        assert (u_adder.input_valid == {4{|step_age[6:3]}});
+        assert (u_adder.sum_valid == |step_age[7:4]);
+        assert (u_acs.batch == {step_age[6] || step_age[7], step_age[5] || step_age[7]});
+        assert (u_acs.add_valid == |step_age[8:5]);
+        assert (u_acs.add_batch == {step_age[7] || step_age[8], step_age[6] || step_age[8]});
+        assert (u_acs.compare_valid == |step_age[9:6]);
+        assert (u_acs.compare_batch == {step_age[8] || step_age[9], step_age[7] || step_age[9]});
+        assert (u_acs.select_valid == |step_age[10:7]);
+        if (u_acs.select_valid) begin
+          assert (u_acs.select_batch == {step_age[9] || step_age[10], step_age[8] || step_age[10]});
+        end
+        assert (!u_acs.gmsk_valid && !u_acs.margin_valid);
+      end else begin
+        assert (({step_age, surv_valid} & ({step_age, surv_valid} >> 1)) == '0);
+        assert (({step_age, surv_valid} & ({step_age, surv_valid} >> 2)) == '0);
+        if (state == STEPS) begin
+          assert (!surv_valid || u_sequencer.gap_count == 3'd2);
+          assert (!step_age[0] || u_sequencer.gap_count == 3'd1);
+        end
+        assert (u_adder.input_valid == {4{step_age[3] || step_age[4]}});
+        assert (u_adder.sum_valid == (step_age[4] || step_age[5]));
+        assert (u_acs.batch == 2'(step_age[5]));
+        assert (u_acs.add_valid == (step_age[5] || step_age[6]));
+        assert (u_acs.add_batch == 2'(step_age[6]));
+        assert (u_acs.gmsk_valid == (step_age[6] || step_age[7]));
+        if (u_acs.gmsk_valid) begin
+          assert (u_acs.gmsk_batch == 2'(step_age[7]));
+        end
+        assert (u_acs.margin_valid == (step_age[7] || step_age[8]));
+        if (u_acs.margin_valid) begin
+          assert (u_acs.margin_batch == 2'(step_age[8]));
+        end
+        assert (!u_acs.compare_valid && !u_acs.select_valid);
+      end
+
+      // survivor writes
+      if (u_survivor.write_remaining != '0) begin
+        assert (u_survivor.write_remaining <= (psk ? 3'd4 : 3'd3));
+        if (u_survivor.write_segment) begin
+          assert (u_sequencer.segment && (state == STEPS || state == TAIL));
+          assert (!u_survivor.write_last || state == TAIL);
+          assert (u_traceback.pending[1] == 1'b0);
+          assert (!(traceback_busy && u_traceback.active_segment));
+        end else begin
+          assert (traceback_idle);
+          if (u_survivor.write_last) begin
+            assert (u_sequencer.segment);
+            assert (state == SEGMENT_START || state == STEPS && u_sequencer.steps_issued == '0
+                    && u_sequencer.gap_count == u_survivor.write_remaining + 3'd1);
+          end
+          assert (u_survivor.write_last || !u_sequencer.segment
+                  || state == SEGMENT_START && !psk && step_age[8] && u_survivor.write_remaining == 3'd1);
+        end
+      end
+      if (u_survivor.segment_written) begin
+        if (u_survivor.written_segment) begin
+          assert (state == TAIL && u_traceback.pending[1] == 1'b0);
+          assert (!(traceback_busy && u_traceback.active_segment));
+        end else begin
+          assert (traceback_idle);
+          assert (u_sequencer.segment && state == STEPS && u_sequencer.steps_issued == '0);
+          assert (u_sequencer.gap_count == 3'd1);
+        end
+      end
+      if (state == STEPS && !u_sequencer.segment || state == SEGMENT_START) begin
+        assert (traceback_idle);
+      end
+
+      // traceback
+      if (u_traceback.pending[0]) begin
+        assert (!traceback_busy && !u_traceback.read_enable && !burst_done && !u_traceback.pending[1]);
+        assert (u_sequencer.segment && state == STEPS && survivor_idle);
+        assert (u_sequencer.steps_issued == '0 && u_sequencer.gap_count == '0);
+      end
+      if (u_traceback.pending[1]) begin
+        assert (state == TAIL && trellis_idle && survivor_idle && !u_traceback.pending[0]);
+      end
+      if (traceback_busy || u_traceback.read_enable) begin
+        assert (u_sequencer.segment && (state == STEPS || state == TAIL));
+        if (u_traceback.active_segment) begin
+          assert (state == TAIL && trellis_idle && survivor_idle && u_traceback.pending == '0);
+        end else begin
+          assert (u_traceback.pending[0] == 1'b0);
+          assert (!(u_survivor.write_remaining != '0 && !u_survivor.write_segment));
+        end
+      end
+      if (u_traceback.phase == 2'd0) begin
+        assert (!u_traceback.read_enable && !u_traceback.issued_valid && !u_traceback.data_valid);
+      end
+      if (u_traceback.data_valid && u_traceback.data_last) begin
+        assert (!u_traceback.read_enable && !u_traceback.issued_valid);
+      end
+      if (burst_done) begin
+        assert (state == TAIL && trellis_idle && survivor_idle && u_traceback.pending == '0);
+        assert (u_traceback.phase == 2'd0 && u_traceback.active_segment);
+      end
+    end
+  end
+
+  // CHECKS
   always_comb begin
     if (started && rst_n) begin
       if (burst_begin) begin
