@@ -875,3 +875,239 @@ Weaknesses and what was not done:
   ``top_soft_write`` did not fail within its time-out, so neither miter has
   been seen to fail.
 - No test was written, and gate simulation and coverage were not run.
+
+Survivors, run m10
+------------------
+
+We took the three survivors that m9 left open, on commit b9c704a. The RTL,
+the bench, the test cases, the mutant draw and the sign-off configuration
+did not change. Partition 11 and top 26 are now proved equal at the ports,
+each new or changed proof with a control that fails. Top 9 stays open.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+``signoff run --only lock,design,bench,mutants`` on cores 8 to 11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level, jobs
+     - all
+     - control
+     - survivors, all; control
+     - bench, mutants
+   * - m10a
+     - partition, 3
+     - 28 of 30 (2 proved equivalent, 1 set aside)
+     - 16 of 20
+     - 11, 13; 97, 99, 102, 105
+     - 56 s, 260 s
+   * - m10b
+     - top, 4
+     - 26 of 30 (1 proved equivalent)
+     - 16 of 20 (2 proved equivalent)
+     - 9, 10, 22, 26; 90, 91, 106, 110
+     - 35 s, 790 s
+
+Both passed with the survivors of m9 under the same numbers. No bench case
+was added, so the bench is as long as in m9. Its check took 35 to 56 s with
+the build, against 48 to 49 s in m9, as the load of the machine varied.
+
+Metric use
+~~~~~~~~~~
+
+``partition_metric_use`` compared the two copies of the top's adder and ACS
+with every data register checked only in the cycles that its valid bit
+marks. Its induction step did not end: z3 timed out at 1,800 s in m9g, and a
+run with yices in place of z3 was stopped after 13 minutes in the same step
+(m10f). Because the data registers load in every cycle, the step holds only
+under their valid bits, and the solver has to show two copies of the ACS's
+compare trees equal without knowing which of their inputs agree.
+
+We replaced it with six one-step proofs on the same miter, one for each data
+group that loads in every cycle: the branch metrics at the adder's pins, the
+adder's input registers, its sums, the ACS candidates, the 8PSK set minima
+and winners, and the GMSK differences. Each proof starts from a free state in
+which the two copies agree on every register except the group's own, whose
+valid bit is low, and checks every comparison of ``metric_use_miter`` one
+cycle later (``mode bmc``, depth 2, with ``STEP_GROUP`` naming the group).
+With all other registers equal, z3 merges the two copies, and each proof ends
+within 8.5 minutes.
+
+Together the six steps give the induction step of the old proof. Two states
+that pass the comparisons differ only in data groups whose valid bits are
+low. Exchanging those groups one at a time gives a chain of states in which
+neighbours differ in one such group, and each proof shows that the
+successors of two neighbours pass the comparisons. Passing the comparisons
+is an equivalence, so the successors of the chain's two ends pass them too.
+Both copies start alike, so the comparisons hold from the first cycle. This
+argument is written here and is not itself checked by a tool.
+
+The miter now takes the adder of both copies and the ACS of each copy from
+defines, and every control changes both copies alike. Each control lets one
+data group reach a compared register outside its valid cycles: the adder's
+input valid held high, its sum valid held high, the ACS's add valid held
+high, ``compare_valid`` taken from ``psk`` alone, and the select and GMSK
+margin stages loading in every cycle. The old proof's control changed
+neither copy, because its ``GATE_ACS`` named the unchanged ACS for the proof
+and the control alike. m9 never ran it.
+
+Soft writes
+~~~~~~~~~~~
+
+``top_soft_write`` timed out with abc pdr because its two checks are not
+inductive. Whether the traceback can still write after ``burst_done``
+depends on step counts held in the sequencer, the ACS and the survivor
+store, and a pdr run with sequential cleanup ahead of it did not close either
+(stopped after 10 minutes, m10f). ``soft_write_miter`` now follows each step
+through the trellis by its age since ``surv_valid`` (an 11-bit shift
+register in the miter) and asserts invariants on the sequencer's state and
+step counts, the adder's and the ACS's valid bits and batch numbers, the
+survivor store's step count and writes, and the traceback's pending segments
+and phase. The main ones are:
+
+- outside SEGMENT_START, STEPS and TAIL, the trellis, the survivor store and
+  the traceback are idle;
+- in STEPS and TAIL, the steps issued equal the steps done plus those in
+  flight, and the survivor store's step count trails the steps done only by
+  a GMSK capture still in the margin stage;
+- a pending segment 1, a segment-1 traceback and ``burst_done`` occur only
+  in TAIL, with the trellis and the survivor store idle;
+- the miter's ``open_burst`` holds exactly the current slot from the cycle
+  after ``burst_begin`` to ``burst_done``.
+
+The invariants are asserted, not assumed, so a wrong one fails the proof.
+smtbmc z3 proves them and both checks by k-induction at depth 3 in 10 s
+(m10c). The old control, a burst begun in a busy slot, needs a full burst
+from reset before it shows and was not run. The new control makes the
+traceback write in its idle phase. With a base case of depth 8 it fails at
+step 5 on the write check and three invariants (m10e). At depth 3 the base
+case ends before the write and only the induction step failed (m10d), so
+the control's depth is 8.
+
+Proofs
+~~~~~~
+
+Each proof ran by ``formal/run.py``, one core each: the proofs in m10c, the
+controls in m10d and m10e. SBY's elapsed time is given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - survivor
+     - miter, engine
+     - result
+     - run
+   * - ``partition_metric_use_input``
+     - partition 11
+     - the top's adder and ACS, other branch metrics while ``bm_valid`` is
+       low; smtbmc z3, one step from a free state
+     - PASS, 350 s; control FAIL
+     - m10c, m10d
+   * - ``partition_metric_use_adder``
+     - partition 11
+     - as above, the adder's input registers while their valid bits are low
+     - PASS, 472 s; control FAIL
+     - m10c, m10d
+   * - ``partition_metric_use_sum``
+     - partition 11
+     - as above, the adder's sums while ``sum_valid`` is low
+     - PASS, 491 s; control FAIL
+     - m10c, m10d
+   * - ``partition_metric_use_candidate``
+     - partition 11
+     - as above, the ACS candidates while ``add_valid`` is low
+     - PASS, 149 s; control FAIL
+     - m10c, m10d
+   * - ``partition_metric_use_compare``
+     - partition 11
+     - as above, the 8PSK set minima and winners while ``compare_valid`` is
+       low
+     - PASS, 82 s; control FAIL
+     - m10c, m10d
+   * - ``partition_metric_use_gmsk``
+     - partition 11
+     - as above, the GMSK differences while ``gmsk_valid`` is low
+     - PASS, 407 s; control FAIL
+     - m10c, m10d
+   * - ``top_soft_write``
+     - top 26
+     - the top's burst control and trellis with the burst invariants;
+       smtbmc z3, depth 3
+     - PASS, 10 s; control FAIL
+     - m10c, m10e
+
+The controls took 39 to 223 s. The other 25 proofs of ``formal/run.py`` have
+the same SBY files as before this work, which we checked by writing both
+versions for every proof and comparing them. They passed again in m10h, with
+the seven proofs above, in four groups side by side on cores 8 to 11, and
+their controls were not run again. ``top_soft_clock`` took 1,174 s there
+against its time-out of 1,200 s (936 s in m9f).
+
+Survivors after m10
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor (m10a, m10b)
+     - change
+     - answer
+     - run
+   * - top 90
+     - ``u_sequencer.surv_valid`` never reset
+     - proved, ``top_step_reset`` with ``partition_input_stale``,
+       ``partition_generator_decision`` and ``partition_unit_stale``
+     - m9c, m9g
+   * - partition 13
+     - ``test_mode`` inverted in the reset synchronizer's bypass
+     - proved, ``partition_reset_release``
+     - m9c
+   * - partition 11
+     - ``u_metric_generator.unit_enable`` stuck at 1 at a clock gate
+     - proved, ``partition_unit_clock`` and ``partition_unit_enable`` with
+       the six ``partition_metric_use_*`` proofs
+     - m9f, m10c
+   * - top 26
+     - ``~rst_top_n`` inverted in ``soft_enable``
+     - proved, ``top_soft_clock`` with ``top_soft_write``
+     - m9f, m10c
+   * - top 9
+     - a lane's negative error magnitude, bit 9, stuck at 0
+     - open: out of reach of any input by the bound of m7, found by
+       reasoning; no proof or test
+     - m10g
+
+With m10 the only open survivor is top 9. All 32 proofs of
+``formal/run.py`` passed in m10h, though not by ``make formal`` itself.
+
+For top 9 we recomputed the linear part of m7's bound for the mutant's lane
+(unit 6, lane 1, the in-phase part) over all eight training codes, every
+symbol of the table rows and every input sample in the intake's range
+(m10g). For 8PSK the taps and table entries give at most 325.5 and the data
+sample 127 more, 452.5 in all, and the rounding of samples, taps and table
+entries adds at most 10.5. For GMSK the two transitions of the lane give at
+most 285.8, 412.8 with the sample, and the taps' rounding at most 2.5. Both
+stay below 512, but this is a calculation and not a proof. No miter was
+attempted, since the bound rests on the correlation of 20 midamble samples
+and would have to be carried from the sample SRAM through the estimator and
+the table builder to the metric unit.
+
+Weaknesses and what was not done:
+
+- The step from the six one-step proofs to the induction of the old proof
+  is the argument above, written and not checked by a tool.
+- ``soft_write_miter`` keeps m9's assumptions: the interface's batch timing
+  in place of the partitions and at most two timeslots in each queue.
+  ``metric_use_miter`` keeps one ``bm_valid`` for all four partitions.
+- The control of ``top_soft_write`` fails on a write in the traceback's idle
+  phase, far from the end of a burst, where the invariants do their work.
+  The old control was not run.
+- ``top_soft_clock``, on which top 26 rests, ended 26 s before its time-out
+  in m10h on a loaded machine.
+- The calculation of m10g is not kept in the repository, so it cannot be
+  repeated from it.
+- Gate simulation and coverage were not run, and no test was written.

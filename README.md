@@ -130,8 +130,8 @@ Open, as of the commit that carries this README, each with its row in
 - One survivor SRAM address pin slews 0.693 ns at slow against 0.595 (s20).
 - The block's timing model misses flat timing on the `rst_n` arc.
 - The top's DRC, gate simulation and flat checks were not run after t18.
-- Three mutant survivors have neither a test nor a proof, and `make formal`
-  fails on the two proofs that time out (`runs/mutants.rst`).
+- One mutant survivor, top 9, has neither a test nor a proof
+  (`runs/mutants.rst`).
 
 ## Tools
 
