@@ -1,0 +1,38 @@
+source flow/util.tcl
+source flow/back_end.tcl
+source flow/corner_rc.tcl
+
+read_corners
+read_db $::env(BUILD_DIR)/eco_routed.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+set reports $::env(BUILD_DIR)/reports
+
+# EXTRACTED PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(BUILD_DIR)/eco_routed.spef
+write_spef $spef
+read_corner_spefs $spef
+read_tree_constraints
+report_slack eco_routed
+
+# GLOBAL ROUTE
+# Each round's incremental global route starts from this one.
+set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $layers -clock $layers
+level_global_route
+
+# ELECTRICAL ROUNDS
+source flow/redonda_eq/eco_rules.tcl
+set route_args [list -output_drc $reports/eco_drc.rpt -output_maze $::env(BUILD_DIR)/eco_maze.log \
+  -drc_report_iter_step 5 -verbose 1]
+for {set round 1} {$round <= 3} {incr round} {
+  if {![electrical_repairs $round]} break
+  route_signal_nets {*}$route_args
+  puts "eco: [detailed_route_num_drvs] router violations after round $round"
+}
+electrical_misses
+report_slack eco_rounds
+write_stage eco_rounds
