@@ -693,6 +693,15 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - 0
      - 0 (router); 4 antenna nets, left to the ECO's antenna rounds
      - 970,114 (cells)
+   * - t25
+     - redonda_eq (commit b9c704a on t24's route: antenna diodes in each electrical round, 8 threads)
+     - ``make views-redonda_eq``: the ECO stage stopped on DRT-1231 in the route of its first round
+     - -0.377 (after the first round's sizing, as on t24; -1.333 before the stage)
+     - n/a
+     - n/a
+     - 0
+     - n/a (stopped; the full route ended with 0 violations)
+     - n/a
 
 On t24's extracted route the partitions' registers arrive 0.311 ns after
 the top's at slow (4.150 against 3.839 ns), where the tree stage had
@@ -721,6 +730,34 @@ cell. Each round's detailed route took 40 to 90 minutes, most of it in
 iterations on 50 or fewer violations. The stage had not written its
 database when this record was written, so the final figures, the sign-off
 run and the flat checks are still to come.
+
+t25 ran the ECO stage again on t24's routed database with one change in
+the top's hook: the routed nets over the antenna ratio got their diodes in
+each electrical round, after the round's edits, so that one route took
+both, in place of the stage's separate antenna route that had run for over
+70 minutes on t24. Up to the first round the stage repeated t24 exactly
+(36,005 violations in the full route's first iteration, -0.377 ns after the
+round's sizing, 35 new cells and 194 resized). The round then found 38
+antenna nets, ``repair_antennas`` inserted 51 diodes and moved 20 cells,
+and the route stopped in its second iteration::
+
+    [ERROR DRT-1231] Pin clock_repeater_6/X does not have access point
+
+``clock_repeater_6`` is a sg13g2_buf_16 that the round's clock slew rule
+put at (765.6, 905.1) um. t24's route of the same round, without the
+diodes, reached it with no error. The database was not saved, so we did not
+find which diode or move took its access point. The change was taken back.
+
+The stage, as t24 and t25 ran it, holds 110 minutes of full route, three
+rounds of 5 to 100 minutes and the antenna rounds in one session, and keeps
+nothing if the session ends. From commit 25ddb9b the top's ECO runs as three
+stages with their own databases: the repairs on the route stage's wires and
+the full route (``eco_routed.odb``, flow/eco.tcl with the top's hook
+stopping after the route), the electrical rounds (``eco_rounds.odb``,
+``flow/redonda_eq/eco_rounds.tcl``) and the antenna rounds with fill
+(``eco.odb``, ``flow/redonda_eq/eco_antennas.tcl``). The rounds read their
+constraints on the full route's extraction, where the single stage had read
+them on the route stage's. The partition keeps its single ECO stage.
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
 fast, with route 46 min.

@@ -6,6 +6,7 @@ read_db $::env(BUILD_DIR)/eco_rounds.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set reports $::env(BUILD_DIR)/reports
+remove_fillers
 
 # GLOBAL ROUTE
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -25,6 +25,11 @@ set_routing_layers -signal $layers -clock $layers
 level_global_route
 
 # ELECTRICAL ROUNDS
+# The electrical rules take this from the ECO stage's session.
+proc is_diode {term} {
+  return [string match sg13g2_antenna* [[[$term getInst] getMaster] getName]]
+}
+
 source flow/redonda_eq/eco_rules.tcl
 set route_args [list -output_drc $reports/eco_drc.rpt -output_maze $::env(BUILD_DIR)/eco_maze.log \
   -drc_report_iter_step 5 -verbose 1]
