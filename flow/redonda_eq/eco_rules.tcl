@@ -102,11 +102,21 @@ proc repair_early_leaves {} {
   }
 }
 
+# SETUP IN THE THIRD ROUND
+# The electrical rules size cells for setup in the first two rounds only. On
+# t24 the second round's sizing read -0.049 ns at slow on the first round's
+# wires, so the top sizes once more on the second round's.
 proc level_rules {round} {
   if {$round <= 2} {
     repair_level_gap
     repair_sram_clocks
     repair_early_leaves
+  } else {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_routed_setup $masters
   }
   repair_output_budgets 1 1
 }
