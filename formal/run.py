@@ -488,7 +488,7 @@ PROOFS = {
         "top": "soft_clock_miter",
         "engine": "abc pdr",
         "aigsmt": "z3",
-        "timeout": 1200,
+        "timeout": 2400,  # 936 to over 1,200 s in runs m9f to m10k
     },
     "top_soft_write": {
         "mutant": "top: the traceback's soft writes and burst ends, only in the slot of a burst that has begun and not ended",

@@ -1111,3 +1111,33 @@ Weaknesses and what was not done:
 - The calculation of m10g is not kept in the repository, so it cannot be
   repeated from it.
 - Gate simulation and coverage were not run, and no test was written.
+
+``make formal``
+~~~~~~~~~~~~~~~
+
+On commit f202352 we ran ``make formal`` and ``make formal-controls`` on
+one core each (cores 8 and 9), beside a layout run on cores 0 to 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - result
+     - time
+   * - m10i
+     - ``make formal``
+     - FAIL: 31 of 32 proofs passed, ``top_soft_clock`` timed out at 1,200 s
+     - 105 min 52 s
+   * - m10j
+     - ``make formal-controls``
+     - pass: all 32 controls failed, as they must
+     - 15 min 50 s
+   * - m10k
+     - ``formal/run.py top_soft_clock``, time-out 2,400 s
+     - PASS, 1,068 s
+     - 17 min 49 s
+
+``top_soft_clock`` took 936 s in m9f, 1,174 s in m10h and over 1,200 s in
+m10i, so its time-out is now 2,400 s. ``make formal`` was not run again in
+full with the new time-out.

@@ -92,10 +92,15 @@ the loads of partition outputs to the partition's output budget
 cells for setup on its routed, extracted wires and repairs fanout, slew,
 clock slew and hold there (`flow/electrical.tcl`); at the top it also
 measures the level gap, the SRAM clock offsets, early leaves and the output
-budgets and adds cells where they are off (`flow/redonda_eq/eco.tcl`). Both
-levels route every signal net again after the ECO's first repair, since
+budgets and adds cells where they are off (`flow/redonda_eq/eco_rules.tcl`).
+Both levels route every signal net again after the ECO's first repair, since
 wires read back from the route stage's database did not serve the detailed
-router (trials kw1 to kw3, `runs/routed_eco.rst`). The top's placement holds
+router (trials kw1 to kw3, `runs/routed_eco.rst`). At the top the ECO runs
+as three stages, each with its own database: the first repair with the full
+route (`eco_routed.odb`), the electrical rounds (`eco_rounds.odb`) and the
+antenna rounds with fill (`eco.odb`). On t24 the single stage ran for over
+5.5 hours on 8 threads and was stopped with nothing saved, so each part now
+keeps what it has finished. The top's placement holds
 each east stream slice beside its partition's rx pins
 (`flow/redonda_eq/place.tcl`).
 `make signoff` builds both levels to GDS and runs the sign-off command and
