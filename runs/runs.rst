@@ -702,6 +702,15 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - 0
      - n/a (stopped; the full route ended with 0 violations)
      - n/a
+   * - t26
+     - redonda_eq (commits 25ddb9b to cc5b1ff on t24's route: the ECO in three stages, 8 threads)
+     - ``make eco-redonda_eq``: first stage ended (8,296 s, ``eco_routed.odb``); the electrical rounds were running when this row was written
+     - -0.563 (full route's extraction; -1.333 before the stage, -0.158 after its first repair)
+     - -17.9
+     - +0.001 (fast)
+     - 0
+     - 0 (router, full route)
+     - 980,404 (cells)
 
 On t24's extracted route the partitions' registers arrive 0.311 ns after
 the top's at slow (4.150 against 3.839 ns), where the tree stage had
@@ -758,6 +767,14 @@ stopping after the route), the electrical rounds (``eco_rounds.odb``,
 (``eco.odb``, ``flow/redonda_eq/eco_antennas.tcl``). The rounds read their
 constraints on the full route's extraction, where the single stage had read
 them on the route stage's. The partition keeps its single ECO stage.
+
+t26's first stage repeated t25 up to its full route, which ended with no
+violations after 2 h 10 min (1 h 50 min on t24, with the machine less
+loaded) and was saved as ``eco_routed.odb``. The electrical rounds, which
+read their constraints on that route's extraction, start from -0.563 ns
+at slow (17.9 ns in all) and +0.001 ns of hold at fast. They were still
+running when this record was written, so no final, sign-off or flat figure
+exists for t26 either.
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
 fast, with route 46 min.

@@ -25,9 +25,10 @@ recorded sign-off run s27 on commit 089eed7 gave SIGNOFF PASS on e12, the
 partition built from synthesis on commit c90c700, whose ECO stage equals
 that of 089eed7 (e13 rebuilt it on e12's route with every view unchanged).
 The top is not signed off. Its rebuild on e12's views (t24, commit 089eed7)
-was routed, and its ECO stage was still in its antenna round when this
-README was written, so the top's figures below are still those of t18 on
-e9's views (s20, s21), and the flat checks were not run on e12.
+was routed, and its ECO, now in three stages, had finished its full route
+(t26) and was in its electrical rounds when this README was written, so the
+top's figures below are still those of t18 on e9's views (s20, s21), and
+the flat checks were not run on e12.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -120,8 +121,11 @@ Open, as of the commit that carries this README, each with its row in
   violations, reading -1.333 ns extracted before its ECO stage. In that
   stage the sizing on the new wires left -0.377 ns in its first round and
   -0.049 ns in its second, with the levels brought from 0.272 ns apart to
-  0.017 ns (`runs/runs.rst`); the stage had not ended, and no final or
-  sign-off figure exists for t24.
+  0.017 ns (`runs/runs.rst`); the stage had not ended. t25 stopped on
+  DRT-1231 after antenna diodes were put into the first round's route, and
+  t26, the ECO in three stages, saved its full route with no violations and
+  reads -0.563 ns on it before the electrical rounds. No final or sign-off
+  figure exists for t24 or later.
 - The partition's tree spreads over 0.410 ns once extracted (0.293 ns after
   the tree), against the plan's 0.35 ns, which is no sign-off bar. On t18
   the top's tree holds four outlying registers, so the flat skew is
