@@ -772,7 +772,10 @@ t26's first stage repeated t25 up to its full route, which ended with no
 violations after 2 h 10 min (1 h 50 min on t24, with the machine less
 loaded) and was saved as ``eco_routed.odb``. The electrical rounds, which
 read their constraints on that route's extraction, start from -0.563 ns
-at slow (17.9 ns in all) and +0.001 ns of hold at fast. They were still
+at slow (17.9 ns in all) and +0.001 ns of hold at fast. The first round
+sized 243 cells and read -0.303 ns after them (-0.377 ns with 194 cells on
+t24), measured the same level gap (+0.272 ns) and added the same three
+sg13g2_buf_16 stages, with 35 new cells in all. The rounds were still
 running when this record was written, so no final, sign-off or flat figure
 exists for t26 either.
 
