@@ -34,7 +34,7 @@ the flat checks were not run on e12.
 |---|---|---|---|
 | 8PSK burst | 1,900 cycles | 1,798 | bench workload, s22 |
 | GMSK burst | 800 cycles | 650 | bench workload, s22 |
-| bench, mutants, coverage, both levels | sign-off limits | pass | s27, m7, CI trial ci1 on c90c700 (19 min on 4 cores) |
+| bench, mutants, coverage, both levels | sign-off limits | pass | s27, m10a, m10b, CI trial ci4 on c27a81f (19 min on 6 cores beside a layout run) |
 | gate simulation | sign-off limits | partition pass, 22 of 22 runs (s27; s26 failed one run on the top's check arming, fixed in 089eed7); top not run on t18 or later, passed on t17 (s17) | s27, s17 |
 | mutant survivors | a better test or a proof for each | 14 proved equal at their miters' ports, 1 killed, 1 open: top 9, out of reach of any input by a bound found by reasoning and recomputed, with no proof or test (`runs/mutants.rst`) | m3 to m10h |
 | cells, partition | 120,000 | 64,287 | s27 |
