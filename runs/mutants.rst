@@ -1139,5 +1139,6 @@ one core each (cores 8 and 9), beside a layout run on cores 0 to 7.
      - 17 min 49 s
 
 ``top_soft_clock`` took 936 s in m9f, 1,174 s in m10h and over 1,200 s in
-m10i, so its time-out is now 2,400 s. ``make formal`` was not run again in
-full with the new time-out.
+m10i, so its time-out is now 2,400 s. With it, ``make formal`` on commit
+c27a81f passed on one core (m10l): all 32 proofs, in 112 min 17 s, with
+``top_soft_clock`` at 1,160 s.

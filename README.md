@@ -140,7 +140,7 @@ Open, as of the commit that carries this README, each with its row in
 - The block's timing model misses flat timing on the `rst_n` arc.
 - The top's DRC, gate simulation and flat checks were not run after t18.
 - One mutant survivor, top 9, has neither a test nor a proof
-  (`runs/mutants.rst`).
+  (`runs/mutants.rst`). `make formal` passes all 32 proofs (m10l).
 
 ## Tools
 
