@@ -704,7 +704,7 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - n/a
    * - t26
      - redonda_eq (commits 25ddb9b to cc5b1ff on t24's route: the ECO in three stages, 8 threads)
-     - ``make eco-redonda_eq``: first stage ended (8,296 s, ``eco_routed.odb``); the electrical rounds were running when this row was written
+     - ``make eco-redonda_eq``: first stage ended (8,296 s, ``eco_routed.odb``); the rounds' stage stopped on DRT-1010 in its first route
      - -0.563 (full route's extraction; -1.333 before the stage, -0.158 after its first repair)
      - -17.9
      - +0.001 (fast)
@@ -775,9 +775,18 @@ read their constraints on that route's extraction, start from -0.563 ns
 at slow (17.9 ns in all) and +0.001 ns of hold at fast. The first round
 sized 243 cells and read -0.303 ns after them (-0.377 ns with 194 cells on
 t24), measured the same level gap (+0.272 ns) and added the same three
-sg13g2_buf_16 stages, with 35 new cells in all. The rounds were still
-running when this record was written, so no final, sign-off or flat figure
-exists for t26 either.
+sg13g2_buf_16 stages, with 35 new cells in all. Its route then stopped on
+wires read back from ``eco_routed.odb``::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(3538.08, 973.77)
+    end=(3538.56, 949.62), layer Metal2 on net net601
+
+The wires in the messages end at about y = 950 to 974 um and 1,219 um,
+along the top SRAMs' pin rows, whose pins are off the routing grid. In one
+session the router had kept them in memory. This is the failure of trials
+kw1 to kw3 (``runs/routed_eco.rst``), so the rounds' stage must route such
+nets again before its first route. No final, sign-off or flat figure exists
+for t26.
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
 fast, with route 46 min.

@@ -25,8 +25,8 @@ recorded sign-off run s27 on commit 089eed7 gave SIGNOFF PASS on e12, the
 partition built from synthesis on commit c90c700, whose ECO stage equals
 that of 089eed7 (e13 rebuilt it on e12's route with every view unchanged).
 The top is not signed off. Its rebuild on e12's views (t24, commit 089eed7)
-was routed, and its ECO, now in three stages, had finished its full route
-(t26) and was in its electrical rounds when this README was written, so the
+was routed, and its ECO, now in three stages, saved its full route (t26),
+but the rounds' stage stopped on wires read back from it (DRT-1010), so the
 top's figures below are still those of t18 on e9's views (s20, s21), and
 the flat checks were not run on e12.
 
@@ -124,8 +124,9 @@ Open, as of the commit that carries this README, each with its row in
   0.017 ns (`runs/runs.rst`); the stage had not ended. t25 stopped on
   DRT-1231 after antenna diodes were put into the first round's route, and
   t26, the ECO in three stages, saved its full route with no violations and
-  reads -0.563 ns on it before the electrical rounds. No final or sign-off
-  figure exists for t24 or later.
+  reads -0.563 ns on it before the electrical rounds; the rounds' stage then
+  stopped on DRT-1010 at wires to the top SRAMs' off-grid pins read back
+  from that database. No final or sign-off figure exists for t24 or later.
 - The partition's tree spreads over 0.410 ns once extracted (0.293 ns after
   the tree), against the plan's 0.35 ns, which is no sign-off bar. On t18
   the top's tree holds four outlying registers, so the flat skew is
