@@ -33,8 +33,36 @@ proc is_diode {term} {
 source flow/redonda_eq/eco_rules.tcl
 set route_args [list -output_drc $reports/eco_drc.rpt -output_maze $::env(BUILD_DIR)/eco_maze.log \
   -drc_report_iter_step 5 -verbose 1]
+# Wires read back from eco_routed.odb end at the off-grid pins of the
+# SRAMs, the partitions and the ports with extended points. On t26, 20 such
+# nets came into the first round's route as non-orthogonal wires
+# (DRT-1010), and the route stopped. Every net with an extended point is
+# routed again in the first round, from the stage's global route; the later
+# rounds keep the router's own wires.
+proc drop_extended_wires {} {
+  set decoder [odb::dbWireDecoder]
+  set dropped 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_POINT_EXT} {
+        odb::dbWire_destroy $wire
+        incr dropped
+        break
+      }
+    }
+  }
+  return $dropped
+}
+
 for {set round 1} {$round <= 3} {incr round} {
   if {![electrical_repairs $round]} break
+  if {$round == 1} {
+    puts "eco: [drop_extended_wires] nets with extended points to route again"
+  }
   route_signal_nets {*}$route_args
   puts "eco: [detailed_route_num_drvs] router violations after round $round"
 }
