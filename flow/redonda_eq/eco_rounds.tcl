@@ -33,27 +33,24 @@ proc is_diode {term} {
 source flow/redonda_eq/eco_rules.tcl
 set route_args [list -output_drc $reports/eco_drc.rpt -output_maze $::env(BUILD_DIR)/eco_maze.log \
   -drc_report_iter_step 5 -verbose 1]
-# Wires read back from eco_routed.odb end at the off-grid pins of the
-# SRAMs, the partitions and the ports with extended points. On t26, 20 such
-# nets came into the first round's route as non-orthogonal wires
-# (DRT-1010), and the route stopped. Every net with an extended point is
-# routed again in the first round, from the stage's global route; the later
-# rounds keep the router's own wires.
-proc drop_extended_wires {} {
-  set decoder [odb::dbWireDecoder]
+# Wires read back from eco_routed.odb by a new session do not serve the
+# router. On t26 the first round's route stopped on 20 of them as
+# non-orthogonal wires (DRT-1010), each at an off-grid pin of an SRAM, a
+# partition or a port, where the wire has an extended point. On t27 those
+# 2,612 nets were routed again and the kept wires read as 234,742
+# violations at 30% of the first iteration and 691,259 at 80% (trials kw2
+# and kw3 read about 540,000). So the first round's edits are made on the
+# extracted wires of eco_routed.odb, and then every signal net is routed
+# again from the stage's global route; the later rounds keep the router's
+# own wires, since it keeps its state within a session.
+proc drop_signal_wires {} {
   set dropped 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    $decoder begin $wire
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$op == $odb::dbWireDecoder_POINT_EXT} {
-        odb::dbWire_destroy $wire
-        incr dropped
-        break
-      }
-    }
+    odb::dbWire_destroy $wire
+    incr dropped
   }
   return $dropped
 }
@@ -61,7 +58,7 @@ proc drop_extended_wires {} {
 for {set round 1} {$round <= 3} {incr round} {
   if {![electrical_repairs $round]} break
   if {$round == 1} {
-    puts "eco: [drop_extended_wires] nets with extended points to route again"
+    puts "eco: [drop_signal_wires] nets to route again"
   }
   route_signal_nets {*}$route_args
   puts "eco: [detailed_route_num_drvs] router violations after round $round"
