@@ -711,6 +711,15 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - 0
      - 0 (router, full route)
      - 980,404 (cells)
+   * - t27
+     - redonda_eq (commit cc1db9b on t26's ``eco_routed.odb``: the rounds' stage routes again every net whose wire has an extended point; 8, then 12 threads)
+     - ``make eco-redonda_eq``: the rounds' stage, stopped in the first iteration of its first route
+     - -0.303 (after the first round's sizing, as on t26)
+     - n/a
+     - n/a
+     - 0
+     - 691,259 (router, at 80% of the first iteration; stopped)
+     - n/a
 
 On t24's extracted route the partitions' registers arrive 0.311 ns after
 the top's at slow (4.150 against 3.839 ns), where the tree stage had
@@ -787,6 +796,36 @@ session the router had kept them in memory. This is the failure of trials
 kw1 to kw3 (``runs/routed_eco.rst``), so the rounds' stage must route such
 nets again before its first route. No final, sign-off or flat figure exists
 for t26.
+
+The 20 nets in t26's messages each have a wire with an extended point
+(a path end drawn past its last point), where the wire meets an off-grid
+pin: the top SRAMs' pin rows, the partitions' pins on the band's edges at
+y = 850.5 and 1,345.68 um, and one port. ``eco_routed.odb`` holds 2,616
+such nets and t24's ``route.odb`` 2,615, and decoded by odb's path
+iterator every segment of them is orthogonal, net601 the same in both
+databases. The antenna stage's trial on ``route.odb`` read those wires
+back with no DRT-1010, so something in the rounds' session, not the wires
+alone, brings the message on; we did not find what.
+
+t27 (commit cc1db9b) routed those nets again in the first round: their
+wires were destroyed after the round's edits (2,612 nets, with the 34 that
+the edits had touched). The round repeated t26 up to its route (243 cells
+sized, -0.303 ns, 35 new cells), and the route's first iteration then read
+the kept wires as violations::
+
+    Completing 20% with 0 violations.
+    Completing 30% with 234742 violations.
+    Completing 60% with 478919 violations.
+    Completing 80% with 691259 violations.
+
+This is trial kw3's failure (about 544,000 violations on kept wires read
+back). It was stopped there; the router's report of that iteration was not
+written, so the violations' kinds are not known. The run was restarted
+once at its start, from 8 to 12 threads, so that the routes end sooner.
+From commit 1b776c6 the rounds' stage makes the first round's edits on the
+extracted wires of ``eco_routed.odb`` and then routes every signal net
+again, as the first stage did; the later rounds keep the router's own
+wires within the session.
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
 fast, with route 46 min.
