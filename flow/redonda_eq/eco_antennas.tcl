@@ -151,10 +151,11 @@ proc place_gate_diode {term net index reach layer} {
   return [list $name [expr {$distance / 1000.0}]]
 }
 
-# Returns the number of diodes placed.
+# Returns the number of nets to route again.
 proc gate_diodes {report} {
   set block [ord::get_db_block]
   set placed 0
+  set nets 0
   global_route -start_incremental
   dict for {name pins} [antenna_gate_pins $report] {
     set net [$block findNet $name]
@@ -186,12 +187,14 @@ proc gate_diodes {report} {
     # bm_data[413] met the ratio on its new wires alone.
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr nets
     }
   }
   global_connect
   global_route -end_incremental
   check_placement
-  return $placed
+  puts "eco: $placed diodes beside gates, $nets nets to route again"
+  return $nets
 }
 
 # ANTENNAS
