@@ -720,6 +720,15 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - 0
      - 691,259 (router, at 80% of the first iteration; stopped)
      - n/a
+   * - a1 to a4
+     - redonda_eq (the antenna stage's script on t26's ``eco_routed.odb`` in a scratch build, standing in for ``eco_rounds.odb``; commits 1b776c6 to ccef9f4, 3 threads)
+     - trials of ``flow/redonda_eq/eco_antennas.tcl`` and of diodes beside the gates
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (router); 45 antenna nets, 5 after two ``repair_antennas`` rounds (a1), 2 and then 1 after two rounds of diodes beside the gates (a2, a3), 1 after a third (a4)
+     - n/a
 
 On t24's extracted route the partitions' registers arrive 0.311 ns after
 the top's at slow (4.150 against 3.839 ns), where the tree stage had
@@ -826,6 +835,36 @@ From commit 1b776c6 the rounds' stage makes the first round's edits on the
 extracted wires of ``eco_routed.odb`` and then routes every signal net
 again, as the first stage did; the later rounds keep the router's own
 wires within the session.
+
+Trials a1 to a4 ran the antenna stage's script in a scratch build on
+t26's ``eco_routed.odb``, which stands in for ``eco_rounds.odb``: a
+database written by the router of the session before. a1 read those
+wires back with no DRT-1010 and no burst of violations (525 after the
+first iteration of its first route, 0 at its end), and left 5 of 45
+antenna nets after two ``repair_antennas`` rounds. In each, the gate's
+piece of wire on the violating layer holds no diode, since the router
+joined the diodes on a higher layer::
+
+    u_detector/wire26072/A   Metal2   276.60 against 200   two diodes 11 to 15 um away, joined on Metal3
+    output_budget_289/A      Metal3   266.56 against 200   diodes 20 to 40 um away, joined on Metal4
+    output_budget_676/A      Metal3   356.70 against 200
+
+The output-budget cells stand in rows of 0.95 to 0.98 placement density
+over 20 x 20 um at the band's edges; the detector's gates in rows of 0.45
+to 0.82. Commit ccef9f4 adds diodes beside the gates: each gate pin still
+over the ratio gets an sg13g2_antennanp in the nearest free sites of its
+row or of the two rows on either side, within 12 um (40 um where the rows
+are full), and its net is routed again. a2 placed three diodes 1.4 to
+9.6 um from their gates and left 2 nets (bm_data[413] met the ratio on
+its new wires without a diode); a3 placed two more, one 31 um from
+output_budget_676, and left 1; a4, which weighs a sideways offset ten
+times on an upright layer, left the same net,
+``u_detector/total_psk[18]``, at 277.5 on Metal2. Its gate is a long-wire
+buffer at the top edge of the west blockage, and its Metal2 run of about
+290 um crosses the blockage to the registers below, where no diode can
+stand; the run would need a diode at its lower end or a higher layer.
+The stage now runs up to two such rounds after its ``repair_antennas``
+rounds.
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
 fast, with route 46 min.
