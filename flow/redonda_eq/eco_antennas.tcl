@@ -8,6 +8,55 @@ set_dont_use $::env(DONT_USE_CELLS)
 set reports $::env(BUILD_DIR)/reports
 remove_fillers
 
+# WIRES THE ROUTER MISREADS
+# The rounds' incremental routes write a wire as one path through its vias.
+# Where such a path ends on an off-grid pin with an extended point right
+# after a bend, the router of a new session reads the bend and the end as
+# one non-orthogonal segment (DRT-1010) and stops: on t28 this stage's
+# first route stopped so on 26 nets at the SRAMs' pins, the partitions'
+# pins and two ports, for example net441, whose Metal2 wire runs from
+# (4069.44, 955.50) to (4071.84, 955.50) and ends at (4071.84, 973.77),
+# read as one segment from the first point to the last. Those nets lose
+# their wires here and are routed again from the global route.
+proc drop_misread_wires {} {
+  set decoder [odb::dbWireDecoder]
+  set dropped 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    set points {}
+    set last_op {}
+    set misread 0
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION \
+          || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+        set points {}
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$op == $odb::dbWireDecoder_POINT_EXT && $last_op == $odb::dbWireDecoder_POINT
+            && [llength $points] >= 2} {
+          lassign [lindex $points end-1] x0 y0
+          lassign $point x1 y1
+          if {$x0 != $x1 && $y0 != $y1} {
+            set misread 1
+            break
+          }
+        }
+        lappend points $point
+      }
+      set last_op $op
+    }
+    if {$misread} {
+      odb::dbWire_destroy $wire
+      incr dropped
+    }
+  }
+  return $dropped
+}
+puts "eco: [drop_misread_wires] nets whose wires the router misreads, to route again"
+
 # GLOBAL ROUTE
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $layers
