@@ -21,6 +21,7 @@ remove_fillers
 proc drop_misread_wires {} {
   set decoder [odb::dbWireDecoder]
   set dropped 0
+  set misread_nets {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
@@ -49,13 +50,34 @@ proc drop_misread_wires {} {
       set last_op $op
     }
     if {$misread} {
-      odb::dbWire_destroy $wire
+      lappend misread_nets $net
+    }
+  }
+  # The other nets of their cells go too: with those kept, the router found
+  # no access point on t28 at g_east[1].u_slice/out_data[9]$_DFFE_PP_/SCD,
+  # whose net rx_data[72] was one of the misread (DRT-1231).
+  set nets {}
+  foreach net $misread_nets {
+    dict set nets [$net getName] $net
+    foreach term [$net getITerms] {
+      foreach other [[$term getInst] getITerms] {
+        set other_net [$other getNet]
+        if {$other_net eq "NULL" || [$other_net isSpecial]} continue
+        if {[$other_net getSigType] in {POWER GROUND CLOCK}} continue
+        dict set nets [$other_net getName] $other_net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
       incr dropped
     }
   }
-  return $dropped
+  return [list [llength $misread_nets] $dropped]
 }
-puts "eco: [drop_misread_wires] nets whose wires the router misreads, to route again"
+lassign [drop_misread_wires] misread dropped
+puts "eco: $misread nets whose wires the router misreads; $dropped nets on their cells to route again"
 
 # GLOBAL ROUTE
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
