@@ -720,6 +720,15 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - 0
      - 691,259 (router, at 80% of the first iteration; stopped)
      - n/a
+   * - t28
+     - redonda_eq (commits 1b776c6 to f2a552e on t26's ``eco_routed.odb``: the rounds' stage routes every signal net again after its first round's edits; 12 threads)
+     - ``make eco-redonda_eq``: the rounds' stage ended (8,990 s, ``eco_rounds.odb``); the antenna stage stopped on DRT-1010, then on DRT-1231
+     - +0.037 (rounds' extraction; -0.303 after the first round's sizing, -0.116 after the second's, +0.040 after the third's)
+     - 0.000
+     - +0.020 (fast)
+     - 0
+     - 0 (router, each round); 38 antenna nets on ``eco_rounds.odb``
+     - 983,276 (cells)
    * - a1 to a4
      - redonda_eq (the antenna stage's script on t26's ``eco_routed.odb`` in a scratch build, standing in for ``eco_rounds.odb``; commits 1b776c6 to ccef9f4, 3 threads)
      - trials of ``flow/redonda_eq/eco_antennas.tcl`` and of diodes beside the gates
@@ -865,6 +874,51 @@ buffer at the top edge of the west blockage, and its Metal2 run of about
 stand; the run would need a diode at its lower end or a higher layer.
 The stage now runs up to two such rounds after its ``repair_antennas``
 rounds.
+
+t28 ran the rounds' stage of commit 1b776c6 on t26's ``eco_routed.odb``
+with 12 threads. The first round repeated t26's edits (243 cells sized,
+-0.303 ns at slow, 35 new cells) on the extracted wires of the full
+route, and then every signal net (66,244) was routed again: 35,583
+violations after the first iteration, 0 at the end, about 100 minutes.
+The later rounds kept the router's wires::
+
+    round 2: 56 cells sized for setup, worst slack -0.116 ns at slow
+    round 2: partitions' registers at 4.121 ns, top's at 4.139 ns, gap -0.018 ns at slow
+    round 2: 11 new cells, 57 resized, 14 routed nets to route again
+    round 3: 8 cells sized for setup, worst slack 0.040 ns at slow
+    46 new cells (6 slew buffers, 9 weak-driver buffers, 8 clock repeaters,
+      1 fanout twins, 17 hold cells), 308 resized
+    0 electrical misses after the repairs
+    eco_rounds: setup slow wns 0.037 ns tns 0.000 ns
+    eco_rounds: hold  fast wns 0.020 ns tns 0.000 ns
+
+The stage took 8,990 s and wrote ``eco_rounds.odb``, the first top
+database since t18 whose flow figures meet setup and hold. The output
+budgets held at every partition-output load (worst +0.010 ns at slow,
+-0.044 ns at fast, against the floor of -0.110 ns).
+
+The antenna stage read it back and found 38 antenna nets;
+``repair_antennas`` inserted 46 diodes, and the route's first iteration
+stopped on DRT-1010 at 25 nets (SRAM pins, partition pins, two ports).
+Their wires differ from those of a full route: the rounds' routes write a
+wire as one path through its vias, and where such a path bends and then
+ends on an off-grid pin with an extended point, the router reads the bend
+and the end as one segment::
+
+    net441, Metal2: (4069.44, 955.50) -> (4071.84, 955.50) -> (4071.84, 973.77) extended
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(4069.44, 955.5) end=(4071.84, 973.77), layer Metal2 on net net441
+
+A scan of the decoded wires for that pattern finds 527 nets in
+``eco_rounds.odb``, the 25 among them, and none in ``eco_routed.odb``,
+which trial a1 read back without the message. Commit 5b9338a routes those
+nets again in the antenna stage. Its route then stopped after 20% of the
+first iteration on::
+
+    [ERROR DRT-1231] Pin g_east\[1\].u_slice/out_data\[9\]$_DFFE_PP_/SCD does not have access point
+
+The pin's net, ``rx_data[72]``, was one of the 527; no diode or moved cell
+stood beside the register. The next commit also routes again every other
+signal net on the cells of those nets (commit 35a18ae, 2,670 nets in all).
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
 fast, with route 46 min.

@@ -275,6 +275,18 @@ proc gate_diodes {report} {
 set drc_report $reports/eco_drc.rpt
 set route_args [list -output_drc $drc_report -output_maze $::env(BUILD_DIR)/eco_maze.log \
   -drc_report_iter_step 5 -verbose 1]
+# The nets that lost their wires above are routed first. Their guides
+# cross the kept wires, and on t28 the global route counted 61 cells over
+# capacity with 2,670 such nets, so it runs again on the new wires before
+# the antenna rounds.
+if {$dropped} {
+  detailed_route {*}$route_args
+  puts "eco: [detailed_route_num_drvs] router violations after routing the nets again"
+  file delete $reports/congestion_eco_antennas.rpt
+  level_global_route -congestion_report_file $reports/congestion_eco_antennas.rpt
+  set overflow [overflow_count $reports/congestion_eco_antennas.rpt]
+  puts "eco: $overflow global-route cells over capacity on the new wires"
+}
 set antenna_nets [check_antennas -report_file $reports/eco_antennas.rpt]
 set rounds [expr {$overflow == 0 ? 2 : 0}]
 for {set round 1} {$antenna_nets > 0 && $round <= $rounds} {incr round} {
