@@ -917,8 +917,13 @@ first iteration on::
     [ERROR DRT-1231] Pin g_east\[1\].u_slice/out_data\[9\]$_DFFE_PP_/SCD does not have access point
 
 The pin's net, ``rx_data[72]``, was one of the 527; no diode or moved cell
-stood beside the register. The next commit also routes again every other
-signal net on the cells of those nets (commit 35a18ae, 2,670 nets in all).
+stood beside the register. Commit 35a18ae also routes again every other
+signal net on the cells of those nets, 2,670 nets in all. On that try the
+global route counted 61 cells over capacity, so the stage ran no antenna
+round, took its router count from the rounds' stage's report and wrote
+``eco.odb`` with the 2,670 nets unrouted; that database was thrown away.
+The next commit routes those nets before the antenna rounds and measures
+the overflow again on their new wires.
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
 fast, with route 46 min.
