@@ -76,8 +76,8 @@ proc drop_misread_wires {} {
   }
   return [list [llength $misread_nets] $dropped]
 }
-lassign [drop_misread_wires] misread dropped
-puts "eco: $misread nets whose wires the router misreads; $dropped nets on their cells to route again"
+# Not run: see ANTENNAS below.
+set dropped 0
 
 # GLOBAL ROUTE
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -288,7 +288,13 @@ if {$dropped} {
   puts "eco: $overflow global-route cells over capacity on the new wires"
 }
 set antenna_nets [check_antennas -report_file $reports/eco_antennas.rpt]
-set rounds [expr {$overflow == 0 ? 2 : 0}]
+# No route runs in this stage for now. A route here reads back the rounds'
+# wires, and on t28 it stopped on DRT-1010 at 25 misread nets, then on
+# DRT-1231 with the 527 misread nets routed again, and read 926,493
+# violations after its first iteration with the 2,670 nets on their cells
+# routed again (trials kw1 to kw3 and t27 read the same burst). The antenna
+# nets of this database are reported as misses.
+set rounds 0
 for {set round 1} {$antenna_nets > 0 && $round <= $rounds} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   global_connect
