@@ -18,13 +18,13 @@ puts "eco: $overflow global-route cells over capacity"
 
 # ANTENNAS
 # The antenna rounds run in the rounds' session (flow/redonda_eq/eco_rounds.tcl).
-# A route in a new session reads back their wires: on t28 this stage's
-# route stopped on DRT-1010 at 25 nets whose wires the router misread (a
-# bend, then an extended end on an off-grid pin, in one path), then on
-# DRT-1231 with those 527 nets routed again, and read 926,493 violations
-# after its first iteration with the 2,670 nets on their cells routed
-# again (trials kw1 to kw3 and t27 read the same burst). This stage routes
-# nothing: it counts what is left, fills and writes the database.
+# On t28 this stage's route read back wires that the rounds' last
+# extraction had rewritten as ordered paths without their minimum-area
+# patches: it stopped on DRT-1010 at 25 nets where a bend runs into an
+# extended end, then on DRT-1231 with those 527 nets routed again, and
+# read 926,493 violations after its first iteration with the 2,670 nets on
+# their cells routed again. This stage routes nothing: it counts what is
+# left, fills and writes the database.
 set drc_report $reports/eco_drc.rpt
 set antenna_nets [check_antennas -report_file $reports/eco_antennas.rpt]
 

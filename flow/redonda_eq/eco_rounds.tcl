@@ -9,11 +9,41 @@ set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 set reports $::env(BUILD_DIR)/reports
 
-# EXTRACTED PARASITICS
+# EXTRACTED PARASITICS, WIRES KEPT
+# extract_parasitics writes every extracted net's wire again as ordered
+# paths through its vias and drops the router's minimum-area patches: on
+# eco_routed.odb, 0 of 66,805 wires had a path of more than two points and
+# 93,243 patches before the extraction, and 63,512 and 0 after it. t28's
+# database, written after the rounds' last extraction, had no patch left,
+# and its sign-off run s28 found 9,869 minimum-area violations on Metal2
+# to Metal4. A router of a new session read such wires as non-orthogonal
+# where a bend runs into an extended end (DRT-1010 on t26 and on t28's
+# antenna stage) and, where it routed among them, as a burst of violations
+# (t27, trials kw1 to kw3). So each extraction here runs on the wires with
+# a copy of each kept aside, and the copies take the nets' places again
+# after the parasitics are written.
+proc extract_keeping_wires {spef} {
+  set block [ord::get_db_block]
+  set copies {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    lappend copies $net $copy
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach {net copy} $copies {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $copy attach $net
+  }
+}
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(BUILD_DIR)/eco_routed.spef
-write_spef $spef
+extract_keeping_wires $spef
 read_corner_spefs $spef
 read_tree_constraints
 report_slack eco_routed
@@ -34,38 +64,23 @@ proc is_diode {term} {
 }
 
 source flow/redonda_eq/eco_rules.tcl
+# The rounds' extractions keep the wires too.
+proc read_routed_parasitics {tag} {
+  set spef $::env(BUILD_DIR)/eco_$tag.spef
+  extract_keeping_wires $spef
+  read_corner_spefs $spef
+}
 set route_args [list -output_drc $reports/eco_drc.rpt -output_maze $::env(BUILD_DIR)/eco_maze.log \
   -drc_report_iter_step 5 -verbose 1]
-# Wires read back from eco_routed.odb by a new session do not serve the
-# router. On t26 the first round's route stopped on 20 of them as
-# non-orthogonal wires (DRT-1010), each at an off-grid pin of an SRAM, a
-# partition or a port, where the wire has an extended point. On t27 those
-# 2,612 nets were routed again and the kept wires read as 234,742
-# violations at 30% of the first iteration and 691,259 at 80% (trials kw2
-# and kw3 read about 540,000). So the first round's edits are made on the
-# extracted wires of eco_routed.odb, and then every signal net is routed
-# again from the stage's global route; the later rounds keep the router's
-# own wires, since it keeps its state within a session.
-proc drop_signal_wires {} {
-  set dropped 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    odb::dbWire_destroy $wire
-    incr dropped
-  }
-  return $dropped
-}
-
+# Each round's route keeps every wire that the round's edits leave alone;
+# t28 routed every signal net again in its first round, on wires that the
+# extraction had rewritten.
 for {set round 1} {$round <= 3} {incr round} {
   if {![electrical_repairs $round]} break
-  if {$round == 1} {
-    puts "eco: [drop_signal_wires] nets to route again"
-  }
   route_signal_nets {*}$route_args
   puts "eco: [detailed_route_num_drvs] router violations after round $round"
 }
+
 # DIODES AT THE GATES
 # repair_antennas puts its diodes where the rows have room, and the router
 # may join them above the layer that breaks the ratio. On trial a1 (the
@@ -248,9 +263,9 @@ proc gate_diodes {report} {
 }
 
 # ANTENNAS
-# In this session, where the router keeps its own wires: on t28 the
-# antenna stage's route in a session of its own read them back badly
-# (flow/redonda_eq/eco_antennas.tcl). With global-route cells over
+# In this session, where the router keeps its own wires (on t28 the
+# antenna stage's route, in a session of its own, read wires that the
+# rounds' last extraction had rewritten). With global-route cells over
 # capacity, the incremental reroute of repair_antennas did not end, so
 # such a database's antenna nets are reported.
 set antenna_nets [check_antennas -report_file $reports/eco_antennas.rpt]

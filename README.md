@@ -99,9 +99,14 @@ wires read back from the route stage's database did not serve the detailed
 router (trials kw1 to kw3, `runs/routed_eco.rst`). At the top the ECO runs
 as three stages, each with its own database: the first repair with the full
 route (`eco_routed.odb`), the electrical rounds (`eco_rounds.odb`) and the
-antenna rounds with fill (`eco.odb`). On t24 the single stage ran for over
+antenna count with fill (`eco.odb`). On t24 the single stage ran for over
 5.5 hours on 8 threads and was stopped with nothing saved, so each part now
-keeps what it has finished. The top's placement holds
+keeps what it has finished. The rounds' stage makes its first edits on the
+full route's extracted wires and then routes every signal net again, since
+a new session's router reads saved wires badly (t26, t27, t28 in
+`runs/runs.rst`); for the same reason the antenna rounds, with a diode
+beside each gate still over the ratio, now run at the end of the rounds'
+session (commit 71713bf, not yet run), and the last stage routes nothing. The top's placement holds
 each east stream slice beside its partition's rx pins
 (`flow/redonda_eq/place.tcl`).
 `make signoff` builds both levels to GDS and runs the sign-off command and
