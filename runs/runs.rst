@@ -729,6 +729,15 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - 0
      - 0 (router, each round); 38 antenna nets on ``eco_rounds.odb``
      - 983,276 (cells)
+   * - s28
+     - redonda_eq (sign-off run on t28, commit 65b75b9's ``eco.odb``, with s27's partition; every check but DRC, coverage and mutants, 12 jobs)
+     - ``signoff run --only``, FAIL (routing, antenna, LVS and levels on the partition's new GDS, record; three pending rows to remove)
+     - +0.037
+     - 0.000 (21,191 endpoints)
+     - +0.020 (fast)
+     - n/a
+     - 9,869 minimum-area and 3 Metal2 spacing violations (routing check); 38 antenna nets
+     - 983,276 (cells)
    * - a1 to a4
      - redonda_eq (the antenna stage's script on t26's ``eco_routed.odb`` in a scratch build, standing in for ``eco_rounds.odb``; commits 1b776c6 to ccef9f4, 3 threads)
      - trials of ``flow/redonda_eq/eco_antennas.tcl`` and of diodes beside the gates
@@ -924,6 +933,57 @@ round, took its router count from the rounds' stage's report and wrote
 ``eco.odb`` with the 2,670 nets unrouted; that database was thrown away.
 The next commit routes those nets before the antenna rounds and measures
 the overflow again on their new wires.
+That try read 926,493 violations after its first iteration and was
+stopped; commit 65b75b9 then let the antenna stage route nothing, count
+its 38 antenna nets, fill and write ``eco.odb``, and ``make
+views-redonda_eq`` took t28 to its final database, GDS and views (final
+report: setup +0.037 ns at slow, hold +0.020 ns at fast, tree skew
+0.490 ns at slow against the plan's 0.35 ns, SRAM clocks 0.003 to
+0.076 ns before the registers' mean, 38 antenna nets).
+
+Sign-off run s28 on t28 (every check but DRC, coverage and mutants, 12
+jobs, 11 minutes) met setup (+0.037 ns at slow, 21,191 endpoints) and
+hold (+0.020 ns) in every mode and corner, and every electrical rule,
+and asked for the setup and SRAM slew rows of ``signoff/pending`` to be
+removed. Bench, gate simulation (22 of 22), equivalence, RTL match,
+structure, crossings, placement, macros, grid, power (72.68 mW at
+typical on the workload), IR drop, clocks and the constraint checks
+passed. It failed on::
+
+    fail rules/Min_Area/Metal2: 8188 ... balance_top_1_1_net at 4.320 1094.100 um ...
+    fail rules/Min_Area/Metal3: 1247 ...
+    fail rules/Min_Area/Metal4: 434 ...
+    fail rules/Metal_Spacing/Metal2: 3 ... u_adder/_3123_ at 1783.673 1260.628 um
+    fail nets: 38 nets break an antenna rule: bm_data[184] on Metal3 at output_budget_454/A (ratio 282.63, at most 200.00) ...
+    error inside/eq_branch: nothing shows that this macro is clean ...
+    fail eq_branch: no run of its own has judged this GDS
+    error run: runs/signoff.csv has no row for redonda_eq
+
+The partition's GDS had been streamed again from the same database
+(the GDS stage hashes ``flow/back_end.mk``), so its sign-off run s27 no
+longer judges it; s29 runs the partition again on it. The minimum-area
+violations have one cause: ``extract_parasitics`` writes every extracted
+net's wire again as ordered paths through its vias and drops the
+router's minimum-area patches. A count of the decoded wires shows it::
+
+    database                                 wires with paths of 3+ points   patches
+    eco_routed.odb (written before any extraction)       0 of 66,805          93,243
+    the same, after extract_parasitics in a session      63,512                0
+    the same, copies put back after the extraction        0                   93,243
+    eco_rounds.odb (t28, written after the last extraction)  63,549 of 66,848     0
+    eq_branch eco.odb (written after its antenna routes)  0 of 81,068          127,656
+
+This also explains the failures of trials kw1 to kw3 and of t26 to t28:
+each stage that read back routed wires had extracted them first in the
+same session, and the router then met ordered paths where a bend runs
+into an extended end (DRT-1010) and wires without their patches (the
+bursts of violations). The partition's stage writes its database after
+its last route, which writes every wire again from the router's own
+state, and ``flow/finish.tcl`` writes ``final.odb`` before it extracts.
+Commit f6c1e0f keeps a copy of each wire aside during each extraction of
+the rounds' stage and puts it back after the parasitics are written, and
+the first round's route keeps the wires that its edits leave alone.
+
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
 fast, with route 46 min.
