@@ -946,8 +946,9 @@ jobs, 11 minutes) met setup (+0.037 ns at slow, 21,191 endpoints) and
 hold (+0.020 ns) in every mode and corner, and every electrical rule,
 and asked for the setup and SRAM slew rows of ``signoff/pending`` to be
 removed. Bench, gate simulation (22 of 22), equivalence, RTL match,
-structure, crossings, placement, macros, grid, power (72.68 mW at
-typical on the workload), IR drop, clocks and the constraint checks
+structure, crossings, placement, macros, grid, power (72.68 mW on the
+workload, the partitions counted only as their Liberty and
+``power.macro_mw`` state), IR drop, clocks and the constraint checks
 passed. It failed on::
 
     fail rules/Min_Area/Metal2: 8188 ... balance_top_1_1_net at 4.320 1094.100 um ...
