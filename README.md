@@ -25,36 +25,41 @@ recorded sign-off run s27 on commit 089eed7 gave SIGNOFF PASS on e12, the
 partition built from synthesis on commit c90c700, whose ECO stage equals
 that of 089eed7 (e13 rebuilt it on e12's route with every view unchanged).
 The top is not signed off. Its rebuild on e12's views (t24, commit 089eed7)
-was routed, and its ECO, now in three stages, saved its full route (t26),
-but the rounds' stage stopped on wires read back from it (DRT-1010), so the
-top's figures below are still those of t18 on e9's views (s20, s21), and
-the flat checks were not run on e12.
+was routed, its ECO saved its full route (t26), and t28 took it through the
+electrical rounds to a final database and views on commit 65b75b9: sign-off
+run s28 meets setup and hold at every corner and every electrical rule, and
+fails on 9,869 minimum-area violations, which an extraction had caused by
+writing the wires again without their patches (fixed in commit f6c1e0f,
+not yet run to a final), 38 antenna nets, and LVS and levels on the
+partition's GDS as streamed again (see s29). The top's DRC and the flat
+checks were not run on t28.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | 8PSK burst | 1,900 cycles | 1,798 | bench workload, s22 |
 | GMSK burst | 800 cycles | 650 | bench workload, s22 |
 | bench, mutants, coverage, both levels | sign-off limits | pass | s27, m10a, m10b, CI trial ci4 on c27a81f (19 min on 6 cores beside a layout run) |
-| gate simulation | sign-off limits | partition pass, 22 of 22 runs (s27; s26 failed one run on the top's check arming, fixed in 089eed7); top not run on t18 or later, passed on t17 (s17) | s27, s17 |
+| gate simulation | sign-off limits | partition pass, 22 of 22 runs (s27; s26 failed one run on the top's check arming, fixed in 089eed7); top pass, 22 of 22 runs on t28 | s27, s28 |
 | mutant survivors | a better test or a proof for each | 14 proved equal at their miters' ports, 1 killed, 1 open: top 9, out of reach of any input by a bound found by reasoning and recomputed, with no proof or test (`runs/mutants.rst`) | m3 to m10h |
 | cells, partition | 120,000 | 64,287 | s27 |
-| cells, top | 70,000 | pass | s20 |
+| cells, top | 70,000 | pass | s28 |
 | outline, partition | 1,860,000 um2 | 2,183.04 x 850.50 um, 1,856,676 um2 | s27 |
-| outline, block | 9,660,000 um2, 2:1 | 4,395.84 x 2,196.18 um, 9,654,056 um2 | s20 |
+| outline, block | 9,660,000 um2, 2:1 | 4,395.84 x 2,196.18 um, 9,654,056 um2 | s28 |
 | channel between partitions | 30 um | 29.76 um | `make check-floorplan-budget` on t18 |
 | setup, slow, extracted, partition | 0 ns | met (+0.041 ns) | s27 |
 | hold, all corners and modes, partition | 0 ns | met (+0.026 ns at fast) | s27 |
-| setup, slow, extracted, top | 0 ns | -0.178 ns (65 endpoints), **open** | s20 |
-| hold, all corners and modes, top | 0 ns | met (+0.023 ns) | s20 |
+| setup, slow, extracted, top | 0 ns | met (+0.037 ns, 21,191 endpoints) on t28 | s28 |
+| hold, all corners and modes, top | 0 ns | met (+0.020 ns at fast) on t28 | s28 |
 | clock slew, partition | 150 ps at typical | 85.08 ps | s27 |
-| slew, top | kit and SRAM limits | 0.693 ns on one survivor SRAM address pin against 0.595, **open** | s20 |
-| equivalence, structure, crossings, constraints, grid, routing, antennas, both levels | clean | pass | s27, s20 |
+| slew, top | kit and SRAM limits | pass on t28 | s28 |
+| equivalence, structure, crossings, constraints, grid, both levels | clean | pass | s27, s28 |
+| routing rules, antennas, top | clean | 9,869 minimum-area and 3 Metal2 spacing violations, 38 antenna nets on t28, **open** | s28 |
 | DRC, LVS, power, IR drop and RTL match, partition | clean, drop 1.5% | pass; 25.46 mW at typical on the workload, drop 0.05% | s27 |
-| LVS, top | clean | pass | s20 |
+| LVS, top | clean | pass on t18 (s20); on t28 an error on the partition's GDS, which s27 had not judged as streamed again, **open** | s20, s28 |
 | DRC, top | clean | pass on t18 (8,700 s, partitions as black boxes), **open** on t19 | s21 |
-| route, top | no overflow, no violations | 0 cells over capacity, 0 violations, 0 antenna nets | t18 |
+| route, top | no overflow, no violations | 0 cells over capacity, 0 router violations, 38 antenna nets on t28 | t28 final report |
 | skew in the partition tree | 0.35 ns | 0.410 ns at slow extracted, 0.293 ns after the tree, **open** | e12 final report, s27 |
-| skew in the top tree | 0.35 ns | 1.022 ns at slow with 4 outlying registers, 0.55 ns without, **open** | t18 final report |
+| skew in the top tree | 0.35 ns | 0.490 ns at slow extracted, 0.281 ns at fast, **open** | t28 final report |
 | hold buffers | 8% of standard-cell area | partition 0.50% named hold, 1.33% counting every buffer added since the tree (e13, whose views equal e12's byte for byte), top 1.75% on t18 | `checks/hold_area.py` on e13, `make check-hold-area` on t18 |
 | flat timing, slow and fast, both modes | 0 ns | setup -0.178 ns at slow in `func`, **open**; hold met (+0.018 ns at fast) | `make checks` on s18 and s20 |
 | flat clock tree, slow | insertion 5.1 ns, skew 0.70 ns | insertion 4.596 ns; skew 1.022 ns, **open** | `make checks` on s18 and s20 |
@@ -101,12 +106,12 @@ as three stages, each with its own database: the first repair with the full
 route (`eco_routed.odb`), the electrical rounds (`eco_rounds.odb`) and the
 antenna count with fill (`eco.odb`). On t24 the single stage ran for over
 5.5 hours on 8 threads and was stopped with nothing saved, so each part now
-keeps what it has finished. The rounds' stage makes its first edits on the
-full route's extracted wires and then routes every signal net again, since
-a new session's router reads saved wires badly (t26, t27, t28 in
-`runs/runs.rst`); for the same reason the antenna rounds, with a diode
-beside each gate still over the ratio, now run at the end of the rounds'
-session (commit 71713bf, not yet run), and the last stage routes nothing. The top's placement holds
+keeps what it has finished. `extract_parasitics` writes every extracted
+wire again without its minimum-area patches, so the rounds' stage keeps a
+copy of each wire during each extraction and puts it back (commit f6c1e0f);
+the antenna rounds, with a diode beside each gate still over the ratio,
+run at the end of the rounds' session (commit 71713bf), and the last stage
+routes nothing. Neither commit has yet been run to a final database (t29). The top's placement holds
 each east stream slice beside its partition's rx pins
 (`flow/redonda_eq/place.tcl`).
 `make signoff` builds both levels to GDS and runs the sign-off command and
@@ -120,18 +125,18 @@ on both levels.
 Open, as of the commit that carries this README, each with its row in
 `signoff/pending`:
 
-- The top misses setup by 0.178 ns on t18 (s20). Its rebuild t19 read
-  -0.510 ns after the ECO's second sizing round when the machine stopped.
-  t24 met setup after the tree (+0.039 ns) and was routed with no router
-  violations, reading -1.333 ns extracted before its ECO stage. In that
-  stage the sizing on the new wires left -0.377 ns in its first round and
-  -0.049 ns in its second, with the levels brought from 0.272 ns apart to
-  0.017 ns (`runs/runs.rst`); the stage had not ended. t25 stopped on
-  DRT-1231 after antenna diodes were put into the first round's route, and
-  t26, the ECO in three stages, saved its full route with no violations and
-  reads -0.563 ns on it before the electrical rounds; the rounds' stage then
-  stopped on DRT-1010 at wires to the top SRAMs' off-grid pins read back
-  from that database. No final or sign-off figure exists for t24 or later.
+- The top's layout on t28 (s28) meets setup (+0.037 ns at slow) and hold
+  (+0.020 ns at fast), after three electrical rounds that sized 308 cells
+  and added 46, but breaks the minimum-area rule at 9,869 places and has
+  38 antenna nets. Both come from the ECO's structure: `extract_parasitics`
+  writes the extracted wires again without the router's minimum-area
+  patches, and the stage wrote its database after an extraction; the same
+  rewriting made the wires read back by t26's, t27's and t28's later
+  routes fail (DRT-1010, bursts of violations). Commit f6c1e0f puts the
+  wires back after each extraction and keeps them in the first round's
+  route, and commit 71713bf runs the antenna rounds in the rounds'
+  session; t29 on these commits had not ended at this commit
+  (`runs/runs.rst`).
 - The partition's tree spreads over 0.410 ns once extracted (0.293 ns after
   the tree), against the plan's 0.35 ns, which is no sign-off bar. On t18
   the top's tree holds four outlying registers, so the flat skew is
@@ -142,9 +147,8 @@ Open, as of the commit that carries this README, each with its row in
   On t24's placement the top's part of those paths is 2.2 to 3.7 ns against
   4.284 ns (ideal clocks); the flat check has not run on it.
   `est_res_valid` also exceeded the output maximum on t18.
-- One survivor SRAM address pin slews 0.693 ns at slow against 0.595 (s20).
 - The block's timing model misses flat timing on the `rst_n` arc.
-- The top's DRC, gate simulation and flat checks were not run after t18.
+- The top's DRC and flat checks were not run after t18.
 - One mutant survivor, top 9, has neither a test nor a proof
   (`runs/mutants.rst`). `make formal` passes all 32 proofs (m10l).
 
