@@ -738,6 +738,15 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - n/a
      - 9,869 minimum-area and 3 Metal2 spacing violations (routing check); 38 antenna nets
      - 983,276 (cells)
+   * - s29
+     - eq_branch (whole sign-off run on e12's database with its GDS as streamed again, commit 71713bf, 8 jobs)
+     - ``signoff run``, PASS
+     - +0.041
+     - 0.000
+     - +0.026 (fast)
+     - n/a
+     - DRC pass (2,719 s), LVS pass
+     - 1.0196e+06 (cells)
    * - a1 to a4
      - redonda_eq (the antenna stage's script on t26's ``eco_routed.odb`` in a scratch build, standing in for ``eco_rounds.odb``; commits 1b776c6 to ccef9f4, 3 threads)
      - trials of ``flow/redonda_eq/eco_antennas.tcl`` and of diodes beside the gates
@@ -984,6 +993,11 @@ state, and ``flow/finish.tcl`` writes ``final.odb`` before it extracts.
 Commit f6c1e0f keeps a copy of each wire aside during each extraction of
 the rounds' stage and puts it back after the parasitics are written, and
 the first round's route keeps the wires that its edits leave alone.
+
+s29 ran every check on the partition's database of e12 with its GDS as
+streamed again (8 jobs, about 47 minutes) and gave SIGNOFF PASS with the
+figures of s27: setup +0.041 ns at slow, hold +0.026 ns at fast, 25.46 mW
+on the workload, DRC (2,719 s) and LVS passing.
 
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at

@@ -23,7 +23,9 @@ Every figure names the run that made it; the runs are described in
 `runs/stream_slices.rst`. **The partition `eq_branch` is signed off**: the
 recorded sign-off run s27 on commit 089eed7 gave SIGNOFF PASS on e12, the
 partition built from synthesis on commit c90c700, whose ECO stage equals
-that of 089eed7 (e13 rebuilt it on e12's route with every view unchanged).
+that of 089eed7 (e13 rebuilt it on e12's route with every view unchanged),
+and s29 on commit 71713bf gave SIGNOFF PASS again on e12 with its GDS as
+streamed again.
 The top is not signed off. Its rebuild on e12's views (t24, commit 089eed7)
 was routed, its ECO saved its full route (t26), and t28 took it through the
 electrical rounds to a final database and views on commit 65b75b9: sign-off
