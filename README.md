@@ -47,7 +47,7 @@ checks were not run on t28.
 | cells, top | 70,000 | pass | s28 |
 | outline, partition | 1,860,000 um2 | 2,183.04 x 850.50 um, 1,856,676 um2 | s27 |
 | outline, block | 9,660,000 um2, 2:1 | 4,395.84 x 2,196.18 um, 9,654,056 um2 | s28 |
-| channel between partitions | 30 um | 29.76 um | `make check-floorplan-budget` on t18 |
+| channel between partitions, starting utilization | 30 um; 60% or less (plan, Floorplan) | 29.76 um; 56.2%, which the own check still judges against 52% +-2 and fails, **open** | `make checks` c28 |
 | setup, slow, extracted, partition | 0 ns | met (+0.041 ns) | s27 |
 | hold, all corners and modes, partition | 0 ns | met (+0.026 ns at fast) | s27 |
 | setup, slow, extracted, top | 0 ns | met (+0.037 ns, 21,191 endpoints) on t28 | s28 |
@@ -62,15 +62,15 @@ checks were not run on t28.
 | route, top | no overflow, no violations | 0 cells over capacity, 0 router violations, 38 antenna nets on t28 | t28 final report |
 | skew in the partition tree | 0.35 ns | 0.410 ns at slow extracted, 0.293 ns after the tree, **open** | e12 final report, s27 |
 | skew in the top tree | 0.35 ns | 0.490 ns at slow extracted, 0.281 ns at fast, **open** | t28 final report |
-| hold buffers | 8% of standard-cell area | partition 0.50% named hold, 1.33% counting every buffer added since the tree (e13, whose views equal e12's byte for byte), top 1.75% on t18 | `checks/hold_area.py` on e13, `make check-hold-area` on t18 |
-| flat timing, slow and fast, both modes | 0 ns | setup -0.178 ns at slow in `func`, **open**; hold met (+0.018 ns at fast) | `make checks` on s18 and s20 |
-| flat clock tree, slow | insertion 5.1 ns, skew 0.70 ns | insertion 4.596 ns; skew 1.022 ns, **open** | `make checks` on s18 and s20 |
-| flat clock tree, fast | insertion 5.1 ns, skew 0.70 ns | insertion 2.086 ns, skew 0.479 ns | `make checks` on s18 and s20 |
-| clock-arrival table | written at both corners | written | `make checks` on s18 and s20 |
-| partition port budgets in four placements | budgets of the specification | 667 figures over at slow and 703 at fast, mostly `bm_data` on the hold side, **open** | `make checks` on s18 and s20 |
-| block timing model against flat timing | 2% or 20 ps | insertion within 1 ps; fails on the `rst_n` arc and by 47 ps on `scan_in[5]` setup at slow, **open** (`runs/timing_model.rst`) | `make checks` on s20 |
-| scan shift through all 20 chains | every bit | pass | `make checks` on s18 and s20 |
-| no control output unknown after reset | none unknown | pass | `make checks` on e9 and t18 |
+| hold buffers | 8% of standard-cell area | partition 0.50% named hold, 1.33% counting every buffer added since the tree (e13), top 0.02% (12 hold buffers) on t28 | `checks/hold_area.py` on e13, `make checks` c28 on t28 |
+| flat timing, slow and fast, both modes | 0 ns | met: setup +0.037 ns at slow in `func`, hold +0.020 ns at fast | `make checks` c28 on t28 and s29 |
+| flat clock tree, slow | insertion 5.1 ns, skew 0.70 ns | insertion 4.394 ns, skew 0.490 ns | `make checks` c28 |
+| flat clock tree, fast | insertion 5.1 ns, skew 0.70 ns | insertion 2.051 ns, skew 0.300 ns | `make checks` c28 |
+| clock-arrival table | written at both corners | written | `make checks` c28 |
+| partition port budgets in four placements | budgets of the specification | 6 figures over at slow (`est_res_valid` in all four placements, up to 5.278 ns against 4.284, `rx_ready` and one `est_ts_number` bit of u_branch0), none at fast, **open** | `make checks` c28 |
+| block timing model against flat timing | 2% or 20 ps | fails on the `rst_n` arc, the minimum insertion at `clk` (2.456 ns modelled against 3.843 ns flat at slow) and by 60 ps on `scan_in[6]` setup at slow, **open** (`runs/timing_model.rst`) | `make checks` c28 |
+| scan shift through all 20 chains | every bit | pass | `make checks` c28 |
+| no control output unknown after reset | none unknown | pass | `make checks` c28 |
 
 ## Status
 
@@ -140,17 +140,19 @@ Open, as of the commit that carries this README, each with its row in
   session; t29 on these commits had not ended at this commit
   (`runs/runs.rst`).
 - The partition's tree spreads over 0.410 ns once extracted (0.293 ns after
-  the tree), against the plan's 0.35 ns, which is no sign-off bar. On t18
-  the top's tree holds four outlying registers, so the flat skew is
-  1.022 ns at slow; t19 added the rules against them.
-- The partitions' `bm_data` outputs miss the hold-side port budget on t18
-  while flat hold passes; t19 pads them. `rx_ready` exceeded the output
-  maximum on t18 because the east stream slices were spread over the band.
-  On t24's placement the top's part of those paths is 2.2 to 3.7 ns against
-  4.284 ns (ideal clocks); the flat check has not run on it.
-  `est_res_valid` also exceeded the output maximum on t18.
-- The block's timing model misses flat timing on the `rst_n` arc.
-- The top's DRC and flat checks were not run after t18.
+  the tree), and the top's over 0.490 ns at slow on t28, against the plan's
+  0.35 ns, which is no sign-off bar; the flat skew, 0.490 ns at slow on t28
+  (c28), is within its 0.70 ns.
+- The partitions' `bm_data` outputs, which missed the hold-side budget on
+  t18, meet it on t28 (c28), with the output-budget cells. `rx_ready` of
+  u_branch0 still exceeds the output maximum by 0.355 ns, one
+  `est_ts_number` bit of u_branch0 falls 7 ps under the hold-side budget,
+  and `est_res_valid` exceeds the output maximum in all four placements.
+- The block's timing model misses flat timing on the `rst_n` arc, the
+  minimum insertion at `clk` and `scan_in[6]` setup (c28 on t28).
+- The own floorplan check judges the partition's starting utilization
+  against 52% +-2, not the plan's 60% or less, and fails at 56.2%.
+- The top's DRC was not run after t18.
 - One mutant survivor, top 9, has neither a test nor a proof
   (`runs/mutants.rst`). `make formal` passes all 32 proofs (m10l).
 
