@@ -747,6 +747,33 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - n/a
      - DRC pass (2,719 s), LVS pass
      - 1.0196e+06 (cells)
+   * - s30
+     - redonda_eq (LVS and levels again on t28, after s29)
+     - ``signoff run --only lvs,levels``, PARTIAL (both pass)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - LVS pass
+     - n/a
+   * - c28
+     - both levels (``make -k -j 6 checks`` on t28's sign-off views from s28 and the partition's from s29)
+     - own checks: flat timing, clock trees, arrival tables, hold area, scan shift and reset pass; port budgets at slow, timing model and utilization bound fail
+     - +0.037 (flat, func, slow)
+     - 0.000
+     - +0.020 (flat, fast)
+     - n/a
+     - n/a
+     - n/a
+   * - t29
+     - redonda_eq (commit f6c1e0f on t26's ``eco_routed.odb``: wires kept through each extraction, the first round's route incremental, antenna rounds in the rounds' session; 6 threads)
+     - ``make eco-redonda_eq``: the rounds' stage, not ended at this record
+     - +0.050 (after the third round's sizing; -0.303 after the first's, -0.120 after the second's)
+     - n/a
+     - n/a
+     - 0
+     - 0 (router, after each of the three electrical rounds); 45 antenna nets before the antenna rounds
+     - n/a
    * - a1 to a4
      - redonda_eq (the antenna stage's script on t26's ``eco_routed.odb`` in a scratch build, standing in for ``eco_rounds.odb``; commits 1b776c6 to ccef9f4, 3 threads)
      - trials of ``flow/redonda_eq/eco_antennas.tcl`` and of diodes beside the gates
@@ -998,6 +1025,47 @@ s29 ran every check on the partition's database of e12 with its GDS as
 streamed again (8 jobs, about 47 minutes) and gave SIGNOFF PASS with the
 figures of s27: setup +0.041 ns at slow, hold +0.026 ns at fast, 25.46 mW
 on the workload, DRC (2,719 s) and LVS passing.
+
+After s29, s30 ran LVS and levels on t28 again and both passed, so the
+top's LVS error and levels failure of s28 came from the partition's GDS
+as streamed again, which no partition run had judged.
+
+The own checks c28 (``make -k -j 6 checks``, about 17 minutes) read s28's
+netlist and parasitics of the top and s29's of the partition::
+
+    flat timing func       slow setup wns    0.037 ns   hold wns 0.081 ns
+    flat timing func       fast setup wns    2.367 ns   hold wns 0.020 ns
+    flat timing scan_shift slow setup wns   14.214 ns   hold wns 0.081 ns
+    flat timing scan_shift fast setup wns   17.642 ns   hold wns 0.020 ns
+    clock tree slow: 21557 sinks, insertion 3.903 to 4.394 ns (limit 5.1), skew 0.490 ns (limit 0.70)
+    clock tree fast: 21557 sinks, insertion 1.751 to 2.051 ns (limit 5.1), skew 0.300 ns (limit 0.70)
+    hold area redonda_eq: 12 hold buffers, 196.0 um2 of 983276.0 um2 of standard cells, 0.02% (limit 8%)
+    FAIL port budgets at slow: 6 figures over budget
+    PASS port budgets at fast in all four placements
+    FAIL timing model: 3 figures depart by more than 2% or 20 ps (func, slow)
+    FAIL starting utilization 56.2%
+    PASS every chain shifts its pattern from scan_in to scan_out
+    PASS no control output is unknown after reset
+
+The six port-budget figures are ``est_res_valid`` output-max in all four
+placements (4.646 to 5.278 ns against 4.284), ``rx_ready`` of u_branch0
+(4.639 ns) and ``est_ts_number[2]`` of u_branch0 on the hold side
+(-0.157 ns against -0.150); the ``bm_data`` outputs, 667 figures over on
+t18, meet their budgets. The timing model departs on the ``rst_n`` arc, on
+the minimum insertion at ``clk`` (2.456 ns modelled, 3.843 ns flat at
+slow) and on ``scan_in[6]`` setup at slow (60 ps). The utilization check
+judges the partition's 56.2% against 52% +-2, the plan's figure before the
+outline became a limit; the plan now holds it at 60% or less, and the
+check's bound was not changed.
+
+t29 runs the rounds' stage of commit f6c1e0f on t26's ``eco_routed.odb``
+(6 threads). With the wires kept through the extraction, the first round's
+route kept every wire that the round's edits left alone, and read 4,204
+violations after its first iteration, 570, 459, 65 and then 0, with no
+DRT-1010; the second round sized 18 cells (-0.120 ns) and added 15, the
+third sized 11 (+0.050 ns), and each route ended with 0 violations. The
+antenna rounds then found 45 nets and ``repair_antennas`` inserted 50
+diodes. The stage had not ended when this record was written.
 
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
