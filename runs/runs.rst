@@ -1061,8 +1061,8 @@ check's bound was not changed.
 t29 runs the rounds' stage of commit f6c1e0f on t26's ``eco_routed.odb``
 (6 threads). With the wires kept through the extraction, the first round's
 route kept every wire that the round's edits left alone, and read 4,204
-violations after its first iteration, 570, 459, 65 and then 0, with no
-DRT-1010; the second round sized 18 cells (-0.120 ns) and added 15, the
+violations after its first iteration (t27: 691,259 at 80% of it) and 0
+at its end, with no DRT-1010; the second round sized 18 cells (-0.120 ns) and added 15, the
 third sized 11 (+0.050 ns), and each route ended with 0 violations. The
 antenna rounds then found 45 nets and ``repair_antennas`` inserted 50
 diodes. The stage had not ended when this record was written.
