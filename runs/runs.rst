@@ -767,7 +767,7 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - n/a
    * - t29
      - redonda_eq (commit f6c1e0f on t26's ``eco_routed.odb``: wires kept through each extraction, the first round's route incremental, antenna rounds in the rounds' session; 6 threads)
-     - ``make eco-redonda_eq``: the rounds' stage, not ended at this record
+     - ``make eco-redonda_eq``: the rounds' stage, stopped in its first antenna route (81 violations after four iterations)
      - +0.050 (after the third round's sizing; -0.303 after the first's, -0.120 after the second's)
      - n/a
      - n/a
@@ -1065,7 +1065,10 @@ violations after its first iteration (t27: 691,259 at 80% of it) and 0
 at its end, with no DRT-1010; the second round sized 18 cells (-0.120 ns) and added 15, the
 third sized 11 (+0.050 ns), and each route ended with 0 violations. The
 antenna rounds then found 45 nets and ``repair_antennas`` inserted 50
-diodes. The stage had not ended when this record was written.
+diodes, and the first antenna route read 1,459 violations after its
+first iteration and 81 after its fourth, at about 8 minutes an
+iteration on 6 threads. It was stopped there for the end of the
+session, with nothing saved, so the rounds' stage runs again next.
 
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at

@@ -40,7 +40,7 @@ checks were not run on t28.
 |---|---|---|---|
 | 8PSK burst | 1,900 cycles | 1,798 | bench workload, s22 |
 | GMSK burst | 800 cycles | 650 | bench workload, s22 |
-| bench, mutants, coverage, both levels | sign-off limits | pass | s27, m10a, m10b, CI trial ci4 on c27a81f (19 min on 6 cores beside a layout run) |
+| bench, mutants, coverage, both levels | sign-off limits | pass | s27, m10a, m10b, CI trials ci5 on f2a552e (26 min on 3 cores) and ci6 on ae4d251 (15 min on 7 cores), each beside a layout run |
 | gate simulation | sign-off limits | partition pass, 22 of 22 runs (s27; s26 failed one run on the top's check arming, fixed in 089eed7); top pass, 22 of 22 runs on t28 | s27, s28 |
 | mutant survivors | a better test or a proof for each | 14 proved equal at their miters' ports, 1 killed, 1 open: top 9, out of reach of any input by a bound found by reasoning and recomputed, with no proof or test (`runs/mutants.rst`) | m3 to m10h |
 | cells, partition | 120,000 | 64,287 | s27 |
@@ -113,7 +113,8 @@ wire again without its minimum-area patches, so the rounds' stage keeps a
 copy of each wire during each extraction and puts it back (commit f6c1e0f);
 the antenna rounds, with a diode beside each gate still over the ratio,
 run at the end of the rounds' session (commit 71713bf), and the last stage
-routes nothing. Neither commit has yet been run to a final database (t29). The top's placement holds
+routes nothing. Neither commit has yet been run to a final database: t29
+was stopped in its antenna rounds. The top's placement holds
 each east stream slice beside its partition's rx pins
 (`flow/redonda_eq/place.tcl`).
 `make signoff` builds both levels to GDS and runs the sign-off command and
@@ -137,8 +138,10 @@ Open, as of the commit that carries this README, each with its row in
   routes fail (DRT-1010, bursts of violations). Commit f6c1e0f puts the
   wires back after each extraction and keeps them in the first round's
   route, and commit 71713bf runs the antenna rounds in the rounds'
-  session; t29 on these commits had not ended at this commit
-  (`runs/runs.rst`).
+  session. t29 on these commits met setup in its rounds with the wires
+  kept (+0.050 ns after the third round's sizing, no DRT-1010) and was
+  stopped in its first antenna route for the end of the session, with
+  nothing saved (`runs/runs.rst`).
 - The partition's tree spreads over 0.410 ns once extracted (0.293 ns after
   the tree), and the top's over 0.490 ns at slow on t28, against the plan's
   0.35 ns, which is no sign-off bar; the flat skew, 0.490 ns at slow on t28
