@@ -32,9 +32,9 @@ electrical rounds to a final database and views on commit 65b75b9: sign-off
 run s28 meets setup and hold at every corner and every electrical rule, and
 fails on 9,869 minimum-area violations, which an extraction had caused by
 writing the wires again without their patches (fixed in commit f6c1e0f,
-not yet run to a final), 38 antenna nets, and LVS and levels on the
-partition's GDS as streamed again (see s29). The top's DRC and the flat
-checks were not run on t28.
+not yet run to a final) and 38 antenna nets; its LVS and levels errors
+on the partition's GDS as streamed again cleared once s29 had signed that
+GDS off (s30). The own checks ran on t28 (c28); the top's DRC did not.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -57,7 +57,7 @@ checks were not run on t28.
 | equivalence, structure, crossings, constraints, grid, both levels | clean | pass | s27, s28 |
 | routing rules, antennas, top | clean | 9,869 minimum-area and 3 Metal2 spacing violations, 38 antenna nets on t28, **open** | s28 |
 | DRC, LVS, power, IR drop and RTL match, partition | clean, drop 1.5% | pass; 25.46 mW at typical on the workload, drop 0.05% | s27 |
-| LVS, top | clean | pass on t18 (s20); on t28 an error on the partition's GDS, which s27 had not judged as streamed again, **open** | s20, s28 |
+| LVS, top | clean | pass on t28 (s30, after s29; s28 had stopped on the partition's GDS as streamed again) | s30 |
 | DRC, top | clean | pass on t18 (8,700 s, partitions as black boxes), **open** on t19 | s21 |
 | route, top | no overflow, no violations | 0 cells over capacity, 0 router violations, 38 antenna nets on t28 | t28 final report |
 | skew in the partition tree | 0.35 ns | 0.410 ns at slow extracted, 0.293 ns after the tree, **open** | e12 final report, s27 |
