@@ -46,16 +46,18 @@ KIND_CONFIG = 0x01
 RESET_CONFIG = (0, 0, 0)  # code0, code1, bias
 
 
-def gray(m):
-    return m ^ (m >> 1)
+# 8PSK BIT LABELS
+# Bits d(3i), d(3i+1), d(3i+2) of symbol index m in bits 0 to 2, from the
+# symbol mapping of 3GPP TS 45.004, Table 1. Index m is the standard's l.
+PSK_LABELS = (0b111, 0b110, 0b010, 0b000, 0b100, 0b101, 0b001, 0b011)
 
 
-def gray_inverse(g):
-    m = 0
-    while g:
-        m ^= g
-        g >>= 1
-    return m
+def psk_label(m):
+    return PSK_LABELS[m]
+
+
+def psk_symbol(label):
+    return PSK_LABELS.index(label)
 
 
 def training_bits(code):
@@ -224,9 +226,9 @@ def psk_acs(path, metrics):
         decisions[m] = winner
         new_path[m] = candidates[winner]
         for j in range(3):
-            bit = (gray(winner) >> j) & 1
+            bit = (psk_label(winner) >> j) & 1
             margin = min(candidates[k] - candidates[winner]
-                         for k in range(8) if (gray(k) >> j) & 1 != bit)
+                         for k in range(8) if (psk_label(k) >> j) & 1 != bit)
             margins[j][m] = min(margin >> 6, 15)
     check_spread(new_path)
     return Step(decisions, margins), new_path
@@ -242,7 +244,7 @@ def psk_traceback(steps, first_step, last_step, end_state, lowest_step):
     for n in range(last_step, lowest_step - 1, -1):
         step = steps[n - first_step]
         p = step.decisions[state]
-        softs = tuple((-1 if (gray(p) >> j) & 1 else 1) * 2 * step.margins[j][state] for j in range(3))
+        softs = tuple((-1 if (psk_label(p) >> j) & 1 else 1) * 2 * step.margins[j][state] for j in range(3))
         out[n - 1] = (p, softs)
         state = p
     return out
@@ -533,7 +535,7 @@ def sample_word(c0, c1):
 def data_bits_to_symbols(bits, psk):
     if not psk:
         return list(bits)
-    return [gray_inverse(bits[3 * i] | bits[3 * i + 1] << 1 | bits[3 * i + 2] << 2)
+    return [psk_symbol(bits[3 * i] | bits[3 * i + 1] << 1 | bits[3 * i + 2] << 2)
             for i in range(len(bits) // 3)]
 
 
@@ -581,8 +583,8 @@ def soft_bits(burst):
     bits = []
     for n in DATA_SYMBOLS:
         if burst.psk:
-            g = gray(burst.symbols[n])
-            bits += [(g >> j) & 1 for j in range(3)]
+            label = psk_label(burst.symbols[n])
+            bits += [(label >> j) & 1 for j in range(3)]
         else:
             bits.append(burst.symbols[n])
     return bits

@@ -156,15 +156,27 @@ def test_late_taps_decode_without_noise():
 # PER-BIT MARGINS
 
 def test_psk_per_bit_margins():
-    # Winner 0 (Gray 000) at 1000, then 1 (001) +200, 3 (010) +700, 7 (100) +900.
+    # Bits d(3i) d(3i+1) d(3i+2): winner 0 (111) at 1000, then 1 (011) +200,
+    # 5 (101) +700 and 7 (110) +900, each differing in one bit only.
     path = [0] * 8
     metrics = [[5000] * 8 for _ in range(8)]
-    metrics[2][0], metrics[2][1], metrics[2][3], metrics[2][7] = 1000, 1200, 1700, 1900
+    metrics[2][0], metrics[2][1], metrics[2][5], metrics[2][7] = 1000, 1200, 1700, 1900
     step, new_path = r.psk_acs(path, metrics)
     assert step.decisions[2] == 0
     assert new_path[2] == 1000
     assert [step.margins[j][2] for j in range(3)] == [3, 10, 14]
     assert [step.margins[j][0] for j in range(3)] == [0, 0, 0]
+
+
+def test_psk_margin_takes_nearest_differing_symbol():
+    # Winner 3 (000), then its neighbours on the circle, 2 (010) +100 and
+    # 4 (001) +300
+    path = [0] * 8
+    metrics = [[9000] * 8 for _ in range(8)]
+    metrics[6][3], metrics[6][2], metrics[6][4] = 500, 600, 800
+    step, _ = r.psk_acs(path, metrics)
+    assert step.decisions[6] == 3
+    assert [step.margins[j][6] for j in range(3)] == [15, 1, 4]
 
 
 def test_psk_margin_limit_and_tie():
@@ -176,11 +188,46 @@ def test_psk_margin_limit_and_tie():
     assert [step.margins[j][5] for j in range(3)] == [0, 15, 15]
 
 
-def test_psk_soft_signs_follow_gray_bits():
-    step = r.Step([6] * 8, [[3] * 8, [5] * 8, [7] * 8])
+# Symbol index of bits d(3i), d(3i+1), d(3i+2), 3GPP TS 45.004, Table 1
+STANDARD_SYMBOL = {
+    (1, 1, 1): 0,
+    (0, 1, 1): 1,
+    (0, 1, 0): 2,
+    (0, 0, 0): 3,
+    (0, 0, 1): 4,
+    (1, 0, 1): 5,
+    (1, 0, 0): 6,
+    (1, 1, 0): 7,
+}
+
+
+@pytest.mark.parametrize("bits,symbol", STANDARD_SYMBOL.items())
+def test_psk_soft_signs_follow_standard_bits(bits, symbol):
+    step = r.Step([symbol] * 8, [[3] * 8, [5] * 8, [7] * 8])
     found = r.psk_traceback([step], 9, 9, 0, 9)
-    # g(6) = 101
-    assert found[8] == (6, (-6, 10, -14))
+    signs = tuple(-1 if bit else 1 for bit in bits)
+    assert found[8] == (symbol, (6 * signs[0], 10 * signs[1], 14 * signs[2]))
+
+
+def test_psk_known_symbols_are_standard_bits():
+    # Tails and training bit 0 as 111, training bit 1 as 001
+    assert STANDARD_SYMBOL[1, 1, 1] == r.known_symbol(0, 0, True) == r.known_symbol(61, 0, True)
+    assert STANDARD_SYMBOL[0, 0, 1] == r.known_symbol(63, 0, True)
+
+
+def test_clean_psk_soft_signs_are_sent_bits():
+    rng = np.random.default_rng(17)
+    for code in (2, 6):
+        channels = [r.random_channel(rng, rng.uniform(60, 100)) for _ in range(4)]
+        bits = [int(b) for b in rng.integers(0, 2, 348)]
+        data = [STANDARD_SYMBOL[tuple(bits[3 * i:3 * i + 3])] for i in range(116)]
+        symbols = r.burst_symbols(data, code, True)
+        samples = [r.transmit(rng, symbols, True, channel, 0.5) for channel in channels]
+        burst = r.process_burst(samples, 0, code, 0, 0)
+        assert burst.psk
+        signs = [1 if soft < 0 else 0 for n in r.DATA_SYMBOLS for soft in burst.softs[n]]
+        assert signs == bits
+        assert all(soft != 0 for n in r.DATA_SYMBOLS for soft in burst.softs[n])
 
 
 def test_gmsk_margins():
