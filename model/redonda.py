@@ -434,7 +434,12 @@ def behind(a, b):
 
 
 class Releaser:
-    """Release rules 1 to 4 on per-stream queues of closed timeslots."""
+    """Release rules 1 to 4 on per-stream queues of closed timeslots.
+
+    Rule 2 is tried before rule 1, so a second bad timeslot replaces the
+    dropped number only once no oldest timeslot holds it. Among partitions
+    that meet the same rule, the lowest goes first.
+    """
 
     def __init__(self):
         self.queues = [[] for _ in range(4)]
@@ -453,17 +458,17 @@ class Releaser:
         queues = self.queues
         heads = [q[0] if q else None for q in queues]
 
+        late = [b for b in range(4) if heads[b] is not None and heads[b].number == self.dropped]
+        if late:
+            b = late[0]
+            self.log.append(("dropped", b, queues[b].pop(0).number))
+            return True
+
         bad = [b for b in range(4) if heads[b] is not None and heads[b].bad]
         if bad:
             b = bad[0]
             self.dropped = heads[b].number
             self.log.append(("bad", b, queues[b].pop(0).number))
-            return True
-
-        late = [b for b in range(4) if heads[b] is not None and heads[b].number == self.dropped]
-        if late:
-            b = late[0]
-            self.log.append(("dropped", b, queues[b].pop(0).number))
             return True
 
         if any(h is None for h in heads):

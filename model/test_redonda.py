@@ -415,6 +415,40 @@ def test_dropped_number_completing_later():
     assert [t[0].number for t in releaser.processed] == [8, 10]
 
 
+def test_lowest_bad_partition_first():
+    queues = [slots(5, 8), slots(-5, 8), slots(-7, 8), slots(5, 8)]
+    processed, log = r.schedule(queues)
+    assert [t[0].number for t in processed] == [8]
+    assert log[:4] == [("bad", 1, 5), ("dropped", 0, 5), ("dropped", 3, 5), ("bad", 2, 7)]
+
+
+def test_second_bad_timeslot_keeps_dropped_number():
+    # Partition 2 holds two short timeslots ahead of the second 50, the
+    # others full ones, and all have closed when the rules act.
+    queues = [[r.Timeslot(0x50), r.Timeslot(0x5A), r.Timeslot(0x50)] for _ in range(4)]
+    queues[2][0].bad = queues[2][1].bad = True
+    processed, log = r.schedule([list(q) for q in queues])
+    assert [entry[:2] for entry in log] == [
+        ("bad", 2), ("dropped", 0), ("dropped", 1), ("dropped", 3),
+        ("bad", 2), ("dropped", 0), ("dropped", 1), ("dropped", 3), ("processed", None)]
+    assert all(t is q[2] for t, q in zip(processed[0], queues))
+
+
+@pytest.mark.xfail(strict=True, reason="one dropped-number register: a timeslot that closes after a "
+                                       "second bad timeslot has replaced its number is kept")
+def test_dropped_number_closing_after_second_bad_timeslot():
+    releaser = r.Releaser()
+    releaser.close(2, r.Timeslot(0x50, bad=True))
+    releaser.close(2, r.Timeslot(0x5A, bad=True))
+    releaser.settle()
+    for b in (0, 1, 3):
+        releaser.close(b, r.Timeslot(0x50))
+    releaser.close(2, r.Timeslot(0x50))
+    releaser.settle()
+    assert [entry[:2] for entry in releaser.log if entry[2] == 0x50][:4] == [
+        ("bad", 2), ("dropped", 0), ("dropped", 1), ("dropped", 3)]
+
+
 def test_number_wrap_is_not_behind():
     queues = [slots(255, 0), slots(255, 0), slots(0), slots(255, 0)]
     processed, _ = r.schedule(queues)
