@@ -509,7 +509,12 @@ def test_noisy_bursts_decode(psk, limit):
 
 # GENERATED CASES
 
-CASE_NAMES = ["workload", "config", "markers", "corners", "reset", "boundaries", "ties"]
+CASE_NAMES = ["workload", "config", "markers", "corners", "reset", "boundaries", "ties", "psk_bits",
+              "dropped_renamed"]
+
+# dropped_renamed relies on timeslot 4F holding back every stream until the
+# rules act, so its outcome depends on arrival.
+ARRIVAL_NAMES = [name for name in CASE_NAMES if name != "dropped_renamed"]
 
 
 def load_generator():
@@ -529,7 +534,7 @@ def test_case_files_are_current(name):
     assert r.read_hex(folder / "soft.hex", 24) == words
 
 
-@pytest.mark.parametrize("name", CASE_NAMES)
+@pytest.mark.parametrize("name", ARRIVAL_NAMES)
 def test_case_outcome_independent_of_arrival(name):
     # Close each stream's timeslots in random interleavings, at most two
     # waiting per stream, and settle the rules after every close.
@@ -621,6 +626,30 @@ def test_boundaries_extremes():
     assert high.energy_gmsk >= 1 << 22
     low = next(b for b in bursts if (b.number, b.carrier) == (0xB4, 1))
     assert max(abs(v) for taps in low.taps for tap in taps for v in tap) < 8
+
+
+# LABEL AND RELEASE CASE CONTENT
+
+def test_psk_bits_soft_signs_are_sent_bits():
+    generate = load_generator()
+    _, _, bursts, _ = generate.build("psk_bits")
+    assert len(bursts) == 8
+    for burst in bursts:
+        psk, bits = generate.SENT[burst.number, burst.carrier]
+        assert psk and burst.psk and burst.bias == 0
+        signs = [1 if soft < 0 else 0 for n in r.DATA_SYMBOLS for soft in burst.softs[n]]
+        assert signs == bits
+
+
+def test_dropped_renamed_content():
+    queues, bursts, log = case_queues("dropped_renamed")
+    lengths = [[(t.number, len(t.samples), t.bad) for t in queue] for queue in queues]
+    full = [(0x4F, 148, False), (0x50, 148, False), (0x5A, 148, False), (0x50, 148, False)]
+    assert lengths == [full, full, [full[0], (0x50, 20, True), (0x5A, 20, True), full[3]], full]
+    assert [entry[:2] for entry in log[1:]] == [
+        ("bad", 2), ("dropped", 0), ("dropped", 1), ("dropped", 3),
+        ("bad", 2), ("dropped", 0), ("dropped", 1), ("dropped", 3), ("processed", None)]
+    assert [(b.number, b.psk) for b in bursts] == [(0x4F, True), (0x4F, True), (0x50, False), (0x50, True)]
 
 
 # NEAR-TIE CASE CONTENT

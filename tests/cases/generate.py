@@ -23,6 +23,7 @@ class Carrier:
     corners: bool = False
     bits: list = None
     channel: tuple = None  # fixed taps, turned by a random phase per antenna
+    mapping: object = None  # data bits to 8PSK symbols, else the model's labels
 
 
 SENT = {}
@@ -31,7 +32,8 @@ SENT = {}
 def antenna_samples(rng, carrier):
     bits = [int(b) for b in rng.integers(0, 2, 348 if carrier.psk else 116)]
     carrier.bits = bits
-    symbols = model.burst_symbols(model.data_bits_to_symbols(bits, carrier.psk), carrier.code, carrier.psk)
+    data = carrier.mapping(bits) if carrier.mapping else model.data_bits_to_symbols(bits, carrier.psk)
+    symbols = model.burst_symbols(data, carrier.code, carrier.psk)
     samples = []
     for _ in range(4):
         if carrier.channel:
@@ -658,6 +660,65 @@ def ties():
     return streams, expected
 
 
+# 8PSK BIT LABELS
+# Symbol index of bits d(3i), d(3i+1), d(3i+2), written out from 3GPP TS
+# 45.004, Table 1, so that the case does not take the model's labels on trust
+
+STANDARD_SYMBOL = {
+    (1, 1, 1): 0,
+    (0, 1, 1): 1,
+    (0, 1, 0): 2,
+    (0, 0, 0): 3,
+    (0, 0, 1): 4,
+    (1, 0, 1): 5,
+    (1, 0, 0): 6,
+    (1, 1, 0): 7,
+}
+
+
+def standard_symbols(bits):
+    return [STANDARD_SYMBOL[tuple(bits[3 * i:3 * i + 3])] for i in range(len(bits) // 3)]
+
+
+def psk_bits():
+    rng = np.random.default_rng(1008)
+    streams = [[] for _ in range(4)]
+    plan = []
+    for number in range(0x40, 0x44):
+        codes = [int(c) for c in rng.integers(0, 8, 2)]
+        carriers = [Carrier(True, code, gain=100.0, noise=0.4, mapping=standard_symbols) for code in codes]
+        append(streams, timeslot(rng, number, carriers, [(0, codes[0]), (1, codes[1]), (2, 0)]))
+        plan.append((number, (True, True)))
+    close(streams, 0x44)
+    return streams, plan
+
+
+# SECOND BAD TIMESLOT
+# The rules wait while timeslot 4F is processed. In that time streams 0, 1 and
+# 3 close a full 50 and stream 2 a short one. After 4F is released, while its
+# last traceback runs, every stream closes 5A too, short on stream 2. Both
+# queue entries of every partition are then full when the rules act again,
+# so the model's whole queues show the hardware's heads, although two bad
+# timeslots with different numbers are pending at once. The second 50 is a
+# new transmission, and only it may be processed.
+
+def without_guard(block):
+    return [words[:len(words) - model.GUARD_WORDS] for words in block]
+
+
+def dropped_renamed():
+    rng = np.random.default_rng(1009)
+    streams = [[] for _ in range(4)]
+    append(streams, without_guard(timeslot(rng, 0x4F, [Carrier(True, 3), Carrier(True, 5)], [(0, 3), (1, 5)])))
+    for number in (0x50, 0x5A):
+        block = without_guard(timeslot(rng, number, [Carrier(False, 3), Carrier(True, 5)]))
+        block[2] = block[2][:1 + 20]
+        append(streams, block)
+    append(streams, without_guard(timeslot(rng, 0x50, [Carrier(False, 3), Carrier(True, 5)])))
+    close(streams, 0x51)
+    return streams, [(0x4F, (True, True)), (0x50, (False, True))]
+
+
 CASES = {
     "workload": workload,
     "config": config,
@@ -666,6 +727,8 @@ CASES = {
     "reset": reset,
     "boundaries": boundaries,
     "ties": ties,
+    "psk_bits": psk_bits,
+    "dropped_renamed": dropped_renamed,
 }
 
 
