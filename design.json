@@ -55,6 +55,7 @@
       "+test=corners",
       "+test=boundaries",
       "+test=ties",
+      "+test=psk_bits +next=dropped_renamed",
       "+test=reset +seed=3",
       "+test=reset_config",
       "+test=reset_trellis +seed=30",

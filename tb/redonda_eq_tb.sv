@@ -68,17 +68,20 @@ module redonda_eq_tb;
 
   // RUN SETTINGS
   string test_name = "workload";
+  string next_test = "";
   string case_root = "tests/cases";
   int    seed = 1;
   real   period_ns = 7.14;
   logic [31:0] random_state = 32'h1;
 
   typedef enum int {MODE_WORKLOAD, MODE_CONFIG, MODE_MARKERS, MODE_CORNERS, MODE_BOUNDARIES, MODE_TIES, MODE_RESET,
-                    MODE_RESET_START, MODE_STALLS} mode_t;
+                    MODE_RESET_START, MODE_STALLS, MODE_PSK_BITS, MODE_DROPPED_RENAMED} mode_t;
   mode_t mode = MODE_WORKLOAD;
+  mode_t next_mode = MODE_WORKLOAD;
 
   // CASE DATA
-  // Set 0 is fed from the start. Set 1 is the reset case of the reset runs.
+  // Set 0 is fed from the start. Set 1 is the reset case of the reset runs,
+  // or the case that follows set 0 after a reset.
   logic [35:0] load_buffer [MAX_WORDS];
   logic [31:0] rx_words [2][4][MAX_WORDS];
   int          rx_length [2][4];
@@ -218,6 +221,20 @@ module redonda_eq_tb;
     $display("case %s: %0d %0d %0d %0d stream words, %0d soft words", name,
              rx_length[set][0], rx_length[set][1], rx_length[set][2], rx_length[set][3], soft_length[set]);
   endtask
+
+  // Cases fed at full rate with soft_ready high, which can follow one another
+  function automatic logic plain_case(string name, output mode_t found);
+    case (name)
+      "markers": found = MODE_MARKERS;
+      "corners": found = MODE_CORNERS;
+      "boundaries": found = MODE_BOUNDARIES;
+      "ties": found = MODE_TIES;
+      "psk_bits": found = MODE_PSK_BITS;
+      "dropped_renamed": found = MODE_DROPPED_RENAMED;
+      default: return 1'b0;
+    endcase
+    return 1'b1;
+  endfunction
 
   function automatic int case_budget(int set);
     int longest = 0;
@@ -544,7 +561,19 @@ module redonda_eq_tb;
       for (int stream = 0; stream < 4; stream++)
         if (rx_index[stream] < rx_length[case_set][stream])
           fail($sformatf("rx%0d: %0d of %0d words taken at the end of the drain", stream, rx_index[stream], rx_length[case_set][stream]));
-      finished = 1'b1;
+      if (next_test != "" && case_set == 0) begin
+        $display("%s: %0d cycles, %0d of %0d soft words received", test_name, cycle, soft_index, soft_length[case_set]);
+        test_name = next_test;
+        mode = next_mode;
+        soft_index = 0;
+        draining = 1'b0;
+        idle_cycles = 0;
+        reset_request = 1'b1;
+        mid_traffic_reset = 1'b1;
+        $display("reset asserted after cycle %0d, test %s follows", cycle, test_name);
+      end else begin
+        finished = 1'b1;
+      end
     end
 
     if (cycle >= watchdog_cycles) begin
@@ -591,6 +620,7 @@ module redonda_eq_tb;
     real quarter_period;
 
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("next=%s", next_test));
     void'($value$plusargs("case_root=%s", case_root));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -637,6 +667,14 @@ module redonda_eq_tb;
         mode = MODE_TIES;
         load_case(0, "ties");
       end
+      "psk_bits": begin
+        mode = MODE_PSK_BITS;
+        load_case(0, "psk_bits");
+      end
+      "dropped_renamed": begin
+        mode = MODE_DROPPED_RENAMED;
+        load_case(0, "dropped_renamed");
+      end
       "reset", "reset_config", "reset_trellis": begin
         mode = MODE_RESET;
         load_case(0, "workload");
@@ -657,10 +695,23 @@ module redonda_eq_tb;
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+
+    // The bench takes twelve runs at most, so two short cases can share one.
+    // The second starts after the first has drained and a reset.
+    if (next_test != "") begin
+      mode_t first_mode;
+      if (!plain_case(test_name, first_mode) || !plain_case(next_test, next_mode))
+        fail($sformatf("test %s cannot follow test %s", next_test, test_name));
+      else
+        load_case(1, next_test);
+    end
+    $display("test %s%s, seed %0d, period %0.3f ns", test_name, next_test == "" ? "" : {" then ", next_test},
+             seed, period_ns);
 
     if (errors == 0) begin
       watchdog_cycles = STARTUP_CYCLES + RESET_CYCLES + DRAIN_CYCLES + case_budget(0);
+      if (next_test != "")
+        watchdog_cycles += RESET_CYCLES + DRAIN_CYCLES + case_budget(1);
       if (mode == MODE_RESET && test_name == "reset_config") begin
         watchdog_cycles += case_budget(1);
         trigger = TRIGGER_BIAS_WRITE;
