@@ -29,11 +29,27 @@ module acs_unit
 
   typedef logic [PATH_WIDTH-1:0] path_t;
 
-  // Members of the four-state set whose Gray bit `bit_index` equals `value`
-  function automatic int gray_member(int bit_index, int value, int position);
+  // Bits d(3i+2), d(3i+1), d(3i) of symbol index m (3GPP TS 45.004, Table 1)
+  function automatic logic [2:0] psk_bits(int m);
+    case (m)
+      0: return 3'b111;
+      1: return 3'b110;
+      2: return 3'b010;
+      3: return 3'b000;
+      4: return 3'b100;
+      5: return 3'b101;
+      6: return 3'b001;
+      default: return 3'b011;
+    endcase
+  endfunction
+
+  // Members of the four-state set whose bit `bit_index` equals `value`
+  function automatic int bit_member(int bit_index, int value, int position);
     int found = 0;
+    logic [2:0] bits;
     for (int k = 0; k < 8; k++) begin
-      if ((((k ^ (k >> 1)) >> bit_index) & 1) == value) begin
+      bits = psk_bits(k);
+      if (bits[bit_index] == value[0]) begin
         if (found == position) begin
           return k;
         end
@@ -199,7 +215,7 @@ module acs_unit
 
   // COMPARE
   // Every pair is compared once, the earlier index winning a tie, so the
-  // winner and each Gray set minimum reduce to AND terms of the pair bits.
+  // winner and each bit set minimum reduce to AND terms of the pair bits.
   always_ff @(posedge clk) begin
     compare_batch <= add_batch;
     for (int slot = 0; slot < PSK_SLOTS; slot++) begin
@@ -228,12 +244,12 @@ module acs_unit
             is_min = 1'b1;
             for (int r = 0; r < 4; r++) begin
               if (r < p) begin
-                is_min = is_min & ~earlier_wins[slot][gray_member(bit_index, v, r)][gray_member(bit_index, v, p)];
+                is_min = is_min & ~earlier_wins[slot][bit_member(bit_index, v, r)][bit_member(bit_index, v, p)];
               end else if (r > p) begin
-                is_min = is_min & earlier_wins[slot][gray_member(bit_index, v, p)][gray_member(bit_index, v, r)];
+                is_min = is_min & earlier_wins[slot][bit_member(bit_index, v, p)][bit_member(bit_index, v, r)];
               end
             end
-            value = value | ({PATH_WIDTH{is_min}} & candidate[8*slot + gray_member(bit_index, v, p)]);
+            value = value | ({PATH_WIDTH{is_min}} & candidate[8*slot + bit_member(bit_index, v, p)]);
           end
           set_min[slot][bit_index][v] <= value;
         end
@@ -252,7 +268,7 @@ module acs_unit
   end
 
   // 8PSK SET DIFFERENCES
-  // set_difference[slot][bit][0] is the Gray set minimum for 0 less the one
+  // set_difference[slot][bit][0] is the bit set minimum for 0 less the one
   // for 1, and [1] the reverse.
   path_t set_difference [PSK_SLOTS][3][2];
 
@@ -269,19 +285,19 @@ module acs_unit
   end
 
   // SELECT
-  // Each Gray set holds the winner or its best competitor, so the margin is
+  // Each bit set holds the winner or its best competitor, so the margin is
   // the distance between the two set minima.
   always_ff @(posedge clk) begin
     if (compare_valid) begin
       select_batch <= compare_batch;
       for (int slot = 0; slot < PSK_SLOTS; slot++) begin
         int state;
-        logic [2:0] gray;
+        logic [2:0] bits;
         state = PSK_SLOTS * int'(compare_batch) + slot;
-        gray = winner[slot] ^ (winner[slot] >> 1);
+        bits = psk_bits(int'(winner[slot]));
         if (state < 8) begin
           psk_decision[state] <= winner[slot];
-          path_next[state] <= gray[0] ? set_min[slot][0][1] : set_min[slot][0][0];
+          path_next[state] <= bits[0] ? set_min[slot][0][1] : set_min[slot][0][0];
           for (int bit_index = 0; bit_index < 3; bit_index++) begin
             path_t forward;
             path_t backward;

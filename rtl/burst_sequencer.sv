@@ -273,7 +273,12 @@ module burst_sequencer
 
       case (state)
         IDLE: begin
-          if (head_bad != '0) begin
+          // A dropped number is released everywhere before a new bad
+          // timeslot replaces it.
+          if (head_dropped != '0) begin
+            release_mask <= first_dropped;
+            state <= HOLD;
+          end else if (head_bad != '0) begin
             release_mask <= first_bad;
             dropped_valid <= 1'b1;
             for (int b = 0; b < 4; b++) begin
@@ -281,9 +286,6 @@ module burst_sequencer
                 dropped_number <= queue_number[b][0];
               end
             end
-            state <= HOLD;
-          end else if (head_dropped != '0) begin
-            release_mask <= first_dropped;
             state <= HOLD;
           end else if (head_valid == '1 && heads_equal) begin
             dropped_valid <= 1'b0;

@@ -182,7 +182,7 @@ module traceback_unit
   logic [3:0]  psk_last_margin;
   logic        gmsk_bit;
   logic [4:0]  gmsk_margin;
-  logic [2:0]  gray;
+  logic [2:0]  bits;
   path_t       path_magnitude;
   logic [4:0]  path_margin;
 
@@ -192,11 +192,23 @@ module traceback_unit
   assign gmsk_word = {word, gmsk_low[1], gmsk_low[0]};
   assign gmsk_bit = gmsk_low[0][{1'b0, state}];
   assign gmsk_margin = gmsk_word[16 + 5*state +: 5];
-  assign gray = predecessor ^ (predecessor >> 1);
+  // Bits d(3i+2), d(3i+1), d(3i) of the decided symbol (3GPP TS 45.004, Table 1)
+  always_comb begin
+    case (predecessor)
+      3'd0: bits = 3'b111;
+      3'd1: bits = 3'b110;
+      3'd2: bits = 3'b010;
+      3'd3: bits = 3'b000;
+      3'd4: bits = 3'b100;
+      3'd5: bits = 3'b101;
+      3'd6: bits = 3'b001;
+      default: bits = 3'b011;
+    endcase
+  end
   assign path_magnitude = path_difference[PATH_WIDTH-1] ? -path_difference : path_difference;
   assign path_margin = (path_magnitude[PATH_WIDTH-1:13] != '0) ? 5'd31 : path_magnitude[12:8];
 
-  // Soft value of a Gray bit, negative for a one
+  // Soft value of a bit, negative for a one
   function automatic logic [5:0] signed_soft(logic one, logic [4:0] magnitude);
     return one ? -{1'b0, magnitude} : {1'b0, magnitude};
   endfunction
@@ -251,9 +263,9 @@ module traceback_unit
       write_data <= {12'd0, signed_soft(path_difference[PATH_WIDTH-1], path_margin)};
     end else if (data_valid && psk && data_word == 2'd3) begin
       write_address <= data_step - 1'b1;
-      write_data <= {signed_soft(gray[2], {psk_last_margin, 1'b0}),
-                     signed_soft(gray[1], {psk_margin[1], 1'b0}),
-                     signed_soft(gray[0], {psk_margin[0], 1'b0})};
+      write_data <= {signed_soft(bits[2], {psk_last_margin, 1'b0}),
+                     signed_soft(bits[1], {psk_margin[1], 1'b0}),
+                     signed_soft(bits[0], {psk_margin[0], 1'b0})};
     end else if (data_valid && !psk && data_word == 2'd2) begin
       write_address <= data_step - 8'd4;
       write_data <= {12'd0, signed_soft(gmsk_bit, gmsk_margin)};
