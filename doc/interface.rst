@@ -34,6 +34,10 @@ word moves. ``rxN_ready`` and ``soft_valid`` never depend combinationally on
 the other side. ``scan_en`` and ``test_mode`` are held low in functional
 operation.
 
+The four sample streams are independent. The release rules below can hold one
+stream until the others deliver a timeslot, so a source must not hold back
+one stream's words until another stream's word is taken.
+
 Scan chains 4b to 4b+3 run through partition ``u_branchb`` (b = 0 to 3), and
 chains 16 to 19 through the top.
 
@@ -87,10 +91,14 @@ Each antenna's partition holds two timeslots in its two sample SRAMs.
 
 * A marker closes the open timeslot, if there is one, and opens the next one
   in the other SRAM. While that SRAM still holds a timeslot that the top has
-  not released, the marker waits and the stream stalls (``rxN_ready`` low).
-* A timeslot is bad when it closes with fewer than 148 words. It is also bad
-  when its 256th word is written. It then closes at once, and the sample words
-  after it up to the next marker are dropped.
+  not released, the block still takes the marker and up to three words behind
+  it (five on streams 1 and 3, which have a second stream slice). The timeslot
+  that the marker closes completes when the marker reaches the partition.
+  ``rxN_ready`` then stays low until the SRAM is released.
+* A timeslot is bad when it closes with fewer than 148 sample words. It is
+  also bad when its 256th sample word is written. It then closes at once, and
+  the sample words after it up to the next marker are dropped. Configuration
+  and other control words are not counted.
 * Sample words that arrive while no timeslot is open (after reset, before the
   first marker) are dropped.
 * Configuration writes take effect in the configuration that is reported with
@@ -100,14 +108,22 @@ Each antenna's partition holds two timeslots in its two sample SRAMs.
   that is processed.
 
 The top processes timeslots in order and keeps the four antennas in step.
-Each cycle in which no burst is running it applies the first of these rules
-that holds:
+The source gives a timeslot the same number on all four streams. A number
+that differs on one stream is handled by the rules as written, so a number
+ahead of the others releases their timeslots up to it. A timeslot is in
+process from its carrier 0 burst's start to the cycle in which its carrier 1
+burst's last soft value is written. In each cycle in which no timeslot is in
+process, the top applies the first of these rules that holds, trying rule 2
+before rule 1. Rules 1 and 2 release one partition's timeslot at a time, the
+lowest-numbered partition first.
 
 1. A partition's oldest complete timeslot is bad: it is released, and its
-   number is remembered as the dropped number.
+   number becomes the dropped number.
 2. A partition's oldest complete timeslot has the dropped number: it is
    released. A timeslot that completes later with that number is released the
-   same way.
+   same way. Since this rule comes first, a number stays dropped until no
+   partition's oldest complete timeslot holds it, and only then can a second
+   bad timeslot replace it.
 3. All four partitions hold a complete timeslot, and the four numbers are
    equal: the timeslot is processed, carrier 0 first, and released after its
    carrier 1 has finished its trellis. The dropped number is forgotten.
@@ -116,8 +132,10 @@ that holds:
    (b - a) mod 256 lies in 1 to 127. If none is behind (numbers exactly 128
    apart), all four are released.
 
-After reset there is no dropped number. A timeslot that is released without
-processing gives no soft output. The
+After reset there is no dropped number. When several partitions hold a bad
+oldest timeslot at once, the lowest-numbered one is released first, and its
+number is released in every partition before the next bad number is taken.
+A timeslot that is released without processing gives no soft output. The
 working copies of ``code0``, ``code1`` and ``bias`` are loaded from stream 0's
 configuration of a timeslot when its carrier 0 burst starts, so no working
 register changes while a timeslot is processed.
@@ -181,8 +199,10 @@ the retiming registers are bypassed.
   reset.
 * A reset drops every timeslot, open or complete, every burst in progress and
   every soft word not yet taken, and sets the configuration to its reset
-  values. Words offered in the first cycle after the reset ends are accepted
-  like any other. The streams then resume at the next marker.
+  values. ``rxN_ready`` first rises at the fourth rising edge after ``rst_n``
+  rises, one edge after the logic leaves reset, so a word offered in the
+  first cycle after the reset ends moves at the fifth edge at the earliest.
+  The streams then resume at the next marker.
 
 Partition ports
 ---------------
@@ -237,8 +257,7 @@ Sequence of one burst, all four partitions driven alike:
    step, at least one cycle after ``bst_seg_start``. The partition counts
    steps from the segment's first symbol and expects exactly the plan's
    steps (8PSK 3 to 63 and 87 to 147, GMSK 3 to 64 and 87 to 147). For the
-   first step of a segment ``surv_dec`` holds the known symbol before the
-   segment in every entry.
+   first step of a segment ``surv_dec`` holds x(n0 - 1) in every entry.
 4. A ``surv_valid`` seen at the partition's input pins in cycle t gives batch
    i of that step's metrics at the output pins in cycle t + 3 + i, with
    ``bm_valid`` high. An 8PSK step has ceil(64 / 2M) batches, a GMSK step

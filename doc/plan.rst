@@ -98,8 +98,20 @@ I     256   181   0     -181  -256  -181  0     181
 Q     0     181   256   181   0     -181  -256  -181
 ====  ====  ====  ====  ====  ====  ====  ====  ====
 
-The three bits of an 8PSK symbol index m are the bits of its Gray code
-g(m) = m xor (m >> 1). A GMSK symbol is one bit b, with value +1 for b = 0 and
+Symbol index m is the symbol parameter l of 3GPP TS 45.004 (8PSK
+modulation, symbol mapping, Table 1), so the constellation and the 3 pi / 8
+rotation per symbol are the standard's. Bit j of symbol i is the standard's
+d(3i + j), and its value for each index is:
+
+============  ===  ===  ===  ===  ===  ===  ===  ===
+m             0    1    2    3    4    5    6    7
+============  ===  ===  ===  ===  ===  ===  ===  ===
+d(3i)         1    0    0    0    0    1    1    1
+d(3i + 1)     1    1    1    0    0    0    0    1
+d(3i + 2)     1    1    0    0    1    1    0    0
+============  ===  ===  ===  ===  ===  ===  ===  ===
+
+A GMSK symbol is one bit b, with value +1 for b = 0 and
 -1 for b = 1.
 
 The training sequence of code TSC is the 26-bit normal-burst sequence of
@@ -206,20 +218,22 @@ metrics stays below 2^23 (at most 5 x 2^20), so every comparison and
 difference equals the one of exact integers. The four partitions' metrics are
 added (20 bits) to give BM(T).
 
-============  ==========  ===========  ==================  ===================
-segment       8PSK steps  GMSK steps   start state          end state
-============  ==========  ===========  ==================  ===================
-0             3 to 63     3 to 64      x(2)                 known at 63 (8PSK) or 64 (GMSK)
-1             87 to 147   87 to 147    x(86)                see traceback
-============  ==========  ===========  ==================  ===================
+============  ==========  ===========  ===========================  ===============================
+segment       8PSK steps  GMSK steps   start state                  end state
+============  ==========  ===========  ===========================  ===============================
+0             3 to 63     3 to 64      x(2)                         known at 63 (8PSK) or 64 (GMSK)
+1             87 to 147   87 to 147    8PSK: x(86). GMSK: b(25),    see traceback
+                                       b(24), b(23), b(22) in bits
+                                       0 to 3, s(86) to s(83)
+============  ==========  ===========  ===========================  ===============================
 
 At a segment's start the start state's path metric is 0 and every other state's
 is 2^20. The first step's decision vector holds x(n0 - 1) in every entry.
 
 8PSK, for each new state m: the candidates are C(k) = PM(k) + BM(8m + k).
 The winner d is the smallest, the lowest k on a tie. PM'(m) = C(d) and D(m) =
-d. For each Gray bit j of the winner, the margin is the smallest C(k) - C(d)
-over the candidates k whose Gray bit j differs from that of d, and is stored as
+d. For each bit j of the winner, the margin is the smallest C(k) - C(d)
+over the candidates k whose bit j differs from that of d, and is stored as
 q(j, m) = min(margin >> 6, 15).
 
 GMSK, for each new state m: the predecessors are k(b) = (m >> 1) + 8b, and
@@ -232,7 +246,7 @@ Traceback
 8PSK. Segment 0 starts from state x(63) at step 63, segment 1 from state 0 at
 step 147. At each step n, going down, p = D(n, S). If n - 1 is a data symbol
 (3 to 60 or 87 to 144), symbol n - 1 is output with soft value
-(-1)^(bit j of g(p)) x 2 q(j, S) for j = 0 to 2, all taken at step n. Then S =
+(-1)^(bit j of index p) x 2 q(j, S) for j = 0 to 2, all taken at step n. Then S =
 p. Segment 0 goes down to step 4, segment 1 to step 88.
 
 GMSK. Segment 0 starts from the known state at step 64 (bits b(3), b(2),
@@ -415,10 +429,11 @@ the south, and the top's logic and SRAMs fill the central band.
 * Since RTL freeze the outline is a limit (1,860,000 um2 for the partition and
   9,660,000 um2 for the block), so the floorplan no longer solves it. The
   partition keeps the 2,183.04 x 850.50 um of run e8, and the block follows
-  from it as before (4,395.84 x 2,196.18 um in run t17). The starting
-  utilization then follows the RTL. It was 56.2% after the carry-select sums
-  of run e10, which routed with no violations, and the floorplan check holds
-  it at 60% or less.
+  from it as before (4,395.84 x 2,196.18 um in run t17). The floorplan
+  check holds the starting utilization to 52% within 2 points. The RTL has
+  grown since the outline was solved, and the partition starts at 56.2%
+  since the carry-select sums of run e10, a miss that stands in the pending
+  list.
 * The SRAMs sit on the block's outer edge with their pin edges facing the
   band, and the partition's logic lies between them and the band.
 * All partition pins are on the band-facing edge, on Metal4. The ``surv_`` and
