@@ -126,8 +126,8 @@ route-redonda_eq: cts-redonda_eq
 	$(call back_end_route,redonda_eq)
 
 # The top's ECO runs as three stages, each with its own database: the
-# repairs on the route stage's wires and the full route, the electrical
-# rounds, and the antenna rounds with fill.
+# repairs on the route stage's wires with the touched nets routed again,
+# the electrical rounds, and the antenna rounds with fill.
 eco_rules_redonda_eq = flow/electrical.tcl flow/redonda_eq/eco_rules.tcl flow/redonda_eq/levels.tcl \
   flow/redonda_eq/output_budgets.tcl
 
@@ -135,7 +135,7 @@ eco-redonda_eq: route-redonda_eq
 	$(call stage,build/redonda_eq/eco_routed.odb,\
 	  build/redonda_eq/route.odb.hash flow/eco.tcl flow/corner_rc.tcl flow/redonda_eq/eco.tcl \
 	  flow/redonda_eq/route_layers.tcl $(BACK_END_SCRIPTS) constraints/redonda_eq.sdc,\
-	  $(call back_end_tcl,redonda_eq,flow/eco.tcl))
+	  ECO_ROUTE=incremental $(call back_end_tcl,redonda_eq,flow/eco.tcl))
 	$(call stage,build/redonda_eq/eco_rounds.odb,\
 	  build/redonda_eq/eco_routed.odb.hash flow/redonda_eq/eco_rounds.tcl $(eco_rules_redonda_eq) flow/corner_rc.tcl \
 	  flow/redonda_eq/route_layers.tcl $(BACK_END_SCRIPTS) constraints/redonda_eq.sdc,\

@@ -27,3 +27,33 @@ proc read_corner_spefs {spef} {
     puts "parasitics: $corner corner read from $copy, capacitance x $scale"
   }
 }
+
+# Extraction with the wires kept. extract_parasitics writes every extracted
+# net's wire again as ordered paths through its vias and drops the router's
+# minimum-area patches: on the top's eco_routed.odb, 0 of 66,805 wires had a
+# path of more than two points and 93,243 patches before the extraction, and
+# 63,512 and 0 after it. A database written after it fails minimum area
+# (9,869 violations in sign-off run s28), and a router of a later session
+# reads such wires as non-orthogonal where a bend runs into an extended end
+# (DRT-1010) or, where it routes among them, as a burst of violations. So a
+# copy of each wire is kept aside and takes the net's place again once the
+# parasitics are written.
+proc extract_keeping_wires {spef} {
+  set block [ord::get_db_block]
+  set copies {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    lappend copies $net $copy
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach {net copy} $copies {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $copy attach $net
+  }
+}

@@ -14,9 +14,8 @@ file mkdir $reports
 # Read for each corner on its own, before the constraints, whose port budgets
 # pick their reference register by its clock arrival.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(BUILD_DIR)/eco_input.spef
-write_spef $spef
+extract_keeping_wires $spef
 read_corner_spefs $spef
 read_tree_constraints
 report_slack eco_before
@@ -24,10 +23,22 @@ report_slack eco_before
 
 # SNAPSHOT
 # Masters and places before the edits, so that the unchanged cells can be
-# held in place.
+# held in place, and the pins of each routed net.
 set insts_before {}
 foreach inst [$block getInsts] {
   dict set insts_before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+proc net_pins {net} {
+  set pins [lmap term [$net getITerms] {string cat [[$term getInst] getName] / [[$term getMTerm] getName]}]
+  lappend pins {*}[lmap port [$net getBTerms] {$port getName}]
+  return [lsort $pins]
+}
+
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  dict set pins_before [$net getName] [net_pins $net]
 }
 
 remove_fillers
@@ -66,6 +77,10 @@ if {[dict size $strung]} {
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $layers
 level_global_route
+set incremental [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "incremental"}]
+if {$incremental} {
+  global_route -start_incremental
+}
 
 # SETUP AND HOLD
 # Setup is repaired by sizing and pin swaps, so that the other nets keep
@@ -260,22 +275,46 @@ foreach inst $locked {
 check_placement
 
 # SIGNAL WIRES
-# Every signal wire is routed again from fresh guides. Kept wires whose pins
-# had been buffered or moved came back with diagonal jogs (DRT-1010).
+# The partition routes every signal wire again from fresh guides: kept wires
+# whose pins had been buffered or moved came back with diagonal jogs
+# (DRT-1010) on its trials kw1 to kw3, whose extraction had written them
+# again. With ECO_ROUTE=incremental (the top, whose full route takes about
+# two hours) only a net whose pins changed, or one of whose cells is new,
+# resized or moved, loses its wire.
+proc cell_changed {inst} {
+  set name [$inst getName]
+  if {![dict exists $::insts_before $name]} {
+    return 1
+  }
+  return [expr {[dict get $::insts_before $name] ne [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]}]
+}
+
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
+  if {$wire eq "NULL"} continue
+  if {$incremental} {
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    foreach term [$net getITerms] {
+      if {$changed} break
+      set changed [cell_changed [$term getInst]]
+    }
+    if {!$changed} continue
   }
+  odb::dbWire_destroy $wire
+  incr rerouted
 }
 puts "eco: $rerouted nets to route again"
 
 # GLOBAL ROUTE FOR THE GUIDES
 file delete $reports/congestion_eco.rpt
-level_global_route -congestion_report_file $reports/congestion_eco.rpt
+if {$incremental} {
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
+} else {
+  level_global_route -congestion_report_file $reports/congestion_eco.rpt
+}
 set overflow [overflow_count $reports/congestion_eco.rpt]
 puts "eco: $overflow global-route cells over capacity"
 

@@ -9,38 +9,7 @@ set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 set reports $::env(BUILD_DIR)/reports
 
-# EXTRACTED PARASITICS, WIRES KEPT
-# extract_parasitics writes every extracted net's wire again as ordered
-# paths through its vias and drops the router's minimum-area patches: on
-# eco_routed.odb, 0 of 66,805 wires had a path of more than two points and
-# 93,243 patches before the extraction, and 63,512 and 0 after it. t28's
-# database, written after the rounds' last extraction, had no patch left,
-# and its sign-off run s28 found 9,869 minimum-area violations on Metal2
-# to Metal4. A router of a new session read such wires as non-orthogonal
-# where a bend runs into an extended end (DRT-1010 on t26 and on t28's
-# antenna stage) and, where it routed among them, as a burst of violations
-# (t27, trials kw1 to kw3). So each extraction here runs on the wires with
-# a copy of each kept aside, and the copies take the nets' places again
-# after the parasitics are written.
-proc extract_keeping_wires {spef} {
-  set block [ord::get_db_block]
-  set copies {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set copy [odb::dbWire_create $block]
-    $copy append $wire
-    lappend copies $net $copy
-  }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach {net copy} $copies {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    $copy attach $net
-  }
-}
+# EXTRACTED PARASITICS
 define_process_corner -ext_model_index 0 X
 set spef $::env(BUILD_DIR)/eco_routed.spef
 extract_keeping_wires $spef
