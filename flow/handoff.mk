@@ -13,6 +13,7 @@ handoff_orfs = BUILD_DIR=build/$(1) $(MAKE) --no-print-directory -f $(FLOW_HOME)
 .PHONY: handoff handoff-files handoff-sdc handoff-vias
 
 handoff: handoff-files handoff-sdc handoff-vias
+	python3 checks/handoff_tables.py --verify --out doc/tables --build build
 	cd $(HANDOFF_DIR) && find eq_branch redonda_eq -type f ! -name '*.hash' | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off set in $(HANDOFF_DIR)"
 
