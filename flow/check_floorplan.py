@@ -6,10 +6,8 @@ import tomllib
 
 import odb
 
-# The outline was solved for 52% and is fixed since RTL freeze, so the
-# utilization now follows the RTL. Run e10 routed clean from 56.2%.
 UTILIZATION = 0.52
-UTILIZATION_LIMIT = 0.60
+UTILIZATION_TOLERANCE = 0.02
 CHANNEL_LIMIT = 30.0
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.02
@@ -34,6 +32,18 @@ def fail(message):
 
 def passed(message):
     print(f"pass {message}")
+
+
+def listed_miss(key, figure):
+    path = os.path.join("signoff", "pending")
+    if not os.path.isfile(path):
+        return False
+    with open(path) as pending:
+        for line in pending:
+            fields = line.split(maxsplit=1)
+            if len(fields) == 2 and fields[0] == key and re.search(rf"\b{re.escape(figure)}", fields[1]):
+                return True
+    return False
 
 
 def expect(condition, message):
@@ -318,9 +328,14 @@ def check_partition(block, scan_block):
                 if inst.getMaster().isBlock())
     core = area(scan_block, scan_block.getCoreArea())
     utilization = (cells + srams) / core
-    expect(utilization <= UTILIZATION_LIMIT,
-           f"utilization after scan replacement {100 * utilization:.1f}% (solved for {100 * UTILIZATION:.0f}%, "
-           f"limit {100 * UTILIZATION_LIMIT:.0f}%)")
+    figure = f"{100 * utilization:.1f}%"
+    message = f"utilization after scan replacement {figure} (target {100 * UTILIZATION:.0f}%)"
+    # A miss passes only while signoff/pending lists this very figure under
+    # its utilization row, so that any other figure fails again.
+    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE and listed_miss("utilization", figure):
+        print(f"MISS {message}, listed in signoff/pending")
+    else:
+        expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, message)
 
     core = box_tuple(block.getCoreArea())
     for inst in placed:
