@@ -54,7 +54,7 @@
       "+test=markers",
       "+test=corners",
       "+test=boundaries",
-      "+test=ties",
+      "+test=ties +next=dropped_idle",
       "+test=psk_bits +next=dropped_renamed",
       "+test=reset +seed=3",
       "+test=reset_config",

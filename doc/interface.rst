@@ -118,12 +118,14 @@ before rule 1. Rules 1 and 2 release one partition's timeslot at a time, the
 lowest-numbered partition first.
 
 1. A partition's oldest complete timeslot is bad: it is released, and its
-   number becomes the dropped number.
+   number becomes the dropped number. While a number is dropped, a second bad
+   timeslot waits until every partition has either released that number or
+   holds a complete timeslot, since a partition with neither may still be
+   closing a timeslot with the dropped number.
 2. A partition's oldest complete timeslot has the dropped number: it is
    released. A timeslot that completes later with that number is released the
    same way. Since this rule comes first, a number stays dropped until no
-   partition's oldest complete timeslot holds it, and only then can a second
-   bad timeslot replace it.
+   partition's oldest complete timeslot holds it.
 3. All four partitions hold a complete timeslot, and the four numbers are
    equal: the timeslot is processed, carrier 0 first, and released after its
    carrier 1 has finished its trellis. The dropped number is forgotten.

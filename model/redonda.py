@@ -437,13 +437,16 @@ class Releaser:
     """Release rules 1 to 4 on per-stream queues of closed timeslots.
 
     Rule 2 is tried before rule 1, so a second bad timeslot replaces the
-    dropped number only once no oldest timeslot holds it. Among partitions
-    that meet the same rule, the lowest goes first.
+    dropped number only once no oldest timeslot holds it, and it also waits
+    while a partition that has not released the dropped number holds no
+    closed timeslot. Among partitions that meet the same rule, the lowest
+    goes first.
     """
 
     def __init__(self):
         self.queues = [[] for _ in range(4)]
         self.dropped = None
+        self.seen = set()
         self.processed = []
         self.log = []
 
@@ -461,13 +464,17 @@ class Releaser:
         late = [b for b in range(4) if heads[b] is not None and heads[b].number == self.dropped]
         if late:
             b = late[0]
+            self.seen.add(b)
             self.log.append(("dropped", b, queues[b].pop(0).number))
             return True
 
         bad = [b for b in range(4) if heads[b] is not None and heads[b].bad]
         if bad:
+            if self.dropped is not None and any(b not in self.seen and not queues[b] for b in range(4)):
+                return False
             b = bad[0]
             self.dropped = heads[b].number
+            self.seen = {b}
             self.log.append(("bad", b, queues[b].pop(0).number))
             return True
 
@@ -477,6 +484,7 @@ class Releaser:
         if len(set(numbers)) == 1:
             self.processed.append(heads)
             self.dropped = None
+            self.seen = set()
             self.log.append(("processed", None, numbers[0]))
             for q in queues:
                 q.pop(0)
@@ -493,9 +501,9 @@ def schedule(queues):
     """Processed timeslots (one per partition) and the release log.
 
     The hardware applies the rules to whatever has closed so far, and this
-    model to each stream's whole sequence of closed timeslots, which gives the
-    same result as long as no two bad timeslots with different numbers are
-    pending at once.
+    model to each stream's whole sequence of closed timeslots. Since a second
+    bad timeslot waits for the partitions that may still close the dropped
+    number, the two give the same order on every case of the bench.
     """
     releaser = Releaser()
     for b, queue in enumerate(queues):

@@ -434,8 +434,6 @@ def test_second_bad_timeslot_keeps_dropped_number():
     assert all(t is q[2] for t, q in zip(processed[0], queues))
 
 
-@pytest.mark.xfail(strict=True, reason="one dropped-number register: a timeslot that closes after a "
-                                       "second bad timeslot has replaced its number is kept")
 def test_dropped_number_closing_after_second_bad_timeslot():
     releaser = r.Releaser()
     releaser.close(2, r.Timeslot(0x50, bad=True))
@@ -510,11 +508,7 @@ def test_noisy_bursts_decode(psk, limit):
 # GENERATED CASES
 
 CASE_NAMES = ["workload", "config", "markers", "corners", "reset", "boundaries", "ties", "psk_bits",
-              "dropped_renamed"]
-
-# dropped_renamed relies on timeslot 4F holding back every stream until the
-# rules act, so its outcome depends on arrival.
-ARRIVAL_NAMES = [name for name in CASE_NAMES if name != "dropped_renamed"]
+              "dropped_renamed", "dropped_idle"]
 
 
 def load_generator():
@@ -534,7 +528,7 @@ def test_case_files_are_current(name):
     assert r.read_hex(folder / "soft.hex", 24) == words
 
 
-@pytest.mark.parametrize("name", ARRIVAL_NAMES)
+@pytest.mark.parametrize("name", CASE_NAMES)
 def test_case_outcome_independent_of_arrival(name):
     # Close each stream's timeslots in random interleavings, at most two
     # waiting per stream, and settle the rules after every close.
@@ -650,6 +644,25 @@ def test_dropped_renamed_content():
         ("bad", 2), ("dropped", 0), ("dropped", 1), ("dropped", 3),
         ("bad", 2), ("dropped", 0), ("dropped", 1), ("dropped", 3), ("processed", None)]
     assert [(b.number, b.psk) for b in bursts] == [(0x4F, True), (0x4F, True), (0x50, False), (0x50, True)]
+
+
+def test_dropped_idle_content():
+    queues, bursts, log = case_queues("dropped_idle")
+    assert [entry[:2] for entry in log] == [
+        ("bad", 2), ("dropped", 0), ("dropped", 1), ("dropped", 3),
+        ("bad", 2), ("dropped", 0), ("dropped", 1), ("dropped", 3), ("processed", None)]
+    assert [(b.number, b.psk) for b in bursts] == [(0x50, False), (0x50, True)]
+
+
+def test_second_bad_timeslot_waits_for_closing_partitions():
+    releaser = r.Releaser()
+    releaser.close(2, r.Timeslot(0x50, bad=True))
+    releaser.close(2, r.Timeslot(0x5A, bad=True))
+    releaser.settle()
+    assert releaser.dropped == 0x50 and [t.number for t in releaser.queues[2]] == [0x5A]
+    releaser.close(0, r.Timeslot(0x50))
+    releaser.settle()
+    assert releaser.dropped == 0x50 and [t.number for t in releaser.queues[2]] == [0x5A]
 
 
 # NEAR-TIE CASE CONTENT

@@ -157,6 +157,8 @@ module burst_sequencer
   logic       heads_equal;
   logic       dropped_valid;
   logic [7:0] dropped_number;
+  logic [3:0] dropped_seen;                 // released the dropped number
+  logic       drop_ready;
   logic [3:0] first_bad;
   logic [3:0] first_dropped;
 
@@ -182,6 +184,10 @@ module burst_sequencer
     heads_equal = queue_number[0][0] == queue_number[1][0]
                && queue_number[0][0] == queue_number[2][0]
                && queue_number[0][0] == queue_number[3][0];
+    // A partition that has neither released the dropped number nor holds a
+    // complete timeslot may still be closing one with that number, so a new
+    // bad timeslot waits for it rather than replace the number.
+    drop_ready = !dropped_valid || (dropped_seen | head_valid) == '1;
     first_bad = head_bad & (~head_bad + 4'd1);
     first_dropped = head_dropped & (~head_dropped + 4'd1);
   end
@@ -237,6 +243,7 @@ module burst_sequencer
       release_mask <= '0;
       dropped_valid <= 1'b0;
       dropped_number <= '0;
+      dropped_seen <= '0;
       carrier <= 1'b0;
       code1 <= '0;
       bias <= '0;
@@ -277,16 +284,20 @@ module burst_sequencer
           // timeslot replaces it.
           if (head_dropped != '0) begin
             release_mask <= first_dropped;
+            dropped_seen <= dropped_seen | first_dropped;
             state <= HOLD;
           end else if (head_bad != '0) begin
-            release_mask <= first_bad;
-            dropped_valid <= 1'b1;
-            for (int b = 0; b < 4; b++) begin
-              if (first_bad[b]) begin
-                dropped_number <= queue_number[b][0];
+            if (drop_ready) begin
+              release_mask <= first_bad;
+              dropped_valid <= 1'b1;
+              dropped_seen <= first_bad;
+              for (int b = 0; b < 4; b++) begin
+                if (first_bad[b]) begin
+                  dropped_number <= queue_number[b][0];
+                end
               end
+              state <= HOLD;
             end
-            state <= HOLD;
           end else if (head_valid == '1 && heads_equal) begin
             dropped_valid <= 1'b0;
             carrier <= 1'b0;

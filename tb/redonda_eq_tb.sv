@@ -230,7 +230,7 @@ module redonda_eq_tb;
       "boundaries": found = MODE_BOUNDARIES;
       "ties": found = MODE_TIES;
       "psk_bits": found = MODE_PSK_BITS;
-      "dropped_renamed": found = MODE_DROPPED_RENAMED;
+      "dropped_renamed", "dropped_idle": found = MODE_DROPPED_RENAMED;
       default: return 1'b0;
     endcase
     return 1'b1;
@@ -671,9 +671,9 @@ module redonda_eq_tb;
         mode = MODE_PSK_BITS;
         load_case(0, "psk_bits");
       end
-      "dropped_renamed": begin
+      "dropped_renamed", "dropped_idle": begin
         mode = MODE_DROPPED_RENAMED;
-        load_case(0, "dropped_renamed");
+        load_case(0, test_name);
       end
       "reset", "reset_config", "reset_trellis": begin
         mode = MODE_RESET;

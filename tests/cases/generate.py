@@ -706,17 +706,29 @@ def without_guard(block):
     return [words[:len(words) - model.GUARD_WORDS] for words in block]
 
 
-def dropped_renamed():
+def dropped_renamed(busy=True):
     rng = np.random.default_rng(1009)
     streams = [[] for _ in range(4)]
-    append(streams, without_guard(timeslot(rng, 0x4F, [Carrier(True, 3), Carrier(True, 5)], [(0, 3), (1, 5)])))
+    codes = [(0, 3), (1, 5)]
+    if busy:
+        append(streams, without_guard(timeslot(rng, 0x4F, [Carrier(True, 3), Carrier(True, 5)], codes)))
+        codes = []
     for number in (0x50, 0x5A):
-        block = without_guard(timeslot(rng, number, [Carrier(False, 3), Carrier(True, 5)]))
+        block = without_guard(timeslot(rng, number, [Carrier(False, 3), Carrier(True, 5)], codes))
+        codes = []
         block[2] = block[2][:1 + 20]
         append(streams, block)
     append(streams, without_guard(timeslot(rng, 0x50, [Carrier(False, 3), Carrier(True, 5)])))
     close(streams, 0x51)
-    return streams, [(0x4F, (True, True)), (0x50, (False, True))]
+    return streams, [(0x4F, (True, True)), (0x50, (False, True))] if busy else [(0x50, (False, True))]
+
+
+# The same streams with the block idle: stream 2's short 50 and 5A close
+# long before the other streams' first 50, so the second bad timeslot must
+# wait for them.
+
+def dropped_idle():
+    return dropped_renamed(busy=False)
 
 
 CASES = {
@@ -729,6 +741,7 @@ CASES = {
     "ties": ties,
     "psk_bits": psk_bits,
     "dropped_renamed": dropped_renamed,
+    "dropped_idle": dropped_idle,
 }
 
 
