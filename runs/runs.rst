@@ -1079,4 +1079,4 @@ partition_rebuild.rst, top_clock.rst, top_route.rst, partition_square.rst,
 top_grown_band.rst, corner_parasitics_tree.rst, rebuild.rst,
 top_electrical_eco.rst, eco_electrical.rst, metric_unit_adders.rst,
 clock_levels.rst, timing_model.rst, partition_vias.rst,
-adders_and_budgets.rst.
+adders_and_budgets.rst, soft_labels_release.rst.
