@@ -594,7 +594,9 @@ def main():
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
     names = args.names or list(PROOFS)
-    passed = [run(name, Path(args.out), args.controls) for name in names]
+    # SBY runs inside each proof's folder, so the folder is made absolute
+    out = Path(args.out).resolve()
+    passed = [run(name, out, args.controls) for name in names]
     print(f"{sum(passed)} passed, {len(passed) - sum(passed)} failed")
     sys.exit(0 if all(passed) else 1)
 
