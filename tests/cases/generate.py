@@ -520,6 +520,11 @@ TIE_TARGETS = (
 )
 TIE_TRIALS = 8000
 
+# Candidates 0 and 3 (labels 111 and 000) share no bit set, so their own
+# compare decides only the winner. Timeslot 62 puts them within 16 of each
+# other in odd states, where the low segment's bit 4 and below decide.
+LOW_TIE_TARGETS = ((1, 0, 3, 0, 3),)
+
 
 def derotate_psk_grid(i, q, n):
     c, s = model.ROTATION_COS[3 * n % 16], model.ROTATION_SIN[3 * n % 16]
@@ -578,7 +583,7 @@ def tie_trial(candidates, target):
     return None
 
 
-def place_ties(rng, parts, code, segments):
+def place_ties(rng, parts, code, segments, targets=TIE_TARGETS):
     """Overwrite data samples of an 8PSK carrier so that steps show the target pairs."""
     tables = [model.psk_table(model.estimate([model.derotate_psk(s, n) for n, s in enumerate(part[:148])], code)[0])
               for part in parts]
@@ -595,7 +600,7 @@ def place_ties(rng, parts, code, segments):
                 raw_q = rng.integers(-127, 128, (TIE_TRIALS, 4))
                 candidates = trellis.candidates(*derotate_psk_grid(raw_i, raw_q, n))
                 # The target placed least often so far is tried first
-                for target in sorted(TIE_TARGETS, key=lambda target: sum(p[2] == target for p in placed)):
+                for target in sorted(targets, key=lambda target: sum(p[2] == target for p in placed)):
                     found = tie_trial(candidates, target)
                     if found:
                         t, m = found
@@ -655,8 +660,13 @@ def ties():
     append(streams, timeslot(rng, 0x60, [searched, Carrier(True, 2, gain=4.0, noise=4.0)],
                              [(0, 1), (1, 2), (2, -128)], adjust=shape))
     append(streams, timeslot(rng, 0x61, [Carrier(True, 1, gain=6.0, noise=4.0), Carrier(True, 2, gain=3.0, noise=3.0)]))
-    close(streams, 0x62)
-    expected = [(0x60, (True, True)), (0x61, (True, True))]
+
+    def shape_low(c0, c1):
+        place_ties(rng, c0, 1, segments, LOW_TIE_TARGETS)
+
+    append(streams, timeslot(rng, 0x62, [searched, Carrier(True, 2, gain=4.0, noise=4.0)], adjust=shape_low))
+    close(streams, 0x63)
+    expected = [(0x60, (True, True)), (0x61, (True, True)), (0x62, (True, True))]
     return streams, expected
 
 
