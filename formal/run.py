@@ -507,6 +507,22 @@ PROOFS = {
         "control_depth": 8,
         "timeout": 1200,
     },
+    "top_path_stale": {
+        "mutant": "top: bit 21 of u_acs.path_next[11] loaded by every 8PSK select, as the GMSK steps read it",
+        "files": ["rtl/redonda_pkg.sv", "rtl/sram_256x32.sv", "rtl/clock_gate.sv", "rtl/carry_select_add.sv",
+                  "rtl/burst_sequencer.sv", "rtl/metric_adder.sv", "rtl/acs_unit.sv", "rtl/survivor_memory.sv",
+                  "rtl/traceback_unit.sv", "rtl/soft_output.sv"],
+        "changes": [],
+        "controls": [("rtl/acs_unit.sv", "operand_select[FROM_GMSK0] <= !psk && batch_next", "operand_select[FROM_GMSK0] <= batch_next", 1)],
+        "defines": {"SEQUENCER": "burst_sequencer", "PATH_READ": 1},
+        "control_defines": {"SEQUENCER": "burst_sequencer", "ACS": "acs_unit_mutant", "PATH_READ": 1},
+        "miter": "formal/soft_write_miter.sv",
+        "top": "soft_write_miter",
+        "engine": "smtbmc z3",
+        "depth": 3,
+        "control_depth": 20,
+        "timeout": 1200,
+    },
 }
 
 

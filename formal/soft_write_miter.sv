@@ -8,6 +8,9 @@
 `ifndef TRACEBACK
 `define TRACEBACK traceback_unit
 `endif
+`ifndef ACS
+`define ACS acs_unit
+`endif
 
 module soft_write_miter
   import redonda_pkg::*;
@@ -127,7 +130,7 @@ module soft_write_miter
     .sum_data(sum_data)
   );
 
-  acs_unit u_acs (
+  `ACS u_acs (
     .clk(clk_trellis), .rst_n(rst_n), .psk(psk), .segment_init(segment_init), .start_state(start_state),
     .issue(issue), .issue_first(issue_first), .first_decision(first_decision), .sum_valid(sum_valid),
     .sum_data(sum_data), .surv_dec(surv_dec), .step_done(step_done), .capture(capture),
@@ -355,6 +358,29 @@ module soft_write_miter
       end
     end
   end
+
+  // 8PSK SELECTS AND GMSK READS
+  // path_next[11] holds a GMSK state, which the 8PSK selects never write.
+  // After an 8PSK select, no GMSK batch-0 add may read it through lanes 13
+  // and 15 before a segment start has set it again.
+`ifdef PATH_READ
+  logic psk_selected;
+
+  always_ff @(posedge clk_trellis) begin
+    psk_selected <= !segment_init && (psk_selected || u_acs.compare_valid);
+  end
+
+  always_comb begin
+    if (started && rst_n && (state == STEPS || state == TAIL)) begin
+      assert (psk || !psk_selected);
+      assert (u_acs.g_lane[13].operand_select[1] == (!psk && u_acs.batch == '0));
+      assert (u_acs.g_lane[15].operand_select[1] == (!psk && u_acs.batch == '0));
+    end
+    if (started && psk_selected && u_acs.sum_valid) begin
+      assert (!u_acs.g_lane[13].operand_select[1] && !u_acs.g_lane[15].operand_select[1]);
+    end
+  end
+`endif
 
   // CHECKS
   always_comb begin
