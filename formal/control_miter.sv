@@ -141,6 +141,7 @@ module control_miter
       `SAME(g_sequencer.u_sequencer.release_mask);
       `SAME(g_sequencer.u_sequencer.dropped_valid);
       `SAME(g_sequencer.u_sequencer.dropped_number);
+      `SAME(g_sequencer.u_sequencer.dropped_seen);
       `SAME(g_sequencer.u_sequencer.carrier);
       `SAME(g_sequencer.u_sequencer.code1);
       `SAME(g_sequencer.u_sequencer.psk);
