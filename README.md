@@ -40,9 +40,9 @@ GDS off (s30). The own checks ran on t28 (c28); the top's DRC did not.
 |---|---|---|---|
 | 8PSK burst | 1,900 cycles | 1,798 | bench workload, s22 |
 | GMSK burst | 800 cycles | 650 | bench workload, s22 |
-| bench, mutants, coverage, both levels | sign-off limits | pass | s27, m10a, m10b, CI trials ci5 on f2a552e (26 min on 3 cores) and ci6 on ae4d251 (15 min on 7 cores), each beside a layout run |
+| bench, mutants, coverage, both levels | sign-off limits | pass; top 26 of 30 and 15 of 20 on the RTL of 2b82849 with the deeper `ties` case | s27, m10a, m10b, m11b (top), CI trials ci5 on f2a552e (26 min on 3 cores) and ci6 on ae4d251 (15 min on 7 cores), each beside a layout run |
 | gate simulation | sign-off limits | partition pass, 22 of 22 runs (s27; s26 failed one run on the top's check arming, fixed in 089eed7); top pass, 22 of 22 runs on t28 | s27, s28 |
-| mutant survivors | a better test or a proof for each | 14 proved equal at their miters' ports, 1 killed, 1 open: top 9, out of reach of any input by a bound found by reasoning and recomputed, with no proof or test (`runs/mutants.rst`) | m3 to m10h |
+| mutant survivors | a better test or a proof for each | 14 proved equal at their miters' ports, 2 killed, 2 open: top 9, out of reach of any input by a bound found by reasoning and recomputed, with no proof or test, and top 26, whose `top_soft_clock` timed out in m11f and m11g (`runs/mutants.rst`) | m3 to m11g |
 | cells, partition | 120,000 | 64,287 | s27 |
 | cells, top | 70,000 | pass | s28 |
 | outline, partition | 1,860,000 um2 | 2,183.04 x 850.50 um, 1,856,676 um2 | s27 |
@@ -156,8 +156,10 @@ Open, as of the commit that carries this README, each with its row in
 - The own floorplan check judges the partition's starting utilization
   against 52% +-2, not the plan's 60% or less, and fails at 56.2%.
 - The top's DRC was not run after t18.
-- One mutant survivor, top 9, has neither a test nor a proof
-  (`runs/mutants.rst`). `make formal` passes all 32 proofs (m10l).
+- Two mutant survivors are open (`runs/mutants.rst`): top 9 has neither a
+  test nor a proof, and top 26's `top_soft_clock` timed out at 2,400 s in
+  m11f and m11g. The other 32 of the 33 proofs pass on c34265b (m11f, run
+  in groups by `formal/run.py`), so `make formal` fails.
 
 ## Tools
 
