@@ -195,6 +195,11 @@ The block builds its own tree from the pin: the top's trunk runs along the
 band to the four partition ``clk`` pins and to the top's own sinks, and each
 partition has its own tree.
 
+The figures in this section and in the two tables come from earlier
+layouts of the block (t17 and t18), not from the layout to be handed off,
+whose flat checks have not run yet. They show the method and the size of
+each figure, and a chip team must not align its tree to them.
+
 The block's external delays count from the mean clock arrival at the top's
 own registers, which was 3.544 ns at slow, 2.334 ns at typical and 1.651 ns at
 fast after the edge at ``clk`` (s17). The chip's tree meets the block by

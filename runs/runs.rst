@@ -783,6 +783,33 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - 0
      - 0 (router); 45 antenna nets, 5 after two ``repair_antennas`` rounds (a1), 2 and then 1 after two rounds of diodes beside the gates (a2, a3), 1 after a third (a4)
      - n/a
+   * - b1 to b4
+     - redonda_eq (bench runs on the RTL before and after the mends of the 8PSK bit labels and the dropped number; b4 on commit 60bce55)
+     - ``signoff run --only lock,design,bench`` (``runs/soft_labels_release.rst``): the new cases fail before each mend and pass after both (b4, 15 of 15 items)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - e14
+     - eq_branch (commit 60bce55, from synthesis on a new machine; partition RTL as on e12, ECO stage with the extraction keeping the wires; 8 threads)
+     - ``make views-eq_branch``: final, GDS and views (route 3,430 s, ECO 6,072 s, DRC ECO 684 s; the machine took about 2.6 times e12's time for each)
+     - +0.041 (final, as on e12; -0.068 after the ECO's repair on the route's wires)
+     - 0
+     - +0.026
+     - 0
+     - 0 (router); 0 antenna nets; 0 electrical misses
+     - n/a
+   * - ci7
+     - both (CI trial of commit 2b82849 from a clean clone with an empty HOME, 3 cores, beside e14)
+     - ``.ci/run`` passed in 41 min 48 s; the floorplan check reports the partition's 56.2% as the miss listed in ``signoff/pending``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 On t24's extracted route the partitions' registers arrive 0.311 ns after
 the top's at slow (4.150 against 3.839 ns), where the tree stage had
