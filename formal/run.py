@@ -231,7 +231,7 @@ PROOFS = {
         "engine": "smtbmc z3",
         "depth": 4,
         "control_depth": 12,
-        "timeout": 1200,
+        "timeout": 3600,  # 1,069 s in m11f
     },
     "partition_read_extra": {
         "mutant": "partition: the sample buffer with further read requests in cycles where the original makes none",
@@ -488,7 +488,9 @@ PROOFS = {
         "top": "soft_clock_miter",
         "engine": "abc pdr",
         "aigsmt": "z3",
-        "timeout": 2400,  # 936 to over 1,200 s in runs m9f to m10k
+        # 936 to 1,174 s in runs m9f to m10l; over 2,400 s on a machine that
+        # routes 2.6 times slower (m11f, m11g)
+        "timeout": 6000,
     },
     "top_soft_write": {
         "mutant": "top: the traceback's soft writes and burst ends, only in the slot of a burst that has begun and not ended",
