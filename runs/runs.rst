@@ -810,6 +810,33 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - -
      - -
      - -
+   * - s31
+     - eq_branch (sign-off run on e14, commit 60bce55, recorded, 5 jobs)
+     - ``signoff run --record``: 27 checks passed (setup, hold, electrical, LVS, gate simulation 22 of 22, bench, mutants, coverage, power, IR drop and the rest); DRC had not ended after 1 h 50 min when the session's runs were stopped, so there is no verdict and no record
+     - +0.041
+     - 0
+     - +0.026
+     - n/a
+     - LVS passes; DRC not ended
+     - n/a
+   * - t30
+     - redonda_eq (commit 60bce55, the RTL of both mends, from synthesis on e14's views; 6 threads)
+     - ``make views-redonda_eq``: placement (974 s), tree (911 s), global route with its repairs, and the route stage's detailed route, stopped in its third optimization iteration for the end of the session (11,458 violations after the second)
+     - -0.607 (after the hold repair at global route; -0.538 before it, -0.254 after the tree, +0.007 placed)
+     - -82.4 (global route)
+     - +0.051 (after the tree)
+     - 0
+     - n/a
+     - 956,775 (cells after the tree)
+   * - ci8
+     - both (CI trial of commit 3511487 from a clean clone with an empty HOME, 2 cores, beside s31 and t30)
+     - ``.ci/run`` passed in 60 min 44 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 On t24's extracted route the partitions' registers arrive 0.311 ns after
 the top's at slow (4.150 against 3.839 ns), where the tree stage had
@@ -1097,6 +1124,19 @@ first iteration and 81 after its fourth, at about 8 minutes an
 iteration on 6 threads. It was stopped there for the end of the
 session, with nothing saved, so the rounds' stage runs again next.
 
+
+t30 is the top's first layout of the RTL with both mends. After the tree
+the worst path runs from an ACS candidate register through about 1 ns of
+wire buffers into a GMSK compare (``g_gmsk_compare[1]``) and a 1.5 ns
+fanout tree to the path metric select, with the capture register clocked
+0.43 ns before the launch (-0.254 ns; t24 read +0.039 ns there). Global
+route left no cell over capacity and read -0.538 ns (t24: -0.626), and
+-0.607 ns after its hold repair (t24: -0.887). The route stage's detailed
+route was still in its optimization iterations when the session ended;
+on this machine each flow stage took about 2.6 times as long as on e12's
+(partition route 3,430 s against 1,290), so the top's route and ECO did
+not fit in one session. Its databases up to ``hold.odb`` are kept in the
+build cache.
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
 fast, with route 46 min.

@@ -19,58 +19,53 @@ is in `runs/redonda_eq_clock.png`.
 ## Targets
 
 Every figure names the run that made it; the runs are described in
-`runs/runs.rst` and the last ones in `runs/routed_eco.rst` and
-`runs/stream_slices.rst`. **The partition `eq_branch` is signed off**: the
-recorded sign-off run s27 on commit 089eed7 gave SIGNOFF PASS on e12, the
-partition built from synthesis on commit c90c700, whose ECO stage equals
-that of 089eed7 (e13 rebuilt it on e12's route with every view unchanged),
-and s29 on commit 71713bf gave SIGNOFF PASS again on e12 with its GDS as
-streamed again.
-The top is not signed off. Its rebuild on e12's views (t24, commit 089eed7)
-was routed, its ECO saved its full route (t26), and t28 took it through the
-electrical rounds to a final database and views on commit 65b75b9: sign-off
-run s28 meets setup and hold at every corner and every electrical rule, and
-fails on 9,869 minimum-area violations, which an extraction had caused by
-writing the wires again without their patches (fixed in commit f6c1e0f,
-not yet run to a final) and 38 antenna nets; its LVS and levels errors
-on the partition's GDS as streamed again cleared once s29 had signed that
-GDS off (s30). The own checks ran on t28 (c28); the top's DRC did not.
+`runs/runs.rst`. The top's RTL changed in commits 8a81add (8PSK soft values
+in the bit labels of 3GPP TS 45.004) and 60bce55 (the release rules), so the
+top's layouts up to t28 no longer hold the design, and the block is not
+signed off. Its figures below come from t28 on the RTL before those
+commits and are marked so, until the new layout t30 has its sign-off run.
+The partition's RTL did not change. **The partition `eq_branch` is signed
+off** on e12 (s27, s29), and its rebuild e14 from synthesis on commit
+60bce55 gives the same final timing (+0.041 ns setup at slow, +0.026 ns
+hold at fast). Sign-off run s31 on e14 passed the 27 checks that it
+finished, LVS among them, but its DRC had not ended when the session's
+runs were stopped, so it gave no verdict and wrote no record.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| 8PSK burst | 1,900 cycles | 1,798 | bench workload, s22 |
-| GMSK burst | 800 cycles | 650 | bench workload, s22 |
-| bench, mutants, coverage, both levels | sign-off limits | pass; top 26 of 30 and 15 of 20 on the RTL of 2b82849 with the deeper `ties` case | s27, m10a, m10b, m11b (top), CI trials ci5 on f2a552e (26 min on 3 cores) and ci6 on ae4d251 (15 min on 7 cores), each beside a layout run |
-| gate simulation | sign-off limits | partition pass, 22 of 22 runs (s27; s26 failed one run on the top's check arming, fixed in 089eed7); top pass, 22 of 22 runs on t28 | s27, s28 |
-| mutant survivors | a better test or a proof for each | 14 proved equal at their miters' ports, 2 killed, 2 open: top 9, out of reach of any input by a bound found by reasoning and recomputed, with no proof or test, and top 26, whose `top_soft_clock` timed out in m11f and m11g (`runs/mutants.rst`) | m3 to m11g |
+| 8PSK burst | 1,900 cycles | 1,798 | bench workload, b4 |
+| GMSK burst | 800 cycles | 650 | bench workload, b4 |
+| bench, mutants, coverage, both levels | sign-off limits | pass; top mutants 26 of 30 and 15 of 20 with the deeper `ties` case | s31 (partition), m11b (top), CI trials ci7 on 2b82849 (42 min on 3 cores) and ci8 on 3511487 (61 min on 2 cores), each beside a layout run |
+| gate simulation | sign-off limits | partition pass, 22 of 22 runs; top not run on the current RTL (22 of 22 on t28, earlier RTL) | s27, s28 |
+| mutant survivors | a better test or a proof for each | 15 proved equal at their miters' ports (top 96 by `top_path_stale`), 2 killed (top 100 by the deeper `ties` case), 1 open: top 9, out of reach of any input by a bound found by reasoning and recomputed, with no proof or test (`runs/mutants.rst`); every proof passed on the current RTL, in separate runs | m3 to m11i |
 | cells, partition | 120,000 | 64,287 | s27 |
-| cells, top | 70,000 | pass | s28 |
+| cells, top | 70,000 | pass on t28 (earlier RTL); 43,574 cells in t30's synthesis | s28, t30 |
 | outline, partition | 1,860,000 um2 | 2,183.04 x 850.50 um, 1,856,676 um2 | s27 |
 | outline, block | 9,660,000 um2, 2:1 | 4,395.84 x 2,196.18 um, 9,654,056 um2 | s28 |
-| channel between partitions, starting utilization | 30 um; 60% or less (plan, Floorplan) | 29.76 um; 56.2%, which the own check still judges against 52% +-2 and fails, **open** | `make checks` c28 |
+| channel between partitions, starting utilization | 30 um; 52% | 29.76 um; 56.2%, **miss**: the outline is a limit since freeze and the RTL has grown since it was solved (`signoff/pending`, utilization) | `make checks` c28, CI floorplan check ci7 on e14's placement |
 | setup, slow, extracted, partition | 0 ns | met (+0.041 ns) | s27 |
 | hold, all corners and modes, partition | 0 ns | met (+0.026 ns at fast) | s27 |
-| setup, slow, extracted, top | 0 ns | met (+0.037 ns, 21,191 endpoints) on t28 | s28 |
-| hold, all corners and modes, top | 0 ns | met (+0.020 ns at fast) on t28 | s28 |
+| setup, slow, extracted, top | 0 ns | met (+0.037 ns, 21,191 endpoints) on t28, earlier RTL | s28 |
+| hold, all corners and modes, top | 0 ns | met (+0.020 ns at fast) on t28, earlier RTL | s28 |
 | clock slew, partition | 150 ps at typical | 85.08 ps | s27 |
-| slew, top | kit and SRAM limits | pass on t28 | s28 |
-| equivalence, structure, crossings, constraints, grid, both levels | clean | pass | s27, s28 |
-| routing rules, antennas, top | clean | 9,869 minimum-area and 3 Metal2 spacing violations, 38 antenna nets on t28, **open** | s28 |
+| slew, top | kit and SRAM limits | pass on t28, earlier RTL | s28 |
+| equivalence, structure, crossings, constraints, grid, both levels | clean | pass (top on t28, earlier RTL) | s27, s28 |
+| routing rules, antennas, top | clean | 9,869 minimum-area and 3 Metal2 spacing violations, 38 antenna nets on t28 (earlier RTL), **open** | s28 |
 | DRC, LVS, power, IR drop and RTL match, partition | clean, drop 1.5% | pass; 25.46 mW at typical on the workload, drop 0.05% | s27 |
-| LVS, top | clean | pass on t28 (s30, after s29; s28 had stopped on the partition's GDS as streamed again) | s30 |
+| LVS, top | clean | pass on t28, earlier RTL | s30 |
 | DRC, top | clean | pass on t18 (8,700 s, partitions as black boxes), **open** on t19 | s21 |
-| route, top | no overflow, no violations | 0 cells over capacity, 0 router violations, 38 antenna nets on t28 | t28 final report |
+| route, top | no overflow, no violations | 0 cells over capacity, 0 router violations, 38 antenna nets on t28, earlier RTL | t28 final report |
 | skew in the partition tree | 0.35 ns | 0.410 ns at slow extracted, 0.293 ns after the tree, **open** | e12 final report, s27 |
-| skew in the top tree | 0.35 ns | 0.490 ns at slow extracted, 0.281 ns at fast, **open** | t28 final report |
-| hold buffers | 8% of standard-cell area | partition 0.50% named hold, 1.33% counting every buffer added since the tree (e13), top 0.02% (12 hold buffers) on t28 | `checks/hold_area.py` on e13, `make checks` c28 on t28 |
-| flat timing, slow and fast, both modes | 0 ns | met: setup +0.037 ns at slow in `func`, hold +0.020 ns at fast | `make checks` c28 on t28 and s29 |
-| flat clock tree, slow | insertion 5.1 ns, skew 0.70 ns | insertion 4.394 ns, skew 0.490 ns | `make checks` c28 |
-| flat clock tree, fast | insertion 5.1 ns, skew 0.70 ns | insertion 2.051 ns, skew 0.300 ns | `make checks` c28 |
-| clock-arrival table | written at both corners | written | `make checks` c28 |
-| partition port budgets in four placements | budgets of the specification | 6 figures over at slow (`est_res_valid` in all four placements, up to 5.278 ns against 4.284, `rx_ready` and one `est_ts_number` bit of u_branch0), none at fast, **open** | `make checks` c28 |
-| block timing model against flat timing | 2% or 20 ps | fails on the `rst_n` arc, the minimum insertion at `clk` (2.456 ns modelled against 3.843 ns flat at slow) and by 60 ps on `scan_in[6]` setup at slow, **open** (`runs/timing_model.rst`) | `make checks` c28 |
-| scan shift through all 20 chains | every bit | pass | `make checks` c28 |
-| no control output unknown after reset | none unknown | pass | `make checks` c28 |
+| skew in the top tree | 0.35 ns | 0.490 ns at slow extracted, 0.281 ns at fast on t28 (earlier RTL), **open** | t28 final report |
+| hold buffers | 8% of standard-cell area | partition 0.50% named hold, 1.33% counting every buffer added since the tree (e13), top 0.02% (12 hold buffers) on t28 | `checks/hold_area.py` on e13, `make checks` c28 on t28, earlier RTL |
+| flat timing, slow and fast, both modes | 0 ns | met: setup +0.037 ns at slow in `func`, hold +0.020 ns at fast | `make checks` c28 on t28 (earlier RTL) and s29 |
+| flat clock tree, slow | insertion 5.1 ns, skew 0.70 ns | insertion 4.394 ns, skew 0.490 ns | `make checks` c28 on t28, earlier RTL |
+| flat clock tree, fast | insertion 5.1 ns, skew 0.70 ns | insertion 2.051 ns, skew 0.300 ns | `make checks` c28 on t28, earlier RTL |
+| clock-arrival and port-budget tables | written from the layout handed off | the committed tables are from s18 and s20 on t18 and name no layout, so `make handoff` fails on them, **open** until t30 has its sign-off run | `checks/handoff_tables.py --verify` |
+| partition port budgets in four placements | budgets of the specification | 6 figures over at slow (`est_res_valid` in all four placements, up to 5.278 ns against 4.284, `rx_ready` and one `est_ts_number` bit of u_branch0), none at fast, **open** | `make checks` c28 on t28, earlier RTL |
+| block timing model against flat timing | 2% or 20 ps | fails on the `rst_n` arc, the minimum insertion at `clk` (2.456 ns modelled against 3.843 ns flat at slow) and by 60 ps on `scan_in[6]` setup at slow, **open** (`runs/timing_model.rst`) | `make checks` c28 on t28, earlier RTL |
+| scan shift through all 20 chains | every bit | pass | `make checks` c28 on t28, earlier RTL |
+| no control output unknown after reset | none unknown | pass | `make checks` c28 on t28, earlier RTL |
 
 ## Status
 
@@ -86,9 +81,16 @@ metric generator's feedback sum, and the known symbols' table rows looked
 up once), each with its report reason and the arithmetic shown unchanged
 in its commit (for 437599e by the proof `carry_select_sum` of `make
 formal`). Commit 089eed7 changed only simulation checks, which now arm after
-a reset of four edges or more. The outline is a limit since freeze and the floorplan keeps e8's
-partition outline, so the partition's starting utilization follows the RTL
-(56.2% on e10 and e12, held at 60% or less by the floorplan check).
+a reset of four edges or more. Two defects found at the block's ports
+changed the top's RTL: commit 8a81add gives the 8PSK soft values the bit
+labels of 3GPP TS 45.004 (8PSK modulation, symbol mapping, Table 1) in place
+of a Gray code, and commit 60bce55 makes the sequencer try rule 2 before
+rule 1 and hold a second bad timeslot while a partition may still close one
+with the dropped number (`runs/soft_labels_release.rst`). The outline is a
+limit since freeze and the floorplan keeps e8's partition outline, so the
+partition starts at 56.2%, over the requirements' 52%; the floorplan check
+holds it to 52% within 2 points and passes only while `signoff/pending`
+lists that figure.
 
 `make` builds both levels through placement. `make views-eq_branch` takes
 the partition through the clock tree, routing, the ECO stage, the DRC ECO
@@ -101,20 +103,15 @@ cells for setup on its routed, extracted wires and repairs fanout, slew,
 clock slew and hold there (`flow/electrical.tcl`); at the top it also
 measures the level gap, the SRAM clock offsets, early leaves and the output
 budgets and adds cells where they are off (`flow/redonda_eq/eco_rules.tcl`).
-Both levels route every signal net again after the ECO's first repair, since
-wires read back from the route stage's database did not serve the detailed
-router (trials kw1 to kw3, `runs/routed_eco.rst`). At the top the ECO runs
-as three stages, each with its own database: the first repair with the full
-route (`eco_routed.odb`), the electrical rounds (`eco_rounds.odb`) and the
-antenna count with fill (`eco.odb`). On t24 the single stage ran for over
-5.5 hours on 8 threads and was stopped with nothing saved, so each part now
-keeps what it has finished. `extract_parasitics` writes every extracted
-wire again without its minimum-area patches, so the rounds' stage keeps a
-copy of each wire during each extraction and puts it back (commit f6c1e0f);
-the antenna rounds, with a diode beside each gate still over the ratio,
-run at the end of the rounds' session (commit 71713bf), and the last stage
-routes nothing. Neither commit has yet been run to a final database: t29
-was stopped in its antenna rounds. The top's placement holds
+`extract_parasitics` writes every extracted wire again without its
+minimum-area patches, so each extraction in the ECO keeps a copy of each
+wire and puts it back (`flow/corner_rc.tcl`). The partition routes every
+signal net again after the ECO's first repair. At the top the ECO runs as
+three stages, each with its own database: the first repair, with only the
+nets that it touched routed again (`eco_routed.odb`, commit 8dbf4be), the
+electrical rounds with the antenna rounds at their end (`eco_rounds.odb`)
+and the antenna count with fill (`eco.odb`). None of these top stages has
+yet been run to a final database on the current scripts. The top's placement holds
 each east stream slice beside its partition's rx pins
 (`flow/redonda_eq/place.tcl`).
 `make signoff` builds both levels to GDS and runs the sign-off command and
@@ -126,40 +123,40 @@ through placement with its floorplan and scan check, and `signoff --early`
 on both levels.
 
 Open, as of the commit that carries this README, each with its row in
-`signoff/pending`:
+`signoff/pending` where it is a miss:
 
-- The top's layout on t28 (s28) meets setup (+0.037 ns at slow) and hold
-  (+0.020 ns at fast), after three electrical rounds that sized 308 cells
-  and added 46, but breaks the minimum-area rule at 9,869 places and has
-  38 antenna nets. Both come from the ECO's structure: `extract_parasitics`
-  writes the extracted wires again without the router's minimum-area
-  patches, and the stage wrote its database after an extraction; the same
-  rewriting made the wires read back by t26's, t27's and t28's later
-  routes fail (DRT-1010, bursts of violations). Commit f6c1e0f puts the
-  wires back after each extraction and keeps them in the first round's
-  route, and commit 71713bf runs the antenna rounds in the rounds'
-  session. t29 on these commits met setup in its rounds with the wires
-  kept (+0.050 ns after the third round's sizing, no DRT-1010) and was
-  stopped in its first antenna route for the end of the session, with
-  nothing saved (`runs/runs.rst`).
+- The top has no layout of its current RTL yet. t30 rebuilds it from
+  synthesis on e14's views and reached the route stage's detailed route:
+  +0.007 ns placed, -0.254 ns after the tree (an ACS compare behind long
+  wires, with its capture clock 0.43 ns early) and -0.607 ns at global
+  route with no cell over capacity. Its route, ECO and sign-off are still
+  to run. The top's earlier layout t28
+  (s28, RTL before 8a81add) met setup (+0.037 ns at slow) and hold
+  (+0.020 ns at fast) but broke the minimum-area rule at 9,869 places,
+  where the rounds' stage had written its database after an extraction
+  that drops the router's patches, and had 38 antenna nets. The
+  extraction now keeps the wires, and the antenna rounds run in the
+  rounds' stage, neither yet run to a final database.
+- The hand-off tables in `doc/tables` and the clock figures in
+  `doc/integration.rst` (Clock) come from earlier layouts (s17, s18 and
+  s20 on t17 and t18), not from the layout that will be handed off. They
+  are written again from t30's sign-off and flat checks, and `make
+  handoff` fails until then.
 - The partition's tree spreads over 0.410 ns once extracted (0.293 ns after
   the tree), and the top's over 0.490 ns at slow on t28, against the plan's
-  0.35 ns, which is no sign-off bar; the flat skew, 0.490 ns at slow on t28
-  (c28), is within its 0.70 ns.
-- The partitions' `bm_data` outputs, which missed the hold-side budget on
-  t18, meet it on t28 (c28), with the output-budget cells. `rx_ready` of
-  u_branch0 still exceeds the output maximum by 0.355 ns, one
-  `est_ts_number` bit of u_branch0 falls 7 ps under the hold-side budget,
-  and `est_res_valid` exceeds the output maximum in all four placements.
-- The block's timing model misses flat timing on the `rst_n` arc, the
-  minimum insertion at `clk` and `scan_in[6]` setup (c28 on t28).
-- The own floorplan check judges the partition's starting utilization
-  against 52% +-2, not the plan's 60% or less, and fails at 56.2%.
+  0.35 ns, which is no sign-off bar.
+- On t28 (c28), `rx_ready` of u_branch0 exceeded the output maximum by
+  0.355 ns, one `est_ts_number` bit of u_branch0 fell 7 ps under the
+  hold-side budget, and `est_res_valid` exceeded the output maximum in all
+  four placements. The block's timing model missed flat timing on the
+  `rst_n` arc, the minimum insertion at `clk` and `scan_in[6]` setup.
+- The partition starts at 56.2% utilization against the requirements' 52%
+  (CI floorplan check, e14), since its outline is a limit since freeze.
 - The top's DRC was not run after t18.
-- Two mutant survivors are open (`runs/mutants.rst`): top 9 has neither a
-  test nor a proof, and top 26's `top_soft_clock` timed out at 2,400 s in
-  m11f and m11g. The other 32 of the 33 proofs pass on c34265b (m11f, run
-  in groups by `formal/run.py`), so `make formal` fails.
+- One mutant survivor, top 9, has neither a test nor a proof
+  (`runs/mutants.rst`). Each of the 33 proofs of `make formal` passed on
+  the current RTL in separate runs (m11f, m11h, m11i); `make formal` itself
+  was not run to its end in one run.
 
 ## Tools
 
