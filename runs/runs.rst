@@ -811,13 +811,13 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - -
      - -
    * - s31
-     - eq_branch (sign-off run on e14, commit 60bce55, recorded, 5 jobs)
-     - ``signoff run --record``: 27 checks passed (setup, hold, electrical, LVS, gate simulation 22 of 22, bench, mutants, coverage, power, IR drop and the rest); DRC had not ended after 1 h 50 min when the session's runs were stopped, so there is no verdict and no record
+     - eq_branch (sign-off run on e14, partition files of commit 60bce55, recorded, 5 jobs)
+     - ``signoff run --record``, **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record not applicable)
      - +0.041
      - 0
      - +0.026
      - n/a
-     - LVS passes; DRC not ended
+     - 0 (DRC 8,076 s, LVS pass)
      - n/a
    * - t30
      - redonda_eq (commit 60bce55, the RTL of both mends, from synthesis on e14's views; 6 threads)

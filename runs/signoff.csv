@@ -8,7 +8,7 @@ eq_branch,excepted_endpoints,0
 eq_branch,exceptions,2
 eq_branch,hold_slack_ns,0.026398
 eq_branch,period_ns,7.14
-eq_branch,power_mw,25.4639
+eq_branch,power_mw,25.4547
 eq_branch,setup_slack_ns,0.041027
 eq_branch,synth_cells,68555
 eq_branch,timed_endpoints,17978
