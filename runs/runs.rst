@@ -821,7 +821,7 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - n/a
    * - t30
      - redonda_eq (commit 60bce55, the RTL of both mends, from synthesis on e14's views; 6 threads)
-     - ``make views-redonda_eq``: placement (974 s), tree (911 s), global route with its repairs, and the route stage's detailed route, stopped in its third optimization iteration for the end of the session (11,458 violations after the second)
+     - ``make views-redonda_eq``: placement (974 s), tree (911 s), global route with its repairs, and the route stage's detailed route, stopped in its fourth optimization iteration for the end of the session (11,458 violations after the second, 954 after the third)
      - -0.607 (after the hold repair at global route; -0.538 before it, -0.254 after the tree, +0.007 placed)
      - -82.4 (global route)
      - +0.051 (after the tree)
