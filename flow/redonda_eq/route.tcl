@@ -41,3 +41,37 @@ check_placement
 # the estimate, and with the diodes placed in an earlier session).
 estimate_parasitics -placement
 puts "partition pins: $diodes diodes placed"
+
+# THE STAGE ENDS WITH THE DETAILED ROUTE
+# On t31 the detailed route took 3 h 4 min to 0 violations, and the antenna
+# rounds that follow it in flow/route.tcl then ran over two hours (41 nets,
+# then 8, with 43 router violations left after the second round's fourth
+# iteration) before the session ended with no database written. The top's
+# ECO rounds (flow/redonda_eq/eco_rounds.tcl) repair antennas after their own
+# edits, with the same repair and a diode beside each gate still over the
+# ratio, and its last ECO stage places the fill. So the top's route stage
+# counts its antenna nets, writes its report and database after the first
+# detailed route, and ends there.
+rename detailed_route route_signal_nets
+proc detailed_route {args} {
+  route_signal_nets {*}$args
+  set violations [detailed_route_num_drvs]
+  set antenna_nets [check_antennas -report_file $::reports/route_antennas.rpt]
+  puts "detailed route: $violations violations, $antenna_nets antenna nets"
+  puts "route: antenna rounds and fill left to the ECO stages"
+  set channel [open $::reports/route.rpt w]
+  puts $channel [format "global_route_overflow_cells %d\nrouter_violations %d\nantenna_nets %d\nglobal_route_hold_buffer_area_um2 %.1f" \
+    $::overflow $violations $antenna_nets $::hold_area]
+  close $channel
+  write_stage route
+  set channel [open $::reports/route_misses.rpt w]
+  foreach {count what} [list $::overflow "global-route cells over capacity" $violations "router violations" \
+      $antenna_nets "antenna nets"] {
+    if {$count} {
+      puts "route: MISS $count $what"
+      puts $channel "$count $what"
+    }
+  }
+  close $channel
+  exit
+}
