@@ -52,7 +52,7 @@
       "+test=workload",
       "+test=config +seed=1",
       "+test=markers",
-      "+test=corners",
+      "+test=corners +next=dropped_queued",
       "+test=boundaries",
       "+test=ties +next=dropped_idle",
       "+test=psk_bits +next=dropped_renamed",

@@ -121,11 +121,16 @@ lowest-numbered partition first.
    number becomes the dropped number. While a number is dropped, a second bad
    timeslot waits until every partition has either released that number or
    holds a complete timeslot, since a partition with neither may still be
-   closing a timeslot with the dropped number.
+   closing a timeslot with the dropped number. Since rule 2 comes first, a
+   complete timeslot held by a partition that has not released the dropped
+   number is then not behind that number, so the number cannot follow it.
 2. A partition's oldest complete timeslot has the dropped number: it is
    released. A timeslot that completes later with that number is released the
-   same way. Since this rule comes first, a number stays dropped until no
-   partition's oldest complete timeslot holds it.
+   same way. In a partition that has not released the dropped number, an
+   oldest complete timeslot whose number is behind the dropped number is
+   released too, since the dropped number may be queued behind it. Since
+   this rule comes first, a number stays dropped until no partition can
+   still hold it.
 3. All four partitions hold a complete timeslot, and the four numbers are
    equal: the timeslot is processed, carrier 0 first, and released after its
    carrier 1 has finished its trellis. The dropped number is forgotten.

@@ -436,11 +436,14 @@ def behind(a, b):
 class Releaser:
     """Release rules 1 to 4 on per-stream queues of closed timeslots.
 
-    Rule 2 is tried before rule 1, so a second bad timeslot replaces the
-    dropped number only once no oldest timeslot holds it, and it also waits
-    while a partition that has not released the dropped number holds no
-    closed timeslot. Among partitions that meet the same rule, the lowest
-    goes first.
+    Rule 2 is tried before rule 1. It releases an oldest timeslot with the
+    dropped number and, in a partition that has not released that number,
+    one with a number behind it, since the dropped number may be queued
+    behind that one. A second bad timeslot then replaces the dropped number
+    only once no partition can still hold it: it also waits while a
+    partition that has not released the dropped number holds no closed
+    timeslot. Among partitions that meet the same rule, the lowest goes
+    first.
     """
 
     def __init__(self):
@@ -461,11 +464,15 @@ class Releaser:
         queues = self.queues
         heads = [q[0] if q else None for q in queues]
 
-        late = [b for b in range(4) if heads[b] is not None and heads[b].number == self.dropped]
+        late = [b for b in range(4) if heads[b] is not None and self.dropped is not None
+                and (heads[b].number == self.dropped
+                     or (b not in self.seen and behind(heads[b].number, self.dropped)))]
         if late:
             b = late[0]
-            self.seen.add(b)
-            self.log.append(("dropped", b, queues[b].pop(0).number))
+            number = queues[b].pop(0).number
+            if number == self.dropped:
+                self.seen.add(b)
+            self.log.append(("dropped", b, number))
             return True
 
         bad = [b for b in range(4) if heads[b] is not None and heads[b].bad]

@@ -447,6 +447,37 @@ def test_dropped_number_closing_after_second_bad_timeslot():
         ("bad", 2), ("dropped", 0), ("dropped", 1), ("dropped", 3)]
 
 
+def test_dropped_number_queued_behind_another_timeslot():
+    # Partition 0 drops 6 while partitions 1 to 3 still hold 5 with their
+    # first 6 behind it; its bad 7 must wait until that 6 is released.
+    releaser = r.Releaser()
+    releaser.close(0, r.Timeslot(6, bad=True))
+    for b in (1, 2, 3):
+        releaser.close(b, r.Timeslot(5))
+    releaser.settle()
+    releaser.close(0, r.Timeslot(7, bad=True))
+    releaser.settle()
+    assert releaser.dropped == 6
+    assert [entry[:2] for entry in releaser.log] == [("bad", 0), ("dropped", 1), ("dropped", 2), ("dropped", 3)]
+    for b in (1, 2, 3):
+        releaser.close(b, r.Timeslot(6))
+    releaser.settle()
+    assert releaser.dropped == 7
+    assert releaser.log[4:] == [("dropped", 1, 6), ("dropped", 2, 6), ("dropped", 3, 6), ("bad", 0, 7)]
+
+
+def test_timeslot_behind_dropped_number_kept_where_released():
+    # A partition that has released the dropped number keeps a later
+    # timeslot behind it for rules 3 and 4.
+    releaser = r.Releaser()
+    for b in range(4):
+        releaser.close(b, r.Timeslot(6, bad=b == 0))
+    releaser.settle()
+    releaser.close(0, r.Timeslot(5))
+    releaser.settle()
+    assert releaser.queues[0] and releaser.queues[0][0].number == 5
+
+
 def test_number_wrap_is_not_behind():
     queues = [slots(255, 0), slots(255, 0), slots(0), slots(255, 0)]
     processed, _ = r.schedule(queues)
@@ -508,7 +539,7 @@ def test_noisy_bursts_decode(psk, limit):
 # GENERATED CASES
 
 CASE_NAMES = ["workload", "config", "markers", "corners", "reset", "boundaries", "ties", "psk_bits",
-              "dropped_renamed", "dropped_idle"]
+              "dropped_renamed", "dropped_idle", "dropped_queued"]
 
 
 def load_generator():

@@ -152,7 +152,9 @@ module burst_sequencer
   // RELEASE RULES
   logic [3:0] head_valid;
   logic [3:0] head_bad;
-  logic [3:0] head_dropped;
+  logic [3:0] head_dropped;                 // holds the dropped number
+  logic [3:0] head_passed;                  // holds a number behind it
+  logic [3:0] head_late;
   logic [3:0] head_behind;
   logic       heads_equal;
   logic       dropped_valid;
@@ -160,7 +162,7 @@ module burst_sequencer
   logic [3:0] dropped_seen;                 // released the dropped number
   logic       drop_ready;
   logic [3:0] first_bad;
-  logic [3:0] first_dropped;
+  logic [3:0] first_late;
 
   // Number a is behind b when (b - a) mod 256 lies in 1 to 127
   function automatic logic behind(logic [7:0] a, logic [7:0] b);
@@ -174,6 +176,8 @@ module burst_sequencer
       head_valid[b] = queue_count[b] != '0;
       head_bad[b] = head_valid[b] && queue_bad[b][0];
       head_dropped[b] = head_valid[b] && dropped_valid && queue_number[b][0] == dropped_number;
+      head_passed[b] = head_valid[b] && dropped_valid && !dropped_seen[b]
+                    && behind(queue_number[b][0], dropped_number);
       head_behind[b] = 1'b0;
       for (int other = 0; other < 4; other++) begin
         if (behind(queue_number[b][0], queue_number[other][0])) begin
@@ -184,12 +188,17 @@ module burst_sequencer
     heads_equal = queue_number[0][0] == queue_number[1][0]
                && queue_number[0][0] == queue_number[2][0]
                && queue_number[0][0] == queue_number[3][0];
-    // A partition that has neither released the dropped number nor holds a
-    // complete timeslot may still be closing one with that number, so a new
-    // bad timeslot waits for it rather than replace the number.
+    // In a partition that has not released the dropped number, a timeslot
+    // behind that number may hold it queued behind, so rule 2 releases it
+    // too. Rule 2 comes first, so a partition that has not released the
+    // dropped number and holds a complete timeslot holds one ahead of it,
+    // and the number cannot follow. A partition with neither may still be
+    // closing a timeslot with that number, so a new bad timeslot waits for it
+    // rather than replace the number.
+    head_late = head_dropped | head_passed;
     drop_ready = !dropped_valid || (dropped_seen | head_valid) == '1;
     first_bad = head_bad & (~head_bad + 4'd1);
-    first_dropped = head_dropped & (~head_dropped + 4'd1);
+    first_late = head_late & (~head_late + 4'd1);
   end
 
   // STEP COUNTS
@@ -282,9 +291,9 @@ module burst_sequencer
         IDLE: begin
           // A dropped number is released everywhere before a new bad
           // timeslot replaces it.
-          if (head_dropped != '0) begin
-            release_mask <= first_dropped;
-            dropped_seen <= dropped_seen | first_dropped;
+          if (head_late != '0) begin
+            release_mask <= first_late;
+            dropped_seen <= dropped_seen | (first_late & head_dropped);
             state <= HOLD;
           end else if (head_bad != '0) begin
             if (drop_ready) begin

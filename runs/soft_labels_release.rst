@@ -2,8 +2,10 @@
 ======================================
 
 Two defects were found at the block's ports, and both were mended in the top
-(commits 8a81add and 60bce55). The bench got three cases that fail before the
-mend: ``psk_bits``, ``dropped_renamed`` and ``dropped_idle``.
+(commits 8a81add and 60bce55, and for a dropped number queued behind another
+timeslot the commit that adds ``dropped_queued``). The bench got four cases
+that fail before the mend: ``psk_bits``, ``dropped_renamed``,
+``dropped_idle`` and ``dropped_queued``.
 
 8PSK bit labels
 ---------------
@@ -57,12 +59,26 @@ closes a timeslot. The model applies the same rule, and every generated case
 now gives the same order when the model closes the timeslots in 50 random
 interleavings (``dropped_renamed`` had been left out of that test).
 
-One weakness stands. A partition whose oldest timeslot holds another number
-counts as settled, so a dropped number that waits behind that timeslot in
-its queue is not released by rule 2 once a second bad timeslot has renamed
-the number; it then meets rule 4 instead. A mix needs the same number sent
-again within a partition's two-timeslot queue, which a source that counts
-its timeslots does only 256 timeslots later. No case covers it.
+A partition that holds a complete timeslot still counted as settled when
+its oldest timeslot had another number, though the dropped number could be
+queued behind it. In ``dropped_queued`` stream 0 loses marker 61, so its 60
+turns bad at its 256th word; its short 62 then completes while partitions 1
+to 3 hold a complete 61 with their first 62 still open behind it, and its
+short 63 completes next. The top took 63 as the dropped number, released 61
+in partitions 1 to 3 by rule 4 when stream 0's second 62 completed, and
+processed 62 from their first 62 and partition 0's second (run b6). Rule 2
+now also releases, in a partition that has not released the dropped number,
+an oldest timeslot whose number is behind the dropped number. With rule 2
+first, a partition that has not released the dropped number and holds a
+complete timeslot then holds one that the number cannot follow, so the
+settled test of rule 1 stands as it was. In ``dropped_queued`` the 61s and
+then the first 62s of partitions 1 to 3 are released before 63 is taken,
+and 62 is processed from its second transmission on all four antennas,
+then 64 (run b5). Each such release sees the timeslot's number, so the case
+that ends the wait (the dropped number itself) is told apart from a
+timeslot behind it, and only the first marks the partition as having
+released the number. The model applies the same rule, and the case gives
+the same order in its 50 random interleavings.
 
 Runs
 ----
@@ -74,9 +90,12 @@ b1     before both mends (3ec0e9f)                         all 12 runs fail
 b2     labels and rule order (8a81add)                     ``dropped_idle`` fails from its first word
 b3     labels only                                         ``dropped_renamed`` and ``dropped_idle`` fail
 b4     both mends (60bce55)                                15 of 15 items pass, 47 s
+b5     rule 2 for timeslots behind the dropped number      15 of 15 items pass, 50 s
+b6     as b5 with the sequencer of 71be004                 ``dropped_queued`` fails from its first word
 =====  ==================================================  ===========================================
 
 b2 and b3 ran the three cases alone in a scratch copy. The bench allows 12
 runs, so ``psk_bits`` shares a run with ``dropped_renamed`` and
-``dropped_idle`` with ``ties``: the second case starts after the first has
-drained and a reset.
+``dropped_idle`` with ``ties`` and ``dropped_queued`` with ``corners``: the
+second case starts after the first has drained and a reset. b6 ran in a
+scratch copy whose only change from b5 is the sequencer.

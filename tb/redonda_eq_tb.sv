@@ -75,7 +75,7 @@ module redonda_eq_tb;
   logic [31:0] random_state = 32'h1;
 
   typedef enum int {MODE_WORKLOAD, MODE_CONFIG, MODE_MARKERS, MODE_CORNERS, MODE_BOUNDARIES, MODE_TIES, MODE_RESET,
-                    MODE_RESET_START, MODE_STALLS, MODE_PSK_BITS, MODE_DROPPED_RENAMED} mode_t;
+                    MODE_RESET_START, MODE_STALLS, MODE_PSK_BITS, MODE_DROPPED} mode_t;
   mode_t mode = MODE_WORKLOAD;
   mode_t next_mode = MODE_WORKLOAD;
 
@@ -230,7 +230,7 @@ module redonda_eq_tb;
       "boundaries": found = MODE_BOUNDARIES;
       "ties": found = MODE_TIES;
       "psk_bits": found = MODE_PSK_BITS;
-      "dropped_renamed", "dropped_idle": found = MODE_DROPPED_RENAMED;
+      "dropped_renamed", "dropped_idle", "dropped_queued": found = MODE_DROPPED;
       default: return 1'b0;
     endcase
     return 1'b1;
@@ -671,8 +671,8 @@ module redonda_eq_tb;
         mode = MODE_PSK_BITS;
         load_case(0, "psk_bits");
       end
-      "dropped_renamed", "dropped_idle": begin
-        mode = MODE_DROPPED_RENAMED;
+      "dropped_renamed", "dropped_idle", "dropped_queued": begin
+        mode = MODE_DROPPED;
         load_case(0, test_name);
       end
       "reset", "reset_config", "reset_trellis": begin

@@ -741,6 +741,34 @@ def dropped_idle():
     return dropped_renamed(busy=False)
 
 
+# DROPPED NUMBER QUEUED BEHIND ANOTHER TIMESLOT
+# Stream 0 loses marker 61, so its 60 takes 61's words and turns bad at its
+# 256th word. Its short 62 then completes while partitions 1 to 3 hold a
+# complete 61 with their first 62 still open behind it, and its short 63
+# completes next. Partitions 1 to 3 must release their first 62 before 63
+# replaces the dropped number, so that the second 62 is processed from its
+# second transmission on all four antennas. Codes and bias stay at their
+# reset values.
+
+def dropped_queued():
+    rng = np.random.default_rng(1013)
+    streams = [[] for _ in range(4)]
+    gmsk = [Carrier(False, 0), Carrier(False, 0)]
+    x, y, d, e, f = 0x60, 0x61, 0x62, 0x63, 0x64
+    append(streams, without_guard(timeslot(rng, x, gmsk)))
+    block = without_guard(timeslot(rng, y, gmsk))
+    block[0] = block[0][1:]
+    append(streams, block)
+    for number in (d, e):
+        block = without_guard(timeslot(rng, number, gmsk))
+        block[0] = block[0][:1 + 20]
+        append(streams, block)
+    for number in (d, f):
+        append(streams, without_guard(timeslot(rng, number, gmsk)))
+    close(streams, f + 1)
+    return streams, [(d, (False, False)), (f, (False, False))]
+
+
 CASES = {
     "workload": workload,
     "config": config,
@@ -752,6 +780,7 @@ CASES = {
     "psk_bits": psk_bits,
     "dropped_renamed": dropped_renamed,
     "dropped_idle": dropped_idle,
+    "dropped_queued": dropped_queued,
 }
 
 
