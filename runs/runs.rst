@@ -837,6 +837,42 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - -
      - -
      - -
+   * - t31
+     - redonda_eq (commit ef2d33e, the route stage again on t30's ``hold.odb``; 8 threads)
+     - route stage: global route and its repairs as t30; detailed route to 0 violations in 3 h 4 min (36,518 after its first iteration, 0 after its 17th); 41 antenna nets, 8 after the first antenna round, whose route took about an hour; the second round's route still read 22 violations when the session ended, with no database written
+     - -0.607 (global route, after its hold repair)
+     - -82.4
+     - +0.049 (global route)
+     - 0
+     - 0 (router, before the antenna rounds)
+     - n/a
+   * - b5, b6
+     - redonda_eq (bench with the new case ``dropped_queued``; b5 on a0353fa, b6 on a0353fa's bench with 71be004's sequencer)
+     - ``signoff run --only bench`` (``runs/soft_labels_release.rst``): b5 15 of 15 items; b6 fails ``corners`` then ``dropped_queued`` from that case's first soft word
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - t32
+     - redonda_eq (commit 71be004, the route stage ending after the detailed route, on t30's ``hold.odb``; 8 threads)
+     - stopped in its global route after 3 minutes, since the sequencer change of a0353fa needs a new layout from synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - t33
+     - redonda_eq (commit a0353fa, from synthesis on e14's views; 8 threads)
+     - synthesis (297 s, 43,588 cells), placement (718 s), tree (979 s), global route with its repairs (0 cells over capacity, 0 antenna nets, 2,580 um2 of hold buffers), then the route stage's detailed route
+     - -0.710 (after the hold repair at global route; -0.573 before it, +0.018 after the tree, -0.063 placed)
+     - -82.4 (global route)
+     - +0.041 (after the tree), +0.047 (global route)
+     - 0
+     - n/a
+     - 966,901 (cells at global route)
 
 On t24's extracted route the partitions' registers arrive 0.311 ns after
 the top's at slow (4.150 against 3.839 ns), where the tree stage had
@@ -1137,6 +1173,18 @@ on this machine each flow stage took about 2.6 times as long as on e12's
 (partition route 3,430 s against 1,290), so the top's route and ECO did
 not fit in one session. Its databases up to ``hold.odb`` are kept in the
 build cache.
+
+t31 ran the route stage again on t30's ``hold.odb``. Its detailed route
+reached 0 violations in 3 h 4 min (10 h 31 min of processor time on 8
+threads), the last iterations bound by one worker each. The antenna check
+then found 41 nets. The first antenna round's ``repair_antennas`` and
+route (57 minutes of iterations) left 8; the second round's route spent
+two guides-tiles iterations at 43 violations, 18 and 15 minutes on one
+thread, and read 22 after 46 minutes of iterations, when the session
+ended with no route database written. The top's route stage now
+ends after the detailed route with its report and database, and the
+antenna rounds run in the ECO rounds' stage, which repairs the antennas
+after its own edits in any case (t32 on).
 
 Run r3 gave 1.498 ns mean insertion and 0.341 ns skew at slow, 0.139 ns at
 fast, with route 46 min.

@@ -20,10 +20,11 @@ is in `runs/redonda_eq_clock.png`.
 
 Every figure names the run that made it; the runs are described in
 `runs/runs.rst`. The top's RTL changed in commits 8a81add (8PSK soft values
-in the bit labels of 3GPP TS 45.004) and 60bce55 (the release rules), so the
-top's layouts up to t28 no longer hold the design, and the block is not
-signed off. Its figures below come from t28 on the RTL before those
-commits and are marked so, until the new layout t30 has its sign-off run.
+in the bit labels of 3GPP TS 45.004), 60bce55 and a0353fa (the release
+rules), so the top's layouts up to t28 no longer hold the design, and the
+block is not signed off. Its figures below come from t28 on the RTL before
+those commits and are marked so, until the new layout t33 has its sign-off
+run.
 The partition's RTL did not change. **The partition `eq_branch` is signed
 off** on e12 (s27, s29), and its rebuild e14 from synthesis on commit
 60bce55 gives the same final timing (+0.041 ns setup at slow, +0.026 ns
@@ -33,13 +34,13 @@ is its record.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| 8PSK burst | 1,900 cycles | 1,798 | bench workload, b4 |
-| GMSK burst | 800 cycles | 650 | bench workload, b4 |
-| bench, mutants, coverage, both levels | sign-off limits | pass; top mutants 26 of 30 and 15 of 20 with the deeper `ties` case | s31 (partition), m11b (top), CI trials ci7 on 2b82849 (42 min on 3 cores) and ci8 on 3511487 (61 min on 2 cores), each beside a layout run |
+| 8PSK burst | 1,900 cycles | 1,798 | bench workload, b5 |
+| GMSK burst | 800 cycles | 650 | bench workload, b5 |
+| bench, mutants, coverage, both levels | sign-off limits | pass; top mutants 26 of 30 and 15 of 20 | s31 (partition), m14 (top, a0353fa), CI trials ci7 on 2b82849 (42 min on 3 cores) and ci8 on 3511487 (61 min on 2 cores), each beside a layout run |
 | gate simulation | sign-off limits | partition pass, 22 of 22 runs; top not run on the current RTL (22 of 22 on t28, earlier RTL) | s27, s28 |
-| mutant survivors | a better test or a proof for each | 15 proved equal at their miters' ports (top 96 by `top_path_stale`), 2 killed (top 100 by the deeper `ties` case), 1 open: top 9, out of reach of any input by a bound found by reasoning and recomputed, with no proof or test (`runs/mutants.rst`); every proof passed on the current RTL, in separate runs | m3 to m11i |
+| mutant survivors | a better test or a proof for each | 15 proved equal at their miters' ports (top 96 by `top_path_stale`), 2 killed (top 100 by the deeper `ties` case), 1 open: top 9, out of reach of any input by a bound found by reasoning and recomputed, with no proof or test (`runs/mutants.rst`); `make formal` passed its 33 proofs in one run on 60bce55's RTL, and the six proofs that read the sequencer passed again on a0353fa | m3 to m14 |
 | cells, partition | 120,000 | 64,287 | s27 |
-| cells, top | 70,000 | pass on t28 (earlier RTL); 43,574 cells in t30's synthesis | s28, t30 |
+| cells, top | 70,000 | pass on t28 (earlier RTL); 43,588 cells in t33's synthesis | s28, t33 |
 | outline, partition | 1,860,000 um2 | 2,183.04 x 850.50 um, 1,856,676 um2 | s27 |
 | outline, block | 9,660,000 um2, 2:1 | 4,395.84 x 2,196.18 um, 9,654,056 um2 | s28 |
 | channel between partitions, starting utilization | 30 um; 52% | 29.76 um; 56.2%, **miss**: the outline is a limit since freeze and the RTL has grown since it was solved (`signoff/pending`, utilization) | `make checks` c28, CI floorplan check ci7 on e14's placement |
@@ -61,7 +62,7 @@ is its record.
 | flat timing, slow and fast, both modes | 0 ns | met: setup +0.037 ns at slow in `func`, hold +0.020 ns at fast | `make checks` c28 on t28 (earlier RTL) and s29 |
 | flat clock tree, slow | insertion 5.1 ns, skew 0.70 ns | insertion 4.394 ns, skew 0.490 ns | `make checks` c28 on t28, earlier RTL |
 | flat clock tree, fast | insertion 5.1 ns, skew 0.70 ns | insertion 2.051 ns, skew 0.300 ns | `make checks` c28 on t28, earlier RTL |
-| clock-arrival and port-budget tables | written from the layout handed off | the committed tables are from s18 and s20 on t18 and name no layout, so `make handoff` fails on them, **open** until t30 has its sign-off run | `checks/handoff_tables.py --verify` |
+| clock-arrival and port-budget tables | written from the layout handed off | the committed tables are from s18 and s20 on t18 and name no layout, so `make handoff` fails on them, **open** until t33 has its sign-off run | `checks/handoff_tables.py --verify` |
 | partition port budgets in four placements | budgets of the specification | 6 figures over at slow (`est_res_valid` in all four placements, up to 5.278 ns against 4.284, `rx_ready` and one `est_ts_number` bit of u_branch0), none at fast, **open** | `make checks` c28 on t28, earlier RTL |
 | block timing model against flat timing | 2% or 20 ps | fails on the `rst_n` arc, the minimum insertion at `clk` (2.456 ns modelled against 3.843 ns flat at slow) and by 60 ps on `scan_in[6]` setup at slow, **open** (`runs/timing_model.rst`) | `make checks` c28 on t28, earlier RTL |
 | scan shift through all 20 chains | every bit | pass | `make checks` c28 on t28, earlier RTL |
@@ -86,7 +87,9 @@ changed the top's RTL: commit 8a81add gives the 8PSK soft values the bit
 labels of 3GPP TS 45.004 (8PSK modulation, symbol mapping, Table 1) in place
 of a Gray code, and commit 60bce55 makes the sequencer try rule 2 before
 rule 1 and hold a second bad timeslot while a partition may still close one
-with the dropped number (`runs/soft_labels_release.rst`). The outline is a
+with the dropped number, and commit a0353fa makes rule 2 also release, in a
+partition that has not released the dropped number, an oldest timeslot
+behind that number (`runs/soft_labels_release.rst`). The outline is a
 limit since freeze and the floorplan keeps e8's partition outline, so the
 partition starts at 56.2%, over the requirements' 52%; the floorplan check
 holds it to 52% within 2 points and passes only while `signoff/pending`
@@ -110,8 +113,10 @@ signal net again after the ECO's first repair. At the top the ECO runs as
 three stages, each with its own database: the first repair, with only the
 nets that it touched routed again (`eco_routed.odb`, commit 8dbf4be), the
 electrical rounds with the antenna rounds at their end (`eco_rounds.odb`)
-and the antenna count with fill (`eco.odb`). None of these top stages has
-yet been run to a final database on the current scripts. The top's placement holds
+and the antenna count with fill (`eco.odb`). The top's route stage ends
+after its detailed route, and its antenna nets are repaired in the rounds'
+stage. None of these top stages has yet been run to a final database on
+the current scripts. The top's placement holds
 each east stream slice beside its partition's rx pins
 (`flow/redonda_eq/place.tcl`).
 `make signoff` builds both levels to GDS and runs the sign-off command and
@@ -125,12 +130,11 @@ on both levels.
 Open, as of the commit that carries this README, each with its row in
 `signoff/pending` where it is a miss:
 
-- The top has no layout of its current RTL yet. t30 rebuilds it from
-  synthesis on e14's views and reached the route stage's detailed route:
-  +0.007 ns placed, -0.254 ns after the tree (an ACS compare behind long
-  wires, with its capture clock 0.43 ns early) and -0.607 ns at global
-  route with no cell over capacity. Its route, ECO and sign-off are still
-  to run. The top's earlier layout t28
+- The top has no layout of its current RTL yet. t33 builds it from
+  synthesis of a0353fa on e14's views and reached the route stage's
+  detailed route: -0.063 ns placed, +0.018 ns after the tree and -0.710 ns
+  at global route after its hold repair, with no cell over capacity. Its
+  route, ECO and sign-off are still to run. The top's earlier layout t28
   (s28, RTL before 8a81add) met setup (+0.037 ns at slow) and hold
   (+0.020 ns at fast) but broke the minimum-area rule at 9,869 places,
   where the rounds' stage had written its database after an extraction
@@ -140,7 +144,7 @@ Open, as of the commit that carries this README, each with its row in
 - The hand-off tables in `doc/tables` and the clock figures in
   `doc/integration.rst` (Clock) come from earlier layouts (s17, s18 and
   s20 on t17 and t18), not from the layout that will be handed off. They
-  are written again from t30's sign-off and flat checks, and `make
+  are written again from t33's sign-off and flat checks, and `make
   handoff` fails until then.
 - The partition's tree spreads over 0.410 ns once extracted (0.293 ns after
   the tree), and the top's over 0.490 ns at slow on t28, against the plan's
@@ -154,9 +158,9 @@ Open, as of the commit that carries this README, each with its row in
   (CI floorplan check, e14), since its outline is a limit since freeze.
 - The top's DRC was not run after t18.
 - One mutant survivor, top 9, has neither a test nor a proof
-  (`runs/mutants.rst`). Each of the 33 proofs of `make formal` passed on
-  the current RTL in separate runs (m11f, m11h, m11i); `make formal` itself
-  was not run to its end in one run.
+  (`runs/mutants.rst`). `make formal` passed its 33 proofs in one run on
+  60bce55's RTL (m12); on a0353fa only the six proofs that read the
+  sequencer were run again (m13), and `make formal-controls` was not.
 
 ## Tools
 
