@@ -160,7 +160,7 @@ Open, as of the commit that carries this README, each with its row in
 - One mutant survivor, top 9, has neither a test nor a proof
   (`runs/mutants.rst`). `make formal` passed its 33 proofs in one run on
   60bce55's RTL (m12); on a0353fa only the six proofs that read the
-  sequencer were run again (m13), and `make formal-controls` was not.
+  sequencer were run again (m13), with their controls (m15).
 
 ## Tools
 
