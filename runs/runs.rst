@@ -855,6 +855,15 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - -
      - -
      - -
+   * - ci9
+     - both (CI trial of commit a0353fa from a clean clone with an empty HOME, 3 cores, beside t33)
+     - ``.ci/run`` passed in 40 min 3 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - t32
      - redonda_eq (commit 71be004, the route stage ending after the detailed route, on t30's ``hold.odb``; 8 threads)
      - stopped in its global route after 3 minutes, since the sequencer change of a0353fa needs a new layout from synthesis
@@ -866,12 +875,12 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - -
    * - t33
      - redonda_eq (commit a0353fa, from synthesis on e14's views; 8 threads)
-     - synthesis (297 s, 43,588 cells), placement (718 s), tree (979 s), global route with its repairs (0 cells over capacity, 0 antenna nets, 2,580 um2 of hold buffers), then the route stage's detailed route
+     - synthesis (297 s, 43,588 cells), placement (718 s), tree (979 s), route stage (5,157 s: global route with its repairs, 0 cells over capacity, 0 antenna nets, 2,580 um2 of hold buffers; detailed route to 0 violations in 1 h 11 min, 35,175 after its first iteration and 0 after its ninth; 35 antenna nets left to the ECO rounds), then the ECO stages
      - -0.710 (after the hold repair at global route; -0.573 before it, +0.018 after the tree, -0.063 placed)
      - -82.4 (global route)
      - +0.041 (after the tree), +0.047 (global route)
      - 0
-     - n/a
+     - 0 (router); 35 antenna nets
      - 966,901 (cells at global route)
 
 On t24's extracted route the partitions' registers arrive 0.311 ns after

@@ -36,7 +36,7 @@ is its record.
 |---|---|---|---|
 | 8PSK burst | 1,900 cycles | 1,798 | bench workload, b5 |
 | GMSK burst | 800 cycles | 650 | bench workload, b5 |
-| bench, mutants, coverage, both levels | sign-off limits | pass; top mutants 26 of 30 and 15 of 20 | s31 (partition), m14 (top, a0353fa), CI trials ci7 on 2b82849 (42 min on 3 cores) and ci8 on 3511487 (61 min on 2 cores), each beside a layout run |
+| bench, mutants, coverage, both levels | sign-off limits | pass; top mutants 26 of 30 and 15 of 20 | s31 (partition), m14 (top, a0353fa), CI trials ci8 on 3511487 (61 min on 2 cores) and ci9 on a0353fa (40 min on 3 cores), each beside a layout run |
 | gate simulation | sign-off limits | partition pass, 22 of 22 runs; top not run on the current RTL (22 of 22 on t28, earlier RTL) | s27, s28 |
 | mutant survivors | a better test or a proof for each | 15 proved equal at their miters' ports (top 96 by `top_path_stale`), 2 killed (top 100 by the deeper `ties` case), 1 open: top 9, out of reach of any input by a bound found by reasoning and recomputed, with no proof or test (`runs/mutants.rst`); `make formal` passed its 33 proofs in one run on 60bce55's RTL, and the six proofs that read the sequencer passed again on a0353fa | m3 to m14 |
 | cells, partition | 120,000 | 64,287 | s27 |
@@ -130,11 +130,12 @@ on both levels.
 Open, as of the commit that carries this README, each with its row in
 `signoff/pending` where it is a miss:
 
-- The top has no layout of its current RTL yet. t33 builds it from
-  synthesis of a0353fa on e14's views and reached the route stage's
-  detailed route: -0.063 ns placed, +0.018 ns after the tree and -0.710 ns
-  at global route after its hold repair, with no cell over capacity. Its
-  route, ECO and sign-off are still to run. The top's earlier layout t28
+- The top has no signed-off layout of its current RTL yet. t33 builds it
+  from synthesis of a0353fa on e14's views and has its route stage's
+  database: -0.063 ns placed, +0.018 ns after the tree, -0.710 ns at global
+  route after its hold repair with no cell over capacity, and 0 router
+  violations with 35 antenna nets after the detailed route. Its ECO stages
+  and sign-off are still to run. The top's earlier layout t28
   (s28, RTL before 8a81add) met setup (+0.037 ns at slow) and hold
   (+0.020 ns at fast) but broke the minimum-area rule at 9,869 places,
   where the rounds' stage had written its database after an extraction
