@@ -875,7 +875,7 @@ standard-cell and macro area. A dash means the run did not reach that stage.
      - -
    * - t33
      - redonda_eq (commit a0353fa, from synthesis on e14's views; 8 threads)
-     - synthesis (297 s, 43,588 cells), placement (718 s), tree (979 s), route stage (5,157 s: global route with its repairs, 0 cells over capacity, 0 antenna nets, 2,580 um2 of hold buffers; detailed route to 0 violations in 1 h 11 min, 35,175 after its first iteration and 0 after its ninth; 35 antenna nets left to the ECO rounds), then the ECO stages
+     - synthesis (297 s, 43,588 cells), placement (718 s), tree (979 s), route stage (5,157 s: global route with its repairs, 0 cells over capacity, 0 antenna nets, 2,580 um2 of hold buffers; detailed route to 0 violations in 1 h 11 min, 35,175 after its first iteration and 0 after its ninth; 35 antenna nets left to the ECO rounds), then the ECO's first stage: setup -1.378 ns on the route's extraction, -0.232 ns after sizing (1,703 cells resized, 6 weak drivers buffered, 164 ports buffered, 21 hold buffers; hold -0.077 ns at fast before the route), and the route of the touched nets, 23,971 violations after its first iteration and 122 after its ninth, still running at the landing
      - -0.710 (after the hold repair at global route; -0.573 before it, +0.018 after the tree, -0.063 placed)
      - -82.4 (global route)
      - +0.041 (after the tree), +0.047 (global route)

@@ -134,8 +134,10 @@ Open, as of the commit that carries this README, each with its row in
   from synthesis of a0353fa on e14's views and has its route stage's
   database: -0.063 ns placed, +0.018 ns after the tree, -0.710 ns at global
   route after its hold repair with no cell over capacity, and 0 router
-  violations with 35 antenna nets after the detailed route. Its ECO stages
-  and sign-off are still to run. The top's earlier layout t28
+  violations with 35 antenna nets after the detailed route. The ECO's
+  first stage took setup from -1.378 ns on the route's extraction to
+  -0.232 ns by sizing, and its route was still running at this commit; the
+  ECO rounds, the final database and sign-off are still to run. The top's earlier layout t28
   (s28, RTL before 8a81add) met setup (+0.037 ns at slow) and hold
   (+0.020 ns at fast) but broke the minimum-area rule at 9,869 places,
   where the rounds' stage had written its database after an extraction
