@@ -438,12 +438,12 @@ class Releaser:
 
     Rule 2 is tried before rule 1. It releases an oldest timeslot with the
     dropped number and, in a partition that has not released that number,
-    one with a number behind it, since the dropped number may be queued
-    behind that one. A second bad timeslot then replaces the dropped number
-    only once no partition can still hold it: it also waits while a
-    partition that has not released the dropped number holds no closed
-    timeslot. Among partitions that meet the same rule, the lowest goes
-    first.
+    one that is bad or has a number behind it, since the dropped number may
+    be queued behind that one; such a bad timeslot does not replace the
+    number. Rule 1 thus takes a new bad number only from a partition that
+    has released the dropped number, and it waits while a partition that has
+    not released it holds no closed timeslot. Among partitions that meet the
+    same rule, the lowest goes first.
     """
 
     def __init__(self):
@@ -466,7 +466,7 @@ class Releaser:
 
         late = [b for b in range(4) if heads[b] is not None and self.dropped is not None
                 and (heads[b].number == self.dropped
-                     or (b not in self.seen and behind(heads[b].number, self.dropped)))]
+                     or (b not in self.seen and (heads[b].bad or behind(heads[b].number, self.dropped))))]
         if late:
             b = late[0]
             number = queues[b].pop(0).number

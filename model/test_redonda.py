@@ -419,7 +419,7 @@ def test_lowest_bad_partition_first():
     queues = [slots(5, 8), slots(-5, 8), slots(-7, 8), slots(5, 8)]
     processed, log = r.schedule(queues)
     assert [t[0].number for t in processed] == [8]
-    assert log[:4] == [("bad", 1, 5), ("dropped", 0, 5), ("dropped", 3, 5), ("bad", 2, 7)]
+    assert log[:4] == [("bad", 1, 5), ("dropped", 0, 5), ("dropped", 2, 7), ("dropped", 3, 5)]
 
 
 def test_second_bad_timeslot_keeps_dropped_number():

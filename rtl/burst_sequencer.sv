@@ -153,7 +153,7 @@ module burst_sequencer
   logic [3:0] head_valid;
   logic [3:0] head_bad;
   logic [3:0] head_dropped;                 // holds the dropped number
-  logic [3:0] head_passed;                  // holds a number behind it
+  logic [3:0] head_passed;                  // may hold it queued behind
   logic [3:0] head_late;
   logic [3:0] head_behind;
   logic       heads_equal;
@@ -177,7 +177,7 @@ module burst_sequencer
       head_bad[b] = head_valid[b] && queue_bad[b][0];
       head_dropped[b] = head_valid[b] && dropped_valid && queue_number[b][0] == dropped_number;
       head_passed[b] = head_valid[b] && dropped_valid && !dropped_seen[b]
-                    && behind(queue_number[b][0], dropped_number);
+                    && (queue_bad[b][0] || behind(queue_number[b][0], dropped_number));
       head_behind[b] = 1'b0;
       for (int other = 0; other < 4; other++) begin
         if (behind(queue_number[b][0], queue_number[other][0])) begin
@@ -188,13 +188,14 @@ module burst_sequencer
     heads_equal = queue_number[0][0] == queue_number[1][0]
                && queue_number[0][0] == queue_number[2][0]
                && queue_number[0][0] == queue_number[3][0];
-    // In a partition that has not released the dropped number, a timeslot
-    // behind that number may hold it queued behind, so rule 2 releases it
-    // too. Rule 2 comes first, so a partition that has not released the
-    // dropped number and holds a complete timeslot holds one ahead of it,
-    // and the number cannot follow. A partition with neither may still be
-    // closing a timeslot with that number, so a new bad timeslot waits for it
-    // rather than replace the number.
+    // In a partition that has not released the dropped number, the number
+    // may still be queued behind its oldest timeslot, so rule 2 releases that
+    // timeslot too when it is behind the number or bad, and a bad one there
+    // does not replace the number. Rule 1 thus takes a new bad number only
+    // from a partition that has released the dropped number, and it waits
+    // until every other partition has released it too or holds a good
+    // complete timeslot that is not behind it. A partition with neither may
+    // still be closing a timeslot with that number.
     head_late = head_dropped | head_passed;
     drop_ready = !dropped_valid || (dropped_seen | head_valid) == '1;
     first_bad = head_bad & (~head_bad + 4'd1);
