@@ -118,19 +118,17 @@ before rule 1. Rules 1 and 2 release one partition's timeslot at a time, the
 lowest-numbered partition first.
 
 1. A partition's oldest complete timeslot is bad: it is released, and its
-   number becomes the dropped number. While a number is dropped, a second bad
-   timeslot waits until every partition has either released that number or
-   holds a complete timeslot, since a partition with neither may still be
-   closing a timeslot with the dropped number. Since rule 2 comes first, a
-   complete timeslot held by a partition that has not released the dropped
-   number is then not behind that number, so the number cannot follow it.
+   number becomes the dropped number. Since rule 2 comes first, the partition
+   has released the dropped number, or none is dropped. While a number is
+   dropped, the bad timeslot waits until every other partition has either
+   released that number or holds a good complete timeslot, since a partition
+   with neither may still be closing a timeslot with the dropped number.
 2. A partition's oldest complete timeslot has the dropped number: it is
    released. A timeslot that completes later with that number is released the
    same way. In a partition that has not released the dropped number, an
-   oldest complete timeslot whose number is behind the dropped number is
-   released too, since the dropped number may be queued behind it. Since
-   this rule comes first, a number stays dropped until no partition can
-   still hold it.
+   oldest complete timeslot that is bad or whose number is behind the dropped
+   number is released too, since the dropped number may still be queued
+   behind it. Such a bad timeslot does not replace the dropped number.
 3. All four partitions hold a complete timeslot, and the four numbers are
    equal: the timeslot is processed, carrier 0 first, and released after its
    carrier 1 has finished its trellis. The dropped number is forgotten.
@@ -140,8 +138,9 @@ lowest-numbered partition first.
    apart), all four are released.
 
 After reset there is no dropped number. When several partitions hold a bad
-oldest timeslot at once, the lowest-numbered one is released first, and its
-number is released in every partition before the next bad number is taken.
+oldest timeslot at once, the lowest-numbered one goes first, and a number
+that rule 1 takes stays dropped until every partition has released it or
+holds a good complete timeslot ahead of it.
 A timeslot that is released without processing gives no soft output. The
 working copies of ``code0``, ``code1`` and ``bias`` are loaded from stream 0's
 configuration of a timeslot when its carrier 0 burst starts, so no working
