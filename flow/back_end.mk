@@ -126,8 +126,11 @@ route-redonda_eq: cts-redonda_eq
 	$(call back_end_route,redonda_eq)
 
 # The top's ECO runs as three stages, each with its own database: the
-# repairs on the route stage's wires with the touched nets routed again,
-# the electrical rounds, and the antenna rounds with fill.
+# repairs on the route stage's wires with every signal wire routed again,
+# the electrical rounds, and the antenna rounds with fill. On t33 the first
+# stage's route of only the touched nets restarted the whole design in its
+# first iteration (23,971 violations) and still held 122 after nine, where
+# the route stage's full route had reached 0 after nine in 71 minutes.
 eco_rules_redonda_eq = flow/electrical.tcl flow/redonda_eq/eco_rules.tcl flow/redonda_eq/levels.tcl \
   flow/redonda_eq/output_budgets.tcl
 
@@ -135,7 +138,7 @@ eco-redonda_eq: route-redonda_eq
 	$(call stage,build/redonda_eq/eco_routed.odb,\
 	  build/redonda_eq/route.odb.hash flow/eco.tcl flow/corner_rc.tcl flow/redonda_eq/eco.tcl \
 	  flow/redonda_eq/route_layers.tcl $(BACK_END_SCRIPTS) constraints/redonda_eq.sdc,\
-	  ECO_ROUTE=incremental $(call back_end_tcl,redonda_eq,flow/eco.tcl))
+	  $(call back_end_tcl,redonda_eq,flow/eco.tcl))
 	$(call stage,build/redonda_eq/eco_rounds.odb,\
 	  build/redonda_eq/eco_routed.odb.hash flow/redonda_eq/eco_rounds.tcl $(eco_rules_redonda_eq) flow/corner_rc.tcl \
 	  flow/redonda_eq/route_layers.tcl $(BACK_END_SCRIPTS) constraints/redonda_eq.sdc,\

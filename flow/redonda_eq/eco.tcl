@@ -1,6 +1,6 @@
 # ROUTE AS A STAGE OF ITS OWN
-# The top's ECO stage ends once the nets that its repairs touched are routed
-# again, and writes eco_routed.odb. Its electrical rounds
+# The top's ECO stage ends once its signal nets are routed again, and
+# writes eco_routed.odb. Its electrical rounds
 # (flow/redonda_eq/eco_rounds.tcl) and its antenna rounds and fill
 # (flow/redonda_eq/eco_antennas.tcl) follow as stages of their own.
 rename detailed_route route_signal_nets
