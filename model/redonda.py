@@ -433,23 +433,21 @@ def behind(a, b):
     return 1 <= (b - a) % 256 <= 127
 
 
+DROPPED_SLOTS = 4
+
+
 class Releaser:
     """Release rules 1 to 4 on per-stream queues of closed timeslots.
 
-    Rule 2 is tried before rule 1. It releases an oldest timeslot with the
-    dropped number and, in a partition that has not released that number,
-    one that is bad or has a number behind it, since the dropped number may
-    be queued behind that one; such a bad timeslot does not replace the
-    number. Rule 1 thus takes a new bad number only from a partition that
-    has released the dropped number, and it waits while a partition that has
-    not released it holds no closed timeslot. Among partitions that meet the
-    same rule, the lowest goes first.
+    The dropped numbers are the last four bad numbers, oldest first, each
+    with the partitions that have released it. Rule 2 is tried before rule
+    1, and among partitions that meet the same rule the lowest goes first.
+    A timeslot with a number that is dropped twice marks the oldest slot.
     """
 
     def __init__(self):
         self.queues = [[] for _ in range(4)]
-        self.dropped = None
-        self.seen = set()
+        self.dropped = [None] * DROPPED_SLOTS
         self.processed = []
         self.log = []
 
@@ -460,38 +458,38 @@ class Releaser:
         while self.apply():
             pass
 
+    def dropped_numbers(self):
+        return [slot[0] for slot in self.dropped if slot]
+
     def apply(self):
         queues = self.queues
         heads = [q[0] if q else None for q in queues]
 
-        late = [b for b in range(4) if heads[b] is not None and self.dropped is not None
-                and (heads[b].number == self.dropped
-                     or (b not in self.seen and (heads[b].bad or behind(heads[b].number, self.dropped))))]
-        if late:
-            b = late[0]
-            number = queues[b].pop(0).number
-            if number == self.dropped:
-                self.seen.add(b)
-            self.log.append(("dropped", b, number))
-            return True
+        for b, head in enumerate(heads):
+            if head is None:
+                continue
+            for index, slot in enumerate(self.dropped):
+                if slot and slot[0] == head.number and b not in slot[1]:
+                    slot[1].add(b)
+                    if len(slot[1]) == 4:
+                        self.dropped[index] = None
+                    queues[b].pop(0)
+                    self.log.append(("dropped", b, head.number))
+                    return True
 
-        bad = [b for b in range(4) if heads[b] is not None and heads[b].bad]
-        if bad:
-            if self.dropped is not None and any(b not in self.seen and not queues[b] for b in range(4)):
-                return False
-            b = bad[0]
-            self.dropped = heads[b].number
-            self.seen = {b}
-            self.log.append(("bad", b, queues[b].pop(0).number))
-            return True
+        for b, head in enumerate(heads):
+            if head is not None and head.bad:
+                self.dropped = self.dropped[1:] + [(head.number, {b})]
+                queues[b].pop(0)
+                self.log.append(("bad", b, head.number))
+                return True
 
         if any(h is None for h in heads):
             return False
         numbers = [h.number for h in heads]
         if len(set(numbers)) == 1:
             self.processed.append(heads)
-            self.dropped = None
-            self.seen = set()
+            self.dropped = [None] * DROPPED_SLOTS
             self.log.append(("processed", None, numbers[0]))
             for q in queues:
                 q.pop(0)
@@ -508,9 +506,9 @@ def schedule(queues):
     """Processed timeslots (one per partition) and the release log.
 
     The hardware applies the rules to whatever has closed so far, and this
-    model to each stream's whole sequence of closed timeslots. Since a second
-    bad timeslot waits for the partitions that may still close the dropped
-    number, the two give the same order on every case of the bench.
+    model to each stream's whole sequence of closed timeslots. The bench's
+    cases are built so that both process the same timeslots, which
+    test_case_outcome_independent_of_arrival checks for random arrival.
     """
     releaser = Releaser()
     for b, queue in enumerate(queues):

@@ -419,7 +419,7 @@ def test_lowest_bad_partition_first():
     queues = [slots(5, 8), slots(-5, 8), slots(-7, 8), slots(5, 8)]
     processed, log = r.schedule(queues)
     assert [t[0].number for t in processed] == [8]
-    assert log[:4] == [("bad", 1, 5), ("dropped", 0, 5), ("dropped", 2, 7), ("dropped", 3, 5)]
+    assert log[:4] == [("bad", 1, 5), ("dropped", 0, 5), ("dropped", 3, 5), ("bad", 2, 7)]
 
 
 def test_second_bad_timeslot_keeps_dropped_number():
@@ -448,8 +448,9 @@ def test_dropped_number_closing_after_second_bad_timeslot():
 
 
 def test_dropped_number_queued_behind_another_timeslot():
-    # Partition 0 drops 6 while partitions 1 to 3 still hold 5 with their
-    # first 6 behind it; its bad 7 must wait until that 6 is released.
+    # Partition 0 drops 6 and 7 while partitions 1 to 3 still hold 5 with
+    # their first 6 behind it. Both numbers stay dropped until those 6s and
+    # 7s are released, and 8 is processed.
     releaser = r.Releaser()
     releaser.close(0, r.Timeslot(6, bad=True))
     for b in (1, 2, 3):
@@ -457,13 +458,19 @@ def test_dropped_number_queued_behind_another_timeslot():
     releaser.settle()
     releaser.close(0, r.Timeslot(7, bad=True))
     releaser.settle()
-    assert releaser.dropped == 6
-    assert [entry[:2] for entry in releaser.log] == [("bad", 0), ("dropped", 1), ("dropped", 2), ("dropped", 3)]
+    assert releaser.dropped_numbers() == [6, 7]
     for b in (1, 2, 3):
         releaser.close(b, r.Timeslot(6))
+    releaser.close(0, r.Timeslot(8))
     releaser.settle()
-    assert releaser.dropped == 7
-    assert releaser.log[4:] == [("dropped", 1, 6), ("dropped", 2, 6), ("dropped", 3, 6), ("bad", 0, 7)]
+    for b in (1, 2, 3):
+        releaser.close(b, r.Timeslot(7))
+        releaser.close(b, r.Timeslot(8))
+    releaser.settle()
+    assert [t[0].number for t in releaser.processed] == [8]
+    assert [entry for entry in releaser.log if entry[2] in (6, 7)] == [
+        ("bad", 0, 6), ("bad", 0, 7), ("dropped", 1, 6), ("dropped", 2, 6), ("dropped", 3, 6),
+        ("dropped", 1, 7), ("dropped", 2, 7), ("dropped", 3, 7)]
 
 
 def test_timeslot_behind_dropped_number_kept_where_released():
@@ -476,6 +483,142 @@ def test_timeslot_behind_dropped_number_kept_where_released():
     releaser.close(0, r.Timeslot(5))
     releaser.settle()
     assert releaser.queues[0] and releaser.queues[0][0].number == 5
+
+
+def transmissions(*streams):
+    """Queues from (number, bad, transmission) triples, and each timeslot's transmission."""
+    queues, sent = [], {}
+    for stream in streams:
+        queue = []
+        for number, bad, index in stream:
+            timeslot = r.Timeslot(number % 256, bad=bad)
+            sent[id(timeslot)] = index
+            queue.append(timeslot)
+        queues.append(queue)
+    return queues, sent
+
+
+def arrivals(queues, rng, defer):
+    """The rules applied as timeslots close in a random order, two waiting per stream."""
+    releaser = r.Releaser()
+    pending = [list(q) for q in queues]
+    while any(pending):
+        ready = [b for b in range(4) if pending[b] and len(releaser.queues[b]) < 2]
+        if not ready:
+            releaser.settle()
+            ready = [b for b in range(4) if pending[b] and len(releaser.queues[b]) < 2]
+            if not ready:
+                break
+        b = ready[int(rng.integers(len(ready)))]
+        releaser.close(b, pending[b].pop(0))
+        if rng.random() >= defer:
+            releaser.settle()
+    releaser.settle()
+    return releaser.processed
+
+
+def processed_transmissions(queues, sent, trials=40, seed=71):
+    """Transmissions processed on the whole queues and under random arrival."""
+    found = set()
+    rng = np.random.default_rng(seed)
+    results = [r.schedule([list(q) for q in queues])[0]]
+    results += [arrivals(queues, rng, 0.5 * (trial % 2)) for trial in range(trials)]
+    for processed in results:
+        found.add(tuple(tuple(sent[id(t)] for t in timeslot) for timeslot in processed))
+    return found
+
+
+def lost_marker_streams(d, w, lost, short):
+    """P, D, W, W, W + 1 with D short on one stream and D's marker lost on another."""
+    p = d - 1
+    plain = [(p, False, 0), (d, False, 1), (w, False, 2), (w, False, 3), (w + 1, False, 4)]
+    streams = [list(plain) for _ in range(4)]
+    streams[short] = [(p, False, 0), (d, True, 1), (w, False, 2), (w, False, 3), (w + 1, False, 4)]
+    streams[lost] = [(p, True, 0), (w, True, 2), (w, False, 3), (w + 1, False, 4)]
+    return streams
+
+
+@pytest.mark.parametrize("d", [4, 34, 208, 224, 0, 255])
+@pytest.mark.parametrize("lost,short", [(1, 0), (0, 1), (3, 0)])
+@pytest.mark.parametrize("step", [1, -3])
+def test_lost_marker_and_short_timeslot(d, lost, short, step):
+    # The first W is short on the stream that lost D's marker, so W is
+    # dropped on all four and its second transmission is processed.
+    queues, sent = transmissions(*lost_marker_streams(d, d + step, lost, short))
+    assert processed_transmissions(queues, sent) == {((3,) * 4, (4,) * 4)}
+
+
+def test_reset_between_markers():
+    # Partition 0 took marker 21 before a reset and the others after it, so
+    # only they close an empty 21.
+    queues, sent = transmissions([(197, False, 1)], *[[(21, True, 0), (197, False, 1)]] * 3)
+    assert processed_transmissions(queues, sent) == {((1,) * 4,)}
+
+
+def test_bad_number_on_one_stream():
+    # 247 is bad and only stream 3 carries it. Stream 0's 116 is bad later,
+    # so 116 is released on all four, and 124 and 125 (behind 247) are
+    # processed.
+    clean = [(100, False, 0), (116, False, 2), (124, False, 3), (125, False, 4)]
+    queues, sent = transmissions([clean[0], (116, True, 2)] + clean[2:], clean, clean,
+                                 [clean[0], (247, True, 1)] + clean[1:])
+    assert processed_transmissions(queues, sent) == {((0,) * 4, (3,) * 4, (4,) * 4)}
+
+
+def test_dropped_number_still_to_come():
+    # X = R + 5 twice and Y = R - 1, all empty, then R and R + 1.
+    stream = [(25, True, 0), (25, True, 1), (19, True, 2), (20, False, 3), (21, False, 4)]
+    queues, sent = transmissions(stream, stream, stream, stream)
+    assert processed_transmissions(queues, sent) == {((3,) * 4, (4,) * 4)}
+
+
+def faulty_streams(rng, count=8, tail=6):
+    """Rising numbers with short, long, split, merged and foreign timeslots, then a clean tail.
+
+    A foreign timeslot is short and has a number ahead of all the others
+    that no other stream carries. It is never merged with the next one,
+    since a good timeslot ahead releases every timeslot up to it by rule 4.
+    """
+    first = int(rng.integers(256))
+    numbers = [first + n for n in range(count + tail)]
+    streams = []
+    for b in range(4):
+        stream = []
+        for index in range(count):
+            number, length = numbers[index], 156
+            fault = rng.choice(["short", "long", "split", "merged", "foreign"]) if rng.random() < 0.15 else None
+            if fault == "foreign":
+                number = first + count + tail + 10 + int(rng.integers(100))
+                length = int(rng.integers(148))
+            elif fault == "short":
+                length = int(rng.integers(148))
+            elif fault == "long":
+                length = 256
+            if fault == "merged" and stream and stream[-1][4] != "foreign":
+                total = stream[-1][3] + length
+                stream[-1] = (stream[-1][0], total >= 256 or total < 148, stream[-1][2], min(total, 256), None)
+            elif fault == "split":
+                part = int(rng.integers(length + 1))
+                stream += [(number, part < 148, index, part, None),
+                           (number, length - part < 148, index, length - part, None)]
+            else:
+                stream.append((number, length < 148 or length >= 256, index, length, fault))
+        stream += [(numbers[index], False, index, 156, None) for index in range(count, count + tail)]
+        streams.append([entry[:3] for entry in stream])
+    return streams, count, tail
+
+
+def test_random_faults_never_mix():
+    rng = np.random.default_rng(83)
+    for _ in range(150):
+        streams, count, tail = faulty_streams(rng)
+        queues, sent = transmissions(*streams)
+        whole = [{index for _, bad, index in stream if not bad} for stream in streams]
+        for result in processed_transmissions(queues, sent, trials=6, seed=int(rng.integers(1 << 30))):
+            indices = [timeslot[0] for timeslot in result]
+            assert all(len(set(timeslot)) == 1 for timeslot in result)
+            assert all(all(index in good for good in whole) for index in indices)
+            assert set(range(count + 2, count + tail)) <= set(indices)
 
 
 def test_number_wrap_is_not_behind():
@@ -606,7 +749,7 @@ def test_boundaries_need_rule_2():
 
     class Forgetful(r.Releaser):
         def apply(self):
-            self.dropped = None
+            self.dropped = [None] * r.DROPPED_SLOTS
             return super().apply()
 
     releaser = Forgetful()
@@ -685,15 +828,15 @@ def test_dropped_idle_content():
     assert [(b.number, b.psk) for b in bursts] == [(0x50, False), (0x50, True)]
 
 
-def test_second_bad_timeslot_waits_for_closing_partitions():
+def test_second_bad_timeslot_keeps_first_dropped():
     releaser = r.Releaser()
     releaser.close(2, r.Timeslot(0x50, bad=True))
     releaser.close(2, r.Timeslot(0x5A, bad=True))
     releaser.settle()
-    assert releaser.dropped == 0x50 and [t.number for t in releaser.queues[2]] == [0x5A]
+    assert releaser.dropped_numbers() == [0x50, 0x5A] and not releaser.queues[2]
     releaser.close(0, r.Timeslot(0x50))
     releaser.settle()
-    assert releaser.dropped == 0x50 and [t.number for t in releaser.queues[2]] == [0x5A]
+    assert not releaser.queues[0] and releaser.log[-1] == ("dropped", 0, 0x50)
 
 
 # NEAR-TIE CASE CONTENT
