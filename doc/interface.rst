@@ -117,30 +117,35 @@ process, the top applies the first of these rules that holds, trying rule 2
 before rule 1. Rules 1 and 2 release one partition's timeslot at a time, the
 lowest-numbered partition first.
 
+The top keeps the numbers of the last four bad timeslots as dropped numbers,
+each with the partitions that have released it. A dropped number leaves the
+list when all four partitions have released it, when a fifth bad timeslot
+pushes the oldest one out, or when a timeslot is processed. After reset the
+list is empty.
+
 1. A partition's oldest complete timeslot is bad: it is released, and its
-   number becomes the dropped number. Since rule 2 comes first, the partition
-   has released the dropped number, or none is dropped. While a number is
-   dropped, the bad timeslot waits until every other partition has either
-   released that number or holds a good complete timeslot, since a partition
-   with neither may still be closing a timeslot with the dropped number.
-2. A partition's oldest complete timeslot has the dropped number: it is
-   released. A timeslot that completes later with that number is released the
-   same way. In a partition that has not released the dropped number, an
-   oldest complete timeslot that is bad or whose number is behind the dropped
-   number is released too, since the dropped number may still be queued
-   behind it. Such a bad timeslot does not replace the dropped number.
+   number joins the list as released in that partition only.
+2. A partition's oldest complete timeslot has a dropped number that the
+   partition has not released: it is released, and the partition is marked
+   as having released that number. A timeslot that completes later with that
+   number is released the same way, so a bad timeslot's number is released
+   in all four partitions, whenever each completes it. Where a number is
+   listed twice, the older entry is marked first.
 3. All four partitions hold a complete timeslot, and the four numbers are
    equal: the timeslot is processed, carrier 0 first, and released after its
-   carrier 1 has finished its trellis. The dropped number is forgotten.
+   carrier 1 has finished its trellis. The list is cleared.
 4. All four partitions hold a complete timeslot, and the numbers differ: every
    one whose number is behind another's is released. Number a is behind b when
    (b - a) mod 256 lies in 1 to 127. If none is behind (numbers exactly 128
    apart), all four are released.
 
-After reset there is no dropped number. When several partitions hold a bad
-oldest timeslot at once, the lowest-numbered one goes first, and a number
-that rule 1 takes stays dropped until every partition has released it or
-holds a good complete timeslot ahead of it.
+No rule waits for a partition that may never complete a dropped number, such
+as one that lost the number's marker or took it before a reset, and no
+timeslot is released because its number is behind a dropped one. A number
+that one partition never completes stays listed until a timeslot is
+processed, so a new transmission with that number in that partition is
+released too if it comes before then.
+
 A timeslot that is released without processing gives no soft output. The
 working copies of ``code0``, ``code1`` and ``bias`` are loaded from stream 0's
 configuration of a timeslot when its carrier 0 burst starts, so no working

@@ -150,19 +150,24 @@ module burst_sequencer
   end
 
   // RELEASE RULES
-  logic [3:0] head_valid;
-  logic [3:0] head_bad;
-  logic [3:0] head_dropped;                 // holds the dropped number
-  logic [3:0] head_passed;                  // may hold it queued behind
-  logic [3:0] head_late;
-  logic [3:0] head_behind;
-  logic       heads_equal;
-  logic       dropped_valid;
-  logic [7:0] dropped_number;
-  logic [3:0] dropped_seen;                 // released the dropped number
-  logic       drop_ready;
-  logic [3:0] first_bad;
-  logic [3:0] first_late;
+  // The dropped numbers are the last four bad numbers, slot 0 the oldest,
+  // each with the partitions that have released it.
+  localparam int SLOTS = 4;
+
+  logic [3:0]            head_valid;
+  logic [3:0]            head_bad;
+  logic [3:0]            head_late;         // holds a dropped number still owed
+  logic [3:0]            head_behind;
+  logic                  heads_equal;
+  logic [SLOTS-1:0]      dropped_valid;
+  logic [SLOTS-1:0][7:0] dropped_number;
+  logic [SLOTS-1:0][3:0] dropped_seen;      // partitions that released it
+  logic [SLOTS-1:0]      owed [4];
+  logic [SLOTS-1:0]      late_slots;
+  logic [SLOTS-1:0]      first_slot;
+  logic [3:0]            first_bad;
+  logic [3:0]            first_late;
+  logic [7:0]            bad_number;
 
   // Number a is behind b when (b - a) mod 256 lies in 1 to 127
   function automatic logic behind(logic [7:0] a, logic [7:0] b);
@@ -175,9 +180,11 @@ module burst_sequencer
     for (int b = 0; b < 4; b++) begin
       head_valid[b] = queue_count[b] != '0;
       head_bad[b] = head_valid[b] && queue_bad[b][0];
-      head_dropped[b] = head_valid[b] && dropped_valid && queue_number[b][0] == dropped_number;
-      head_passed[b] = head_valid[b] && dropped_valid && !dropped_seen[b]
-                    && (queue_bad[b][0] || behind(queue_number[b][0], dropped_number));
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        owed[b][slot] = head_valid[b] && dropped_valid[slot] && !dropped_seen[slot][b]
+                     && queue_number[b][0] == dropped_number[slot];
+      end
+      head_late[b] = owed[b] != '0;
       head_behind[b] = 1'b0;
       for (int other = 0; other < 4; other++) begin
         if (behind(queue_number[b][0], queue_number[other][0])) begin
@@ -188,18 +195,19 @@ module burst_sequencer
     heads_equal = queue_number[0][0] == queue_number[1][0]
                && queue_number[0][0] == queue_number[2][0]
                && queue_number[0][0] == queue_number[3][0];
-    // In a partition that has not released the dropped number, the number
-    // may still be queued behind its oldest timeslot, so rule 2 releases that
-    // timeslot too when it is behind the number or bad, and a bad one there
-    // does not replace the number. Rule 1 thus takes a new bad number only
-    // from a partition that has released the dropped number, and it waits
-    // until every other partition has released it too or holds a good
-    // complete timeslot that is not behind it. A partition with neither may
-    // still be closing a timeslot with that number.
-    head_late = head_dropped | head_passed;
-    drop_ready = !dropped_valid || (dropped_seen | head_valid) == '1;
     first_bad = head_bad & (~head_bad + 4'd1);
     first_late = head_late & (~head_late + 4'd1);
+    late_slots = '0;
+    bad_number = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (first_late[b]) begin
+        late_slots = owed[b];
+      end
+      if (first_bad[b]) begin
+        bad_number = queue_number[b][0];
+      end
+    end
+    first_slot = late_slots & (~late_slots + 1'b1);
   end
 
   // STEP COUNTS
@@ -251,7 +259,7 @@ module burst_sequencer
     if (!rst_n) begin
       state <= IDLE;
       release_mask <= '0;
-      dropped_valid <= 1'b0;
+      dropped_valid <= '0;
       dropped_number <= '0;
       dropped_seen <= '0;
       carrier <= 1'b0;
@@ -290,26 +298,25 @@ module burst_sequencer
 
       case (state)
         IDLE: begin
-          // A dropped number is released everywhere before a new bad
-          // timeslot replaces it.
           if (head_late != '0) begin
             release_mask <= first_late;
-            dropped_seen <= dropped_seen | (first_late & head_dropped);
-            state <= HOLD;
-          end else if (head_bad != '0) begin
-            if (drop_ready) begin
-              release_mask <= first_bad;
-              dropped_valid <= 1'b1;
-              dropped_seen <= first_bad;
-              for (int b = 0; b < 4; b++) begin
-                if (first_bad[b]) begin
-                  dropped_number <= queue_number[b][0];
+            for (int slot = 0; slot < SLOTS; slot++) begin
+              if (first_slot[slot]) begin
+                dropped_seen[slot] <= dropped_seen[slot] | first_late;
+                if ((dropped_seen[slot] | first_late) == '1) begin
+                  dropped_valid[slot] <= 1'b0;
                 end
               end
-              state <= HOLD;
             end
+            state <= HOLD;
+          end else if (head_bad != '0) begin
+            release_mask <= first_bad;
+            dropped_valid <= {1'b1, dropped_valid[SLOTS-1:1]};
+            dropped_number <= {bad_number, dropped_number[SLOTS-1:1]};
+            dropped_seen <= {first_bad, dropped_seen[SLOTS-1:1]};
+            state <= HOLD;
           end else if (head_valid == '1 && heads_equal) begin
-            dropped_valid <= 1'b0;
+            dropped_valid <= '0;
             carrier <= 1'b0;
             burst_number <= queue_number[0][0];
             burst_active <= 1'b1;
