@@ -51,9 +51,9 @@
     "plusargs": [
       "+test=workload",
       "+test=config +seed=1",
-      "+test=markers",
-      "+test=corners +next=dropped_queued",
-      "+test=boundaries",
+      "+test=markers +next=dropped_ahead,lost_marker_ahead",
+      "+test=corners +next=dropped_queued,reset_markers",
+      "+test=boundaries +next=lost_marker_back,numbers_differ",
       "+test=ties +next=dropped_idle",
       "+test=psk_bits +next=dropped_renamed",
       "+test=reset +seed=3",

@@ -682,7 +682,8 @@ def test_noisy_bursts_decode(psk, limit):
 # GENERATED CASES
 
 CASE_NAMES = ["workload", "config", "markers", "corners", "reset", "boundaries", "ties", "psk_bits",
-              "dropped_renamed", "dropped_idle", "dropped_queued"]
+              "dropped_renamed", "dropped_idle", "dropped_queued", "dropped_ahead", "lost_marker_ahead",
+              "lost_marker_back", "reset_markers", "numbers_differ"]
 
 
 def load_generator():

@@ -22,6 +22,13 @@ module redonda_eq_tb;
   localparam int IDLE_LIMIT = 6000;
   localparam int MAX_ERRORS = 8;
 
+  // RELEASE RULE CASES
+  localparam int AHEAD_IDLE = 60;            // stream 2 idles before each marker of dropped_ahead
+  localparam int LOST_MARKER_WORD = 149;     // stream 1 idles where marker D would follow P's 148 words
+  localparam logic [23:0] RESET_MARKER = 24'h15_0080;  // marker 21, the reset point of reset_markers
+  localparam int SOFT_READY_PERIOD = 21;
+  localparam int SOFT_READY_HIGH = 14;
+
   // STALL SCHEDULE
   localparam int STALL_COUNT = 3;
   localparam int STALL_MIN = 5500;
@@ -75,13 +82,13 @@ module redonda_eq_tb;
   logic [31:0] random_state = 32'h1;
 
   typedef enum int {MODE_WORKLOAD, MODE_CONFIG, MODE_MARKERS, MODE_CORNERS, MODE_BOUNDARIES, MODE_TIES, MODE_RESET,
-                    MODE_RESET_START, MODE_STALLS, MODE_PSK_BITS, MODE_DROPPED} mode_t;
+                    MODE_RESET_START, MODE_STALLS, MODE_PSK_BITS, MODE_DROPPED, MODE_RESET_MARKERS} mode_t;
   mode_t mode = MODE_WORKLOAD;
-  mode_t next_mode = MODE_WORKLOAD;
+  string followers [$];
 
   // CASE DATA
-  // Set 0 is fed from the start. Set 1 is the reset case of the reset runs,
-  // or the case that follows set 0 after a reset.
+  // Set 0 is fed from the start. Set 1 is the reset case of the reset runs.
+  // Cases that follow one another after a reset take the two sets in turn.
   logic [35:0] load_buffer [MAX_WORDS];
   logic [31:0] rx_words [2][4][MAX_WORDS];
   int          rx_length [2][4];
@@ -89,11 +96,13 @@ module redonda_eq_tb;
   logic [23:0] soft_words [2][MAX_WORDS];
   int          soft_length [2];
   int          case_set = 0;
+  int          next_set = 1;
 
   // STREAM STATE
   int   rx_index [4];
   logic [3:0] rx_offered = '0;
   int   rx_gap [4];
+  int   rx_gap_index [4];                    // word whose idle cycles are set
   int   soft_index = 0;
   int   soft_hold_low = 0;
   logic judging = 1'b1;
@@ -128,7 +137,8 @@ module redonda_eq_tb;
   int   gmsk_count = 0;
 
   // MID-TRAFFIC RESET
-  typedef enum int {TRIGGER_BURST, TRIGGER_DELAY, TRIGGER_MOVES, TRIGGER_BIAS_WRITE, TRIGGER_DONE} trigger_t;
+  typedef enum int {TRIGGER_BURST, TRIGGER_DELAY, TRIGGER_MOVES, TRIGGER_BIAS_WRITE, TRIGGER_MARKER,
+                    TRIGGER_DONE} trigger_t;
   trigger_t trigger = TRIGGER_DONE;
   int   trigger_burst = 0;
   int   trigger_delay = 0;
@@ -136,6 +146,7 @@ module redonda_eq_tb;
   logic trigger_on_moves = 1'b1;
   int   first_words_seen = 0;
   logic mid_traffic_reset = 1'b0;
+  logic streams_held = 1'b0;               // sources keep their words through the reset
   logic bias_write_taken = 1'b0;
 
   // SOFT_READY STALLS
@@ -222,18 +233,40 @@ module redonda_eq_tb;
              rx_length[set][0], rx_length[set][1], rx_length[set][2], rx_length[set][3], soft_length[set]);
   endtask
 
-  // Cases fed at full rate with soft_ready high, which can follow one another
-  function automatic logic plain_case(string name, output mode_t found);
+  // Cases that start on an idle block, which can follow one another
+  function automatic logic chained_case(string name, output mode_t found);
     case (name)
       "markers": found = MODE_MARKERS;
       "corners": found = MODE_CORNERS;
       "boundaries": found = MODE_BOUNDARIES;
       "ties": found = MODE_TIES;
       "psk_bits": found = MODE_PSK_BITS;
-      "dropped_renamed", "dropped_idle", "dropped_queued": found = MODE_DROPPED;
+      "dropped_renamed", "dropped_idle", "dropped_queued", "dropped_ahead", "lost_marker_ahead", "lost_marker_back",
+      "numbers_differ": found = MODE_DROPPED;
+      "reset_markers": found = MODE_RESET_MARKERS;
       default: return 1'b0;
     endcase
     return 1'b1;
+  endfunction
+
+  // Only the words after its own reset are judged in reset_markers.
+  task automatic start_case();
+    judging = mode != MODE_RESET_MARKERS;
+    if (mode == MODE_RESET_MARKERS) begin
+      trigger = TRIGGER_MARKER;
+      $display("reset point: stream 0 takes marker %0d", RESET_MARKER[23:16]);
+    end
+  endtask
+
+  // Idle cycles of a stream ahead of one of its words
+  function automatic int idle_before(int stream, int index);
+    logic [31:0] word;
+    word = rx_words[case_set][stream][index];
+    case (test_name)
+      "dropped_ahead": return stream == 2 && word[15:0] == 16'h0080 ? AHEAD_IDLE : 0;
+      "lost_marker_ahead", "lost_marker_back": return stream == 1 && index == LOST_MARKER_WORD ? 1 : 0;
+      default: return 0;
+    endcase
   endfunction
 
   function automatic int case_budget(int set);
@@ -249,15 +282,24 @@ module redonda_eq_tb;
     rst_n = 1'b1;
     release_edges = 0;
     hold_pending = 1'b0;
+    if (streams_held) begin
+      streams_held = 1'b0;
+      judging = 1'b1;
+      last_word_cycle = -1;
+    end
     if (mid_traffic_reset) begin
       mid_traffic_reset = 1'b0;
-      case_set = 1;
+      case_set = next_set;
       judging = 1'b1;
       last_word_cycle = -1;
       for (int stream = 0; stream < 4; stream++) begin
         rx_index[stream] = 0;
         rx_offered[stream] = 1'b0;
+        rx_gap[stream] = 0;
+        rx_gap_index[stream] = -1;
       end
+      if (mode == MODE_RESET_MARKERS)
+        start_case();
     end
   endtask
 
@@ -296,7 +338,14 @@ module redonda_eq_tb;
               rx_offered[stream] = 1'b1;
           end
         end else begin
-          rx_offered[stream] = 1'b1;
+          if (rx_gap_index[stream] != rx_index[stream]) begin
+            rx_gap_index[stream] = rx_index[stream];
+            rx_gap[stream] = idle_before(stream, rx_index[stream]);
+          end
+          if (rx_gap[stream] > 0)
+            rx_gap[stream]--;
+          else
+            rx_offered[stream] = 1'b1;
         end
       end
       rx_valid[stream] = rx_offered[stream];
@@ -344,6 +393,7 @@ module redonda_eq_tb;
           soft_ready = 1'b1;
         end
       end
+      MODE_RESET_MARKERS: soft_ready = cycle % SOFT_READY_PERIOD < SOFT_READY_HIGH;
       default: soft_ready = 1'b1;
     endcase
   endtask
@@ -491,6 +541,22 @@ module redonda_eq_tb;
           $display("reset asserted after cycle %0d, with a bias write taken at the coming edge", cycle);
         end
       end
+      // Stream 0 takes the marker one word ahead of the others, and the reset
+      // comes while streams 1 to 3 offer theirs.
+      TRIGGER_MARKER: begin
+        if (taken[0] && rx_words[case_set][0][rx_index[0] - 1][23:0] == RESET_MARKER) begin
+          for (int stream = 1; stream < 4; stream++)
+            if (rx_index[stream] >= rx_length[case_set][stream]
+                || rx_words[case_set][stream][rx_index[stream]][23:0] != RESET_MARKER)
+              fail($sformatf("rx%0d is at word %0d, not at its marker %0d, when stream 0 takes marker %0d", stream,
+                             rx_index[stream], RESET_MARKER[23:16], RESET_MARKER[23:16]));
+          reset_request = 1'b1;
+          streams_held = 1'b1;
+          trigger = TRIGGER_DONE;
+          $display("reset asserted after cycle %0d, stream words %0d %0d %0d %0d taken, sources hold their words",
+                   cycle, rx_index[0], rx_index[1], rx_index[2], rx_index[3]);
+        end
+      end
       TRIGGER_BURST: begin
         if (first_words_seen > trigger_burst)
           trigger = TRIGGER_DELAY;
@@ -544,7 +610,9 @@ module redonda_eq_tb;
   task automatic check_end();
     if (!judging || soft_index < soft_length[case_set]) begin
       if (idle_cycles > IDLE_LIMIT) begin
-        fail($sformatf("no transfer for %0d cycles, %0d of %0d soft words received", idle_cycles, soft_index, soft_length[case_set]));
+        fail($sformatf("no transfer for %0d cycles, %0d of %0d soft words received, stream words %0d %0d %0d %0d of %0d %0d %0d %0d taken",
+                       idle_cycles, soft_index, soft_length[case_set], rx_index[0], rx_index[1], rx_index[2], rx_index[3],
+                       rx_length[case_set][0], rx_length[case_set][1], rx_length[case_set][2], rx_length[case_set][3]));
         finished = 1'b1;
       end
       if (trigger != TRIGGER_DONE && streams_done()) begin
@@ -561,10 +629,13 @@ module redonda_eq_tb;
       for (int stream = 0; stream < 4; stream++)
         if (rx_index[stream] < rx_length[case_set][stream])
           fail($sformatf("rx%0d: %0d of %0d words taken at the end of the drain", stream, rx_index[stream], rx_length[case_set][stream]));
-      if (next_test != "" && case_set == 0) begin
+      if (followers.size() > 0) begin
         $display("%s: %0d cycles, %0d of %0d soft words received", test_name, cycle, soft_index, soft_length[case_set]);
-        test_name = next_test;
-        mode = next_mode;
+        test_name = followers.pop_front();
+        void'(chained_case(test_name, mode));
+        next_set = 1 - case_set;
+        load_case(next_set, test_name);
+        watchdog_cycles = cycle + RESET_CYCLES + DRAIN_CYCLES + case_budget(next_set);
         soft_index = 0;
         draining = 1'b0;
         idle_cycles = 0;
@@ -634,6 +705,7 @@ module redonda_eq_tb;
       rx_data[stream] = '0;
       rx_index[stream] = 0;
       rx_gap[stream] = 0;
+      rx_gap_index[stream] = -1;
       for (int set = 0; set < 2; set++) begin
         rx_length[set][stream] = 0;
         last_marker[set][stream] = -1;
@@ -671,9 +743,15 @@ module redonda_eq_tb;
         mode = MODE_PSK_BITS;
         load_case(0, "psk_bits");
       end
-      "dropped_renamed", "dropped_idle", "dropped_queued": begin
+      "dropped_renamed", "dropped_idle", "dropped_queued", "dropped_ahead", "lost_marker_ahead", "lost_marker_back",
+      "numbers_differ": begin
         mode = MODE_DROPPED;
         load_case(0, test_name);
+      end
+      "reset_markers": begin
+        mode = MODE_RESET_MARKERS;
+        load_case(0, test_name);
+        start_case();
       end
       "reset", "reset_config", "reset_trellis": begin
         mode = MODE_RESET;
@@ -696,22 +774,32 @@ module redonda_eq_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    // The bench takes twelve runs at most, so two short cases can share one.
-    // The second starts after the first has drained and a reset.
+    // The bench takes twelve runs at most, so short cases can share one, given
+    // as a list such as +next=a,b. Each starts after the one before it has
+    // drained and a reset, and is loaded then.
     if (next_test != "") begin
-      mode_t first_mode;
-      if (!plain_case(test_name, first_mode) || !plain_case(next_test, next_mode))
-        fail($sformatf("test %s cannot follow test %s", next_test, test_name));
-      else
-        load_case(1, next_test);
+      mode_t found;
+      string name;
+      name = "";
+      for (int i = 0; i <= next_test.len(); i++) begin
+        if (i == next_test.len() || next_test[i] == ",") begin
+          followers.push_back(name);
+          name = "";
+        end else begin
+          name = {name, next_test.substr(i, i)};
+        end
+      end
+      if (!chained_case(test_name, found))
+        fail($sformatf("test %s cannot be followed by another", test_name));
+      foreach (followers[i])
+        if (!chained_case(followers[i], found))
+          fail($sformatf("test %s cannot follow another", followers[i]));
     end
     $display("test %s%s, seed %0d, period %0.3f ns", test_name, next_test == "" ? "" : {" then ", next_test},
              seed, period_ns);
 
     if (errors == 0) begin
       watchdog_cycles = STARTUP_CYCLES + RESET_CYCLES + DRAIN_CYCLES + case_budget(0);
-      if (next_test != "")
-        watchdog_cycles += RESET_CYCLES + DRAIN_CYCLES + case_budget(1);
       if (mode == MODE_RESET && test_name == "reset_config") begin
         watchdog_cycles += case_budget(1);
         trigger = TRIGGER_BIAS_WRITE;

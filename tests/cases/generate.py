@@ -27,6 +27,7 @@ class Carrier:
 
 
 SENT = {}
+RESUME = []  # first word of each stream after a mid-traffic reset, whose output alone is judged
 
 
 def antenna_samples(rng, carrier):
@@ -769,6 +770,119 @@ def dropped_queued():
     return streams, [(d, (False, False)), (f, (False, False))]
 
 
+# THREE EMPTY TIMESLOTS AHEAD
+# Every stream sends X, X and Y with no words, then R and R + 1 in full, with
+# X five ahead of R and Y one behind it. Stream 2 idles 60 cycles before each
+# of its markers, so partitions 0, 1 and 3 hold their empty timeslots and R
+# long before partition 2 closes its first X. R and R + 1 must be processed,
+# and no stream may be left holding words. Codes and bias stay at their reset
+# values.
+
+def dropped_ahead():
+    rng = np.random.default_rng(1014)
+    streams = [[] for _ in range(4)]
+    gmsk = [Carrier(False, 0), Carrier(False, 0)]
+    r = 0x88
+    x, y = r + 5, r - 1
+    for number in (x, x, y):
+        close(streams, number)
+    for number in (r, r + 1):
+        append(streams, without_guard(timeslot(rng, number, gmsk)))
+    close(streams, r + 2)
+    return streams, [(r, (False, False)), (r + 1, (False, False))]
+
+
+# LOST MARKER
+# Every stream sends P = D - 1, D, W, W again, W + 1 and W + 2, each with 148
+# words, from the first cycle at one word a cycle. The second W is 8PSK and
+# the others GMSK. Stream 0 sends only 20
+# words behind D. Stream 1 loses marker D, which the testbench replaces by
+# one idle cycle, so its P runs into D's words and closes bad at its 256th
+# word, and its first W has 20 words. The first W is complete on partitions
+# 0, 2 and 3 only. It must be released on all four antennas or processed
+# from its second transmission on all four, and W + 1 must be processed.
+# Codes and bias stay at their reset values.
+
+def lost_marker(d, w, seed):
+    rng = np.random.default_rng(seed)
+    streams = [[] for _ in range(4)]
+    gmsk = [Carrier(False, 0), Carrier(False, 0)]
+    append(streams, without_guard(timeslot(rng, d - 1, gmsk)))
+    block = without_guard(timeslot(rng, d, gmsk))
+    block[0] = block[0][:1 + 20]
+    block[1] = block[1][1:]
+    append(streams, block)
+    block = without_guard(timeslot(rng, w, gmsk))
+    block[1] = block[1][:1 + 20]
+    append(streams, block)
+    append(streams, without_guard(timeslot(rng, w, [Carrier(True, 0), Carrier(True, 0)])))
+    append(streams, without_guard(timeslot(rng, w + 1, gmsk)))
+    close(streams, w + 2)
+    return streams, [(w, (True, True)), (w + 1, (False, False))]
+
+
+# W is one ahead of D.
+
+def lost_marker_ahead():
+    return lost_marker(0x22, 0x23, 1015)
+
+
+# W is three behind D, so W + 1 and W + 2 are behind D too.
+
+def lost_marker_back():
+    return lost_marker(0x22, 0x1F, 1016)
+
+
+# MARKERS ACROSS A RESET
+# Timeslots 19 and 20 fill the block, and the reset comes when stream 0 has
+# taken marker 21 while streams 1 to 3 still offer theirs, since they carry
+# one word more ahead of 19. Every source keeps its offered word through the
+# reset and sends it first afterwards. Partitions 1 to 3 then close an empty
+# 21, partition 0 none, and all four close 197 with stream 0's configuration
+# writes. 197 must be processed. Only the words after the reset point are
+# judged, and soft_ready is high in 14 of every 21 cycles.
+
+def reset_markers():
+    rng = np.random.default_rng(1017)
+    streams = [[] for _ in range(4)]
+    gmsk = [Carrier(False, 0), Carrier(False, 0)]
+    for b in (1, 2, 3):
+        streams[b] += noise_words(rng, 1)
+    for number in (19, 20):
+        append(streams, timeslot(rng, number, gmsk))
+    block = timeslot(rng, 21, gmsk)
+    streams[0] += block[0][:1]
+    RESUME[:] = [len(stream) for stream in streams]
+    streams[0] += block[0][1:2]
+    for b in (1, 2, 3):
+        streams[b] += block[b][:1]
+    append(streams, without_guard(timeslot(rng, 197, [Carrier(False, 5), Carrier(False, 2)],
+                                           [(0, 5), (1, 2), (2, 4)])))
+    close(streams, 198)
+    return streams, [(197, (False, False))]
+
+
+# NUMBERS THAT DIFFER
+# Stream 3 alone sends a short 247, which is dropped. Stream 0 then sends a
+# short 116 where streams 1 to 3 send a full one, and all four send 120, 121
+# and 122 in full, each of them behind 247. 116 must be released on all four
+# antennas and 120 to 122 must be processed. Codes and bias stay at their
+# reset values.
+
+def numbers_differ():
+    rng = np.random.default_rng(1018)
+    streams = [[] for _ in range(4)]
+    gmsk = [Carrier(False, 0), Carrier(False, 0)]
+    streams[3] += [model.marker(247)] + noise_words(rng, 20)
+    block = without_guard(timeslot(rng, 116, gmsk))
+    block[0] = block[0][:1 + 60]
+    append(streams, block)
+    for number in (120, 121, 122):
+        append(streams, without_guard(timeslot(rng, number, gmsk)))
+    close(streams, 123)
+    return streams, [(number, (False, False)) for number in (120, 121, 122)]
+
+
 CASES = {
     "workload": workload,
     "config": config,
@@ -781,6 +895,11 @@ CASES = {
     "dropped_renamed": dropped_renamed,
     "dropped_idle": dropped_idle,
     "dropped_queued": dropped_queued,
+    "dropped_ahead": dropped_ahead,
+    "lost_marker_ahead": lost_marker_ahead,
+    "lost_marker_back": lost_marker_back,
+    "reset_markers": reset_markers,
+    "numbers_differ": numbers_differ,
 }
 
 
@@ -788,8 +907,10 @@ CASES = {
 
 def build(name):
     SENT.clear()
+    RESUME.clear()
     streams, expected = CASES[name]()
-    words, bursts, log = model.run(streams)
+    judged = [stream[start:] for stream, start in zip(streams, RESUME)] if RESUME else streams
+    words, bursts, log = model.run(judged)
     found = []
     for burst in bursts:
         if burst.carrier == 0:
