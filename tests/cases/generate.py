@@ -735,8 +735,8 @@ def dropped_renamed(busy=True):
 
 
 # The same streams with the block idle: stream 2's short 50 and 5A close
-# long before the other streams' first 50, so the second bad timeslot must
-# wait for them.
+# long before the other streams' first 50, so both numbers must stay dropped
+# until those arrive.
 
 def dropped_idle():
     return dropped_renamed(busy=False)
@@ -746,10 +746,10 @@ def dropped_idle():
 # Stream 0 loses marker 61, so its 60 takes 61's words and turns bad at its
 # 256th word. Its short 62 then completes while partitions 1 to 3 hold a
 # complete 61 with their first 62 still open behind it, and its short 63
-# completes next. Partitions 1 to 3 must release their first 62 before 63
-# replaces the dropped number, so that the second 62 is processed from its
-# second transmission on all four antennas. Codes and bias stay at their
-# reset values.
+# completes next. Partitions 1 to 3 must still release their first 62 once
+# 63 is dropped too, so that the second 62 is processed from its second
+# transmission on all four antennas. Codes and bias stay at their reset
+# values.
 
 def dropped_queued():
     rng = np.random.default_rng(1013)
@@ -795,10 +795,10 @@ def dropped_ahead():
 # LOST MARKER
 # Every stream sends P = D - 1, D, W, W again, W + 1 and W + 2, each with 148
 # words, from the first cycle at one word a cycle. The second W is 8PSK and
-# the others GMSK. Stream 0 sends only 20
-# words behind D. Stream 1 loses marker D, which the testbench replaces by
-# one idle cycle, so its P runs into D's words and closes bad at its 256th
-# word, and its first W has 20 words. The first W is complete on partitions
+# the others GMSK. Stream 0 sends only 20 words behind D. Stream 1 loses
+# marker D, which the testbench replaces by one idle cycle, so its P runs
+# into D's words and closes bad at its 256th word, and its first W has 20
+# words. The first W is complete on partitions
 # 0, 2 and 3 only. It must be released on all four antennas or processed
 # from its second transmission on all four, and W + 1 must be processed.
 # Codes and bias stay at their reset values.
