@@ -2,10 +2,12 @@
 ======================================
 
 Two defects were found at the block's ports, and both were mended in the top
-(commits 8a81add and 60bce55, and for a dropped number queued behind another
-timeslot the commit that adds ``dropped_queued``). The bench got four cases
-that fail before the mend: ``psk_bits``, ``dropped_renamed``,
-``dropped_idle`` and ``dropped_queued``.
+(commit 8a81add for the bit labels, and for the release rules commits
+60bce55, a0353fa and 6be7a04, then the list of dropped numbers of the
+commit that adds ``lost_marker_ahead``). The bench got cases that fail
+before their mend: ``psk_bits``, ``dropped_renamed``, ``dropped_idle``,
+``dropped_queued``, ``dropped_ahead``, ``lost_marker_ahead``,
+``lost_marker_back``, ``reset_markers`` and ``numbers_differ``.
 
 8PSK bit labels
 ---------------
@@ -80,6 +82,92 @@ timeslot behind it, and only the first marks the partition as having
 released the number. The model applies the same rule, and the case gives
 the same order in its 50 random interleavings.
 
+A dropped number still to come behind a complete timeslot
+--------------------------------------------------------
+
+In ``dropped_ahead`` every stream sends empty timeslots X, X and Y (X five
+ahead of R, Y one behind), then R and R + 1 in full, and stream 2 idles 60
+cycles before each marker. On a0353fa's sequencer partitions 0, 1 and 3
+released their X, X and Y, and then held R and R + 1 while partition 2's
+first X was still to come, and the block stopped (run b12, ``ERROR cycle
+18939: no transfer for 6001 cycles, 0 of 464 soft words received``).
+Commit 6be7a04 let rule 2 release a bad oldest timeslot, without taking its
+number, in a partition that had not released the dropped number. That case
+then passed, and it passes on every sequencer since.
+
+Dropped numbers as a list
+-------------------------
+
+Each of these mends assumed that a partition that had not released the
+dropped number still held it somewhere in its queue. A partition that lost
+the number's marker, or took it before a reset, never holds it. There rule 2
+of 6be7a04 released every bad timeslot and every one behind the dropped
+number alone, while the other partitions kept theirs.
+
+* ``lost_marker_ahead``: stream 1 loses marker D, and stream 0's D and
+  stream 1's first W are short. Partition 1 released its short W alone, W
+  was never dropped, and W was processed from the first W of partitions 0, 2
+  and 3 and the second of partition 1. All 464 words matched that mix (b11):
+
+  ::
+
+      ERROR cycle 20799: soft word 0 is d00006, expected d8a21e
+      ERROR cycle 20800: soft word 1 is 00000e, expected 08a21e
+
+* ``lost_marker_back``, the same with W three behind D: partition 1
+  released its W, its second W and W + 1 alone, and the other three held D
+  and W for good (b11, ``0 of 464 soft words received, stream words 472 617
+  600 602 of 618 617 746 746 taken``).
+* ``reset_markers``: a reset falls while stream 0 has taken marker 21 and
+  streams 1 to 3 still offer theirs. Partitions 1 to 3 drop an empty 21, and
+  partition 0 released its 197 alone as behind 21 (b11, 0 of 232 words).
+* ``numbers_differ``: only stream 3 sends 247, and it is short. Stream 0's
+  short 116 was then released there alone and never dropped, and streams 1
+  to 3 held their 116 for good (the case alone on the same sequencer, 0 of
+  696 words; in b11 its run ends at ``lost_marker_back`` before it).
+
+The top now keeps the numbers of the last four bad timeslots, each with the
+partitions that have released it. Rule 2 releases an oldest timeslot whose
+number is listed and that its partition still owes. Rule 1 releases a bad
+timeslot and lists its number at once, pushing out the oldest entry when
+all four are taken. Rule 3 clears the list, and an entry also leaves once all
+four partitions have released it. No rule waits, and no timeslot is released
+for being behind a dropped number. The earlier cases keep passing because
+every one of their bad numbers stays listed until each partition that will
+complete it has released it.
+
+We worked the rules out in the model first, against every case above, and
+against random faults. The model's ``test_random_faults_never_mix`` draws
+rising numbers with short, long, split, merged and foreign timeslots and a
+clean tail, and checks, on the whole queues and under random arrival, that
+no processed timeslot mixes transmissions or takes one that is bad on some
+antenna, and that the tail is processed. The old rules fail it and every
+case test named here but ``test_dropped_number_still_to_come``. In a study
+outside the repository, two entries failed ``lost_marker_back`` under some
+arrival orders, and three or four passed every case and 4,500 random
+sequences. A scratch testbench outside the repository drove the new
+sequencer alone with closes of the same kinds at random times (2,000
+sequences at a fault rate of 0.15 and 1,000 each at 0.4 and 0.6, each with
+two timings), and every result was one that the model gives under some
+arrival order, with no mix. On 6be7a04's sequencer it reported a mix, a
+stall or a result the model does not give in 165 of 248 runs (the
+lost-marker cases with four values of D and 100 random sequences, each with
+two timings).
+
+Weaknesses found by reasoning and in that study, not mended:
+
+* Where numbers repeat or step back within a few timeslots, a lost marker
+  or an extra marker that leaves a full part can still pair different
+  transmissions with one number, or release a good one. The number alone
+  cannot tell those transmissions apart.
+* A number that one partition never completes stays listed until a
+  timeslot is processed, so a new transmission with that number in that
+  partition is released if it comes first.
+* A fifth bad number pushes the oldest out, and a partition that still owes
+  that number keeps its copy for rules 3 and 4.
+* A good timeslot with a number ahead of the others releases every timeslot
+  up to it by rule 4, as the interface note states.
+
 Runs
 ----
 
@@ -92,10 +180,18 @@ b3     labels only                                         ``dropped_renamed`` a
 b4     both mends (60bce55)                                15 of 15 items pass, 47 s
 b5     rule 2 for timeslots behind the dropped number      15 of 15 items pass, 50 s
 b6     as b5 with the sequencer of 71be004                 ``dropped_queued`` fails from its first word
+b9     list of dropped numbers                             15 of 15 items pass, 34 s
+b10    as b9 with the five new cases                       15 of 15 items pass, 31 s
+b11    as b10 with 6be7a04's sequencer                     12 of 15; three runs fail on the new cases
+b12    as b10 with a0353fa's sequencer                     12 of 15; ``dropped_ahead`` stops at 0 words
 =====  ==================================================  ===========================================
 
 b2 and b3 ran the three cases alone in a scratch copy. The bench allows 12
 runs, so ``psk_bits`` shares a run with ``dropped_renamed`` and
 ``dropped_idle`` with ``ties`` and ``dropped_queued`` with ``corners``: the
-second case starts after the first has drained and a reset. b6 ran in a
-scratch copy whose only change from b5 is the sequencer.
+second case starts after the first has drained and a reset. Since b10,
+``markers`` is followed by ``dropped_ahead`` and ``lost_marker_ahead``,
+``corners`` by ``dropped_queued`` and ``reset_markers``, and ``boundaries``
+by ``lost_marker_back`` and ``numbers_differ``, and a run stops at its first
+failing case. b6, b11 and b12 ran in scratch copies whose only change from
+b5 or b10 is the sequencer.
