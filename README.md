@@ -34,11 +34,11 @@ is its record.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| 8PSK burst | 1,900 cycles | 1,798 | bench workload, b5 |
-| GMSK burst | 800 cycles | 650 | bench workload, b5 |
-| bench, mutants, coverage, both levels | sign-off limits | pass; top mutants 26 of 30 and 15 of 20 | s31 (partition), m14 (top, a0353fa), CI trials ci8 on 3511487 (61 min on 2 cores) and ci9 on a0353fa (40 min on 3 cores), each beside a layout run |
+| 8PSK burst | 1,900 cycles | 1,798 | bench workload, b10 |
+| GMSK burst | 800 cycles | 650 | bench workload, b10 |
+| bench, mutants, coverage, both levels | sign-off limits | pass; top mutants 26 of 30 and 15 of 20 | s31 (partition), m21 (top, dd6d508), CI trial ci10 on dd6d508 (30 min on 3 cores, beside a layout run) |
 | gate simulation | sign-off limits | partition pass, 22 of 22 runs; top not run on the current RTL (22 of 22 on t28, earlier RTL) | s27, s28 |
-| mutant survivors | a better test or a proof for each | 15 proved equal at their miters' ports (top 96 by `top_path_stale`), 2 killed (top 100 by the deeper `ties` case), 1 open: top 9, out of reach of any input by a bound found by reasoning and recomputed, with no proof or test (`runs/mutants.rst`); `make formal` passed its 33 proofs in one run on 60bce55's RTL, and the six proofs that read the sequencer passed again on a0353fa | m3 to m14 |
+| mutant survivors | a better test or a proof for each | 15 proved equal at their miters' ports (top 96 by `top_path_stale`), 2 killed (top 100 by the deeper `ties` case), 1 open: top 9, out of reach of any input by a bound found by reasoning and recomputed, with no proof or test (`runs/mutants.rst`); `make formal` passed its 33 proofs in one run on 60bce55's RTL, and the six proofs that read the sequencer passed again on defc584 | m3 to m21 |
 | cells, partition | 120,000 | 64,287 | s27 |
 | cells, top | 70,000 | pass on t28 (earlier RTL); 43,588 cells in t33's synthesis | s28, t33 |
 | outline, partition | 1,860,000 um2 | 2,183.04 x 850.50 um, 1,856,676 um2 | s27 |
@@ -87,9 +87,12 @@ changed the top's RTL: commit 8a81add gives the 8PSK soft values the bit
 labels of 3GPP TS 45.004 (8PSK modulation, symbol mapping, Table 1) in place
 of a Gray code, and commit 60bce55 makes the sequencer try rule 2 before
 rule 1 and hold a second bad timeslot while a partition may still close one
-with the dropped number, and commit a0353fa makes rule 2 also release, in a
-partition that has not released the dropped number, an oldest timeslot
-behind that number (`runs/soft_labels_release.rst`). The outline is a
+with the dropped number. Commits a0353fa and 6be7a04 let rule 2 also
+release, in a partition that had not released the dropped number, an oldest
+timeslot that was behind that number or bad, and commit defc584 replaces
+that clause and the wait by a list of the last four dropped numbers, each
+with the partitions that have released it (`runs/soft_labels_release.rst`,
+`doc/interface.rst`). The outline is a
 limit since freeze and the floorplan keeps e8's partition outline, so the
 partition starts at 56.2%, over the requirements' 52%; the floorplan check
 holds it to 52% within 2 points and passes only while `signoff/pending`
@@ -162,8 +165,9 @@ Open, as of the commit that carries this README, each with its row in
 - The top's DRC was not run after t18.
 - One mutant survivor, top 9, has neither a test nor a proof
   (`runs/mutants.rst`). `make formal` passed its 33 proofs in one run on
-  60bce55's RTL (m12); on a0353fa only the six proofs that read the
-  sequencer were run again (m13), with their controls (m15).
+  60bce55's RTL (m12); on a0353fa and defc584 only the six proofs that
+  read the sequencer were run again (m13, m19), with their controls (m15,
+  m20).
 
 ## Tools
 
