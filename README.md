@@ -20,17 +20,19 @@ is in `runs/redonda_eq_clock.png`.
 
 Every figure names the run that made it; the runs are described in
 `runs/runs.rst`. The top's RTL changed in commits 8a81add (8PSK soft values
-in the bit labels of 3GPP TS 45.004), 60bce55 and a0353fa (the release
-rules), so the top's layouts up to t28 no longer hold the design, and the
-block is not signed off. Its figures below come from t28 on the RTL before
-those commits and are marked so, until the new layout t33 has its sign-off
-run.
+in the bit labels of 3GPP TS 45.004), 60bce55, a0353fa, 6be7a04 and defc584
+(the release rules), so the top's layouts up to t28 no longer hold the
+design, and **the block is not signed off**. The last top layout that
+reached the sign-off checks is t28 (s28), of the RTL before 8a81add, and it
+failed them. The top's figures below come from t28 and are marked so. No
+finished layout of the current top RTL exists yet (see Open below).
 The partition's RTL did not change. **The partition `eq_branch` is signed
-off** on e12 (s27, s29), and its rebuild e14 from synthesis on commit
-60bce55 gives the same final timing (+0.041 ns setup at slow, +0.026 ns
-hold at fast). The recorded sign-off run s31 on e14 (partition files of 60bce55, 5 jobs)
-gave SIGNOFF PASS, with DRC (8,076 s) and LVS clean, and `runs/signoff.csv`
-is its record.
+off** on e12 (s27, s29), and its rebuilds from synthesis give the same
+final timing (+0.041 ns setup at slow, +0.026 ns hold at fast): e14 on
+commit 60bce55, whose recorded sign-off run s31 gave SIGNOFF PASS and is the
+row in `runs/signoff.csv`, and e15 on commit 708a8fb, whose sign-off run s32
+gave SIGNOFF PASS with its figures within 2% of that row (DRC 4,569 s, LVS
+clean).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -40,7 +42,7 @@ is its record.
 | gate simulation | sign-off limits | partition pass, 22 of 22 runs; top not run on the current RTL (22 of 22 on t28, earlier RTL) | s27, s28 |
 | mutant survivors | a better test or a proof for each | 15 proved equal at their miters' ports (top 96 by `top_path_stale`), 2 killed (top 100 by the deeper `ties` case), 1 open: top 9, out of reach of any input by a bound found by reasoning and recomputed, with no proof or test (`runs/mutants.rst`); `make formal` passed its 33 proofs in one run on 60bce55's RTL, and the six proofs that read the sequencer passed again on defc584 | m3 to m21 |
 | cells, partition | 120,000 | 64,287 | s27 |
-| cells, top | 70,000 | pass on t28 (earlier RTL); 43,588 cells in t33's synthesis | s28, t33 |
+| cells, top | 70,000 | pass on t28 (earlier RTL); 44,067 cells in t35's synthesis | s28, t35 |
 | outline, partition | 1,860,000 um2 | 2,183.04 x 850.50 um, 1,856,676 um2 | s27 |
 | outline, block | 9,660,000 um2, 2:1 | 4,395.84 x 2,196.18 um, 9,654,056 um2 | s28 |
 | channel between partitions, starting utilization | 30 um; 52% | 29.76 um; 56.2%, **miss**: the outline is a limit since freeze and the RTL has grown since it was solved (`signoff/pending`, utilization) | `make checks` c28, CI floorplan check ci7 on e14's placement |
@@ -62,7 +64,7 @@ is its record.
 | flat timing, slow and fast, both modes | 0 ns | met: setup +0.037 ns at slow in `func`, hold +0.020 ns at fast | `make checks` c28 on t28 (earlier RTL) and s29 |
 | flat clock tree, slow | insertion 5.1 ns, skew 0.70 ns | insertion 4.394 ns, skew 0.490 ns | `make checks` c28 on t28, earlier RTL |
 | flat clock tree, fast | insertion 5.1 ns, skew 0.70 ns | insertion 2.051 ns, skew 0.300 ns | `make checks` c28 on t28, earlier RTL |
-| clock-arrival and port-budget tables | written from the layout handed off | the committed tables are from s18 and s20 on t18 and name no layout, so `make handoff` fails on them, **open** until t33 has its sign-off run | `checks/handoff_tables.py --verify` |
+| clock-arrival and port-budget tables | written from the layout handed off | the committed tables are from s18 and s20 on t18 and name no layout, so `make handoff` fails on them, **open** until the top has a signed-off layout | `checks/handoff_tables.py --verify` |
 | partition port budgets in four placements | budgets of the specification | 6 figures over at slow (`est_res_valid` in all four placements, up to 5.278 ns against 4.284, `rx_ready` and one `est_ts_number` bit of u_branch0), none at fast, **open** | `make checks` c28 on t28, earlier RTL |
 | block timing model against flat timing | 2% or 20 ps | fails on the `rst_n` arc, the minimum insertion at `clk` (2.456 ns modelled against 3.843 ns flat at slow) and by 60 ps on `scan_in[6]` setup at slow, **open** (`runs/timing_model.rst`) | `make checks` c28 on t28, earlier RTL |
 | scan shift through all 20 chains | every bit | pass | `make checks` c28 on t28, earlier RTL |
@@ -133,14 +135,17 @@ on both levels.
 Open, as of the commit that carries this README, each with its row in
 `signoff/pending` where it is a miss:
 
-- The top has no signed-off layout of its current RTL yet. t33 builds it
-  from synthesis of a0353fa on e14's views and has its route stage's
-  database: -0.063 ns placed, +0.018 ns after the tree, -0.710 ns at global
-  route after its hold repair with no cell over capacity, and 0 router
-  violations with 35 antenna nets after the detailed route. The ECO's
-  first stage took setup from -1.378 ns on the route's extraction to
-  -0.232 ns by sizing, and its route was still running at this commit; the
-  ECO rounds, the final database and sign-off are still to run. The top's earlier layout t28
+- The top has no finished layout of its current RTL. t35 builds it from
+  synthesis of 708a8fb (the top RTL of defc584) on e15's views: 44,067
+  cells, 0.000 ns placed, -0.015 ns after the tree, -0.520 ns at global
+  route with no cell over capacity (+0.051 ns hold after its repair), and a
+  detailed route at 0 violations with 34 antenna nets (route stage 5,745 s).
+  The ECO's first stage took setup from -1.239 ns on the route's extraction
+  to +0.017 ns by sizing and routed every signal wire again to 0 violations
+  (2,830 s), reading -0.472 ns on its new wires. It was stopped in the
+  rounds' stage for the end of the session, with nothing after
+  `eco_routed.odb` written; the rounds, antenna stage, final database,
+  GDS, views and sign-off are still to run. The top's earlier layout t28
   (s28, RTL before 8a81add) met setup (+0.037 ns at slow) and hold
   (+0.020 ns at fast) but broke the minimum-area rule at 9,869 places,
   where the rounds' stage had written its database after an extraction
@@ -150,8 +155,8 @@ Open, as of the commit that carries this README, each with its row in
 - The hand-off tables in `doc/tables` and the clock figures in
   `doc/integration.rst` (Clock) come from earlier layouts (s17, s18 and
   s20 on t17 and t18), not from the layout that will be handed off. They
-  are written again from t33's sign-off and flat checks, and `make
-  handoff` fails until then.
+  are written again from the top's signed-off layout and its flat checks,
+  and `make handoff` fails until then.
 - The partition's tree spreads over 0.410 ns once extracted (0.293 ns after
   the tree), and the top's over 0.490 ns at slow on t28, against the plan's
   0.35 ns, which is no sign-off bar.
@@ -161,7 +166,8 @@ Open, as of the commit that carries this README, each with its row in
   four placements. The block's timing model missed flat timing on the
   `rst_n` arc, the minimum insertion at `clk` and `scan_in[6]` setup.
 - The partition starts at 56.2% utilization against the requirements' 52%
-  (CI floorplan check, e14), since its outline is a limit since freeze.
+  (CI floorplan check, e14 and ci10), since its outline is a limit since
+  freeze.
 - The top's DRC was not run after t18.
 - One mutant survivor, top 9, has neither a test nor a proof
   (`runs/mutants.rst`). `make formal` passed its 33 proofs in one run on
