@@ -54,7 +54,7 @@
       "+test=markers +next=dropped_ahead,lost_marker_ahead",
       "+test=corners +next=dropped_queued,reset_markers",
       "+test=boundaries +next=lost_marker_back,numbers_differ",
-      "+test=ties +next=dropped_idle",
+      "+test=ties +next=dropped_idle,config_behind",
       "+test=psk_bits +next=dropped_renamed",
       "+test=reset +seed=3",
       "+test=reset_config",

@@ -100,7 +100,7 @@ was written. The plan in doc/plan.rst and doc/interface.rst carries every fix.
      - medium
      - A code written in timeslot N, which is then dropped, never takes effect.
      - Each timeslot reports the whole configuration as it stands at its close, so later timeslots inherit it.
-     - bench run ``config``, model unit test
+     - bench runs ``config`` and ``config_behind``, model unit test
    * - S4
      - one lost marker blocks three antennas for a timeslot
      - medium

@@ -683,7 +683,7 @@ def test_noisy_bursts_decode(psk, limit):
 
 CASE_NAMES = ["workload", "config", "markers", "corners", "reset", "boundaries", "ties", "psk_bits",
               "dropped_renamed", "dropped_idle", "dropped_queued", "dropped_ahead", "lost_marker_ahead",
-              "lost_marker_back", "reset_markers", "numbers_differ"]
+              "lost_marker_back", "reset_markers", "numbers_differ", "config_behind"]
 
 
 def load_generator():

@@ -25,6 +25,7 @@ module redonda_eq_tb;
   // RELEASE RULE CASES
   localparam int AHEAD_IDLE = 60;            // stream 2 idles before each marker of dropped_ahead
   localparam int LOST_MARKER_WORD = 149;     // stream 1 idles where marker D would follow P's 148 words
+  localparam int BEHIND_IDLE = 1000;         // streams 1 to 3 idle before their first word of config_behind
   localparam logic [23:0] RESET_MARKER = 24'h15_0080;  // marker 21, the reset point of reset_markers
   localparam int SOFT_READY_PERIOD = 21;
   localparam int SOFT_READY_HIGH = 14;
@@ -242,7 +243,7 @@ module redonda_eq_tb;
       "ties": found = MODE_TIES;
       "psk_bits": found = MODE_PSK_BITS;
       "dropped_renamed", "dropped_idle", "dropped_queued", "dropped_ahead", "lost_marker_ahead", "lost_marker_back",
-      "numbers_differ": found = MODE_DROPPED;
+      "numbers_differ", "config_behind": found = MODE_DROPPED;
       "reset_markers": found = MODE_RESET_MARKERS;
       default: return 1'b0;
     endcase
@@ -265,6 +266,7 @@ module redonda_eq_tb;
     case (test_name)
       "dropped_ahead": return stream == 2 && word[15:0] == 16'h0080 ? AHEAD_IDLE : 0;
       "lost_marker_ahead", "lost_marker_back": return stream == 1 && index == LOST_MARKER_WORD ? 1 : 0;
+      "config_behind": return stream != 0 && index == 0 ? BEHIND_IDLE : 0;
       default: return 0;
     endcase
   endfunction
@@ -744,7 +746,7 @@ module redonda_eq_tb;
         load_case(0, "psk_bits");
       end
       "dropped_renamed", "dropped_idle", "dropped_queued", "dropped_ahead", "lost_marker_ahead", "lost_marker_back",
-      "numbers_differ": begin
+      "numbers_differ", "config_behind": begin
         mode = MODE_DROPPED;
         load_case(0, test_name);
       end

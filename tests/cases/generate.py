@@ -883,6 +883,28 @@ def numbers_differ():
     return streams, [(number, (False, False)) for number in (120, 121, 122)]
 
 
+# CONFIGURATION BEHIND THE NEXT NUMBER
+# Stream 0 alone sends X = N - 1 in full with its own codes and bias, then N
+# with other codes and bias, and N + 1 with no writes. Streams 1 to 3 send N
+# and N + 1 only, after 1,000 idle cycles, so partition 0 holds X and N before
+# the other partitions close N. X is then released behind N on partition 0
+# alone, and N and N + 1 must be processed with the configuration that
+# partition 0 reported with N.
+
+def config_behind():
+    rng = np.random.default_rng(1019)
+    streams = [[] for _ in range(4)]
+    n = 0x30
+    block = without_guard(timeslot(rng, n - 1, [Carrier(False, 6), Carrier(True, 1)],
+                                   [(0, 6), (1, 1), (2, 40)]))
+    streams[0] += block[0]
+    carriers = [Carrier(False, 2), Carrier(True, 4)]
+    append(streams, without_guard(timeslot(rng, n, carriers, [(0, 2), (1, 4), (2, -30)])))
+    append(streams, without_guard(timeslot(rng, n + 1, carriers)))
+    close(streams, n + 2)
+    return streams, [(n, (False, True)), (n + 1, (False, True))]
+
+
 CASES = {
     "workload": workload,
     "config": config,
@@ -900,6 +922,7 @@ CASES = {
     "lost_marker_back": lost_marker_back,
     "reset_markers": reset_markers,
     "numbers_differ": numbers_differ,
+    "config_behind": config_behind,
 }
 
 

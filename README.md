@@ -38,9 +38,9 @@ clean).
 |---|---|---|---|
 | 8PSK burst | 1,900 cycles | 1,798 | bench workload, b10 |
 | GMSK burst | 800 cycles | 650 | bench workload, b10 |
-| bench, mutants, coverage, both levels | sign-off limits | pass; top mutants 26 of 30 and 15 of 20 | s31 (partition), m21 (top, dd6d508), CI trial ci10 on dd6d508 (30 min on 3 cores, beside a layout run) |
+| bench, mutants, coverage, both levels | sign-off limits | pass; top mutants 26 of 30 and 15 of 20 | s31 (partition), m22 (top), CI trial ci10 on dd6d508 (30 min on 3 cores, beside a layout run) |
 | gate simulation | sign-off limits | partition pass, 22 of 22 runs; top not run on the current RTL (22 of 22 on t28, earlier RTL) | s27, s28 |
-| mutant survivors | a better test or a proof for each | 15 proved equal at their miters' ports (top 96 by `top_path_stale`), 2 killed (top 100 by the deeper `ties` case), 1 open: top 9, out of reach of any input by a bound found by reasoning and recomputed, with no proof or test (`runs/mutants.rst`); `make formal` passed its 33 proofs in one run on 60bce55's RTL, and the six proofs that read the sequencer passed again on defc584 | m3 to m21 |
+| mutant survivors | a better test or a proof for each | 15 proved equal at their miters' ports (top 96 by `top_path_stale`), 2 killed (top 100 by the deeper `ties` case), 1 open: top 9, out of reach of any input by a bound found by reasoning and recomputed, with no proof or test (`runs/mutants.rst`); the configuration queue's shift with its partition test inverted, a fault outside the drawn set, fails the `config_behind` case (b13); `make formal` passed its 33 proofs in one run on 60bce55's RTL, and the six proofs that read the sequencer passed again on defc584 | m3 to m22, b13 |
 | cells, partition | 120,000 | 64,287 | s27 |
 | cells, top | 70,000 | pass on t28 (earlier RTL); 44,067 cells in t35's synthesis | s28, t35 |
 | outline, partition | 1,860,000 um2 | 2,183.04 x 850.50 um, 1,856,676 um2 | s27 |
