@@ -38,7 +38,7 @@ clean).
 |---|---|---|---|
 | 8PSK burst | 1,900 cycles | 1,798 | bench workload, b10 |
 | GMSK burst | 800 cycles | 650 | bench workload, b10 |
-| bench, mutants, coverage, both levels | sign-off limits | pass; top mutants 26 of 30 and 15 of 20 | s31 (partition), m22 (top), CI trial ci10 on dd6d508 (30 min on 3 cores, beside a layout run) |
+| bench, mutants, coverage, both levels | sign-off limits | pass; top mutants 26 of 30 and 15 of 20 | s31 (partition), m22 (top), CI trial ci11 on 52c3048 (18 min on 8 cores) |
 | gate simulation | sign-off limits | partition pass, 22 of 22 runs; top not run on the current RTL (22 of 22 on t28, earlier RTL) | s27, s28 |
 | mutant survivors | a better test or a proof for each | 15 proved equal at their miters' ports (top 96 by `top_path_stale`), 2 killed (top 100 by the deeper `ties` case), 1 open: top 9, out of reach of any input by a bound found by reasoning and recomputed, with no proof or test (`runs/mutants.rst`); the configuration queue's shift with its partition test inverted, a fault outside the drawn set, fails the `config_behind` case (b13); `make formal` passed its 33 proofs in one run on 60bce55's RTL, and the six proofs that read the sequencer passed again on defc584 | m3 to m22, b13 |
 | cells, partition | 120,000 | 64,287 | s27 |
