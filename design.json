@@ -51,11 +51,11 @@
     "plusargs": [
       "+test=workload",
       "+test=config +seed=1",
-      "+test=markers +next=dropped_ahead,lost_marker_ahead",
+      "+test=markers +next=dropped_ahead,lost_marker_ahead,dropped_fifth_late0",
       "+test=corners +next=dropped_queued,reset_markers",
       "+test=boundaries +next=lost_marker_back,numbers_differ",
       "+test=ties +next=dropped_idle,config_behind",
-      "+test=psk_bits +next=dropped_renamed",
+      "+test=psk_bits +next=dropped_renamed,dropped_fifth_late2",
       "+test=reset +seed=3",
       "+test=reset_config",
       "+test=reset_trellis +seed=30",

@@ -117,20 +117,28 @@ process, the top applies the first of these rules that holds, trying rule 2
 before rule 1. Rules 1 and 2 release one partition's timeslot at a time, the
 lowest-numbered partition first.
 
-The top keeps the numbers of the last four bad timeslots as dropped numbers,
-each with the partitions that have released it. A dropped number leaves the
-list when all four partitions have released it, when a fifth bad timeslot
-pushes the oldest one out, or when a timeslot is processed. After reset the
-list is empty.
+The top keeps the numbers of up to four bad timeslots as dropped numbers,
+oldest first, each with the partitions that have released it. A dropped
+number leaves the list when all four partitions have released it, when rule
+1 makes room for a new number, or when a timeslot is processed. After reset
+the list is empty.
 
 1. A partition's oldest complete timeslot is bad: it is released, and its
-   number joins the list as released in that partition only.
+   number joins the list as released in that partition only. While the list
+   holds four numbers, this rule waits until all four partitions hold a
+   complete timeslot; the oldest number then leaves the list. Rule 2 has
+   then released every complete timeslot with that number, so where the
+   streams carry their timeslots in the same order, a partition that still
+   owes the number has passed its timeslot without completing it, and no
+   timeslot is processed from two transmissions of a number that left the
+   list.
 2. A partition's oldest complete timeslot has a dropped number that the
    partition has not released: it is released, and the partition is marked
    as having released that number. A timeslot that completes later with that
    number is released the same way, so a bad timeslot's number is released
-   in all four partitions, whenever each completes it. Where a number is
-   listed twice, the older entry is marked first.
+   in all four partitions, whenever each completes it, as long as the
+   number is listed. Where a number is listed twice, the older entry is
+   marked first.
 3. All four partitions hold a complete timeslot, and the four numbers are
    equal: the timeslot is processed, carrier 0 first, and released after its
    carrier 1 has finished its trellis. The list is cleared.
@@ -140,7 +148,9 @@ list is empty.
    apart), all four are released.
 
 No rule waits for a partition that may never complete a dropped number, such
-as one that lost the number's marker or took it before a reset, and no
+as one that lost the number's marker or took it before a reset: rule 1 waits
+only for every partition to hold a complete timeslot, whatever its number,
+as rules 3 and 4 do. No
 timeslot is released because its number is behind a dropped one. A number
 that one partition never completes stays listed until a timeslot is
 processed, so a new transmission with that number in that partition is

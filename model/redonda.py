@@ -439,10 +439,12 @@ DROPPED_SLOTS = 4
 class Releaser:
     """Release rules 1 to 4 on per-stream queues of closed timeslots.
 
-    The dropped numbers are the last four bad numbers, oldest first, each
-    with the partitions that have released it. Rule 2 is tried before rule
-    1, and among partitions that meet the same rule the lowest goes first.
-    A timeslot with a number that is dropped twice marks the oldest slot.
+    The dropped numbers are up to four bad numbers, oldest first, each with
+    the partitions that have released it. Rule 2 is tried before rule 1,
+    and among partitions that meet the same rule the lowest goes first. A
+    timeslot with a number that is dropped twice marks the oldest slot.
+    With four numbers listed, rule 1 waits until every partition holds a
+    complete timeslot, and the oldest number then leaves the list.
     """
 
     def __init__(self):
@@ -477,9 +479,13 @@ class Releaser:
                     self.log.append(("dropped", b, head.number))
                     return True
 
+        full = None not in self.dropped
         for b, head in enumerate(heads):
             if head is not None and head.bad:
-                self.dropped = self.dropped[1:] + [(head.number, {b})]
+                if full and any(h is None for h in heads):
+                    break
+                del self.dropped[0 if full else self.dropped.index(None)]
+                self.dropped.append((head.number, {b}))
                 queues[b].pop(0)
                 self.log.append(("bad", b, head.number))
                 return True

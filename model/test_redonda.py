@@ -621,6 +621,80 @@ def test_random_faults_never_mix():
             assert set(range(count + 2, count + tail)) <= set(indices)
 
 
+def fifth_bad_streams(d, s):
+    # Every stream: D, D + 1 to D + 4 bad, D again, D + 5; stream S's first D is bad.
+    streams = []
+    for b in range(4):
+        stream = [r.Timeslot(d, bad=b == s)] + [r.Timeslot(d + k, bad=True) for k in range(1, 5)]
+        streams.append(stream + [r.Timeslot(d), r.Timeslot(d + 5)])
+    return streams
+
+
+def close_in_order(releaser, pending, order):
+    for b in order:
+        assert len(releaser.queues[b]) < 2, f"partition {b} holds two timeslots"
+        releaser.close(b, pending[b].pop(0))
+        releaser.settle()
+
+
+@pytest.mark.parametrize("d,s,late", [(128, 3, 2), (25, 3, 0)])
+def test_fifth_bad_number_waits_for_complete_timeslots(d, s, late):
+    # Partition S closes its first D and D + 1 to D + 4, all bad, before the
+    # prompt partitions complete their first D, and partition L comes last.
+    # Its fifth bad number waits with four listed until every partition holds
+    # a complete timeslot, so D is released on all four and processed from
+    # its second transmission, then D + 5.
+    streams = fifth_bad_streams(d, s)
+    pending = [list(stream) for stream in streams]
+    prompt = [b for b in range(4) if b not in (s, late)]
+    releaser = r.Releaser()
+    close_in_order(releaser, pending, [s] * 5)
+    assert releaser.dropped_numbers() == [d, d + 1, d + 2, d + 3]
+    assert len(releaser.queues[s]) == 1
+    close_in_order(releaser, pending, [s] + prompt + prompt)
+    assert [entry for entry in releaser.log if entry[2] == d + 4] == []
+    close_in_order(releaser, pending, [late])
+    while any(pending):
+        close_in_order(releaser, pending, [b for b in range(4) if pending[b] and len(releaser.queues[b]) < 2][:1])
+    assert [t[0].number for t in releaser.processed] == [d, d + 5]
+    assert all(t is stream[5] for t, stream in zip(releaser.processed[0], streams))
+    assert sorted(entry[:2] for entry in releaser.log if entry[2] == d and entry[0] != "processed") == [
+        ("bad", s)] + [("dropped", b) for b in range(4) if b != s]
+
+
+def test_full_list_makes_room_once_every_partition_holds_a_timeslot():
+    releaser = r.Releaser()
+    for number in (1, 2, 3, 4, 5):
+        releaser.close(0, r.Timeslot(number, bad=True))
+        releaser.settle()
+    assert releaser.dropped_numbers() == [1, 2, 3, 4]
+    assert len(releaser.queues[0]) == 1
+    for b in (1, 2):
+        releaser.close(b, r.Timeslot(9))
+        releaser.settle()
+    assert len(releaser.queues[0]) == 1
+    releaser.close(3, r.Timeslot(9))
+    releaser.settle()
+    assert releaser.dropped_numbers() == [2, 3, 4, 5]
+    assert releaser.log[-1] == ("bad", 0, 5)
+
+
+def test_freed_slot_takes_the_next_number():
+    # A number released on all four frees its slot; the next bad number
+    # takes it with no wait, and the older numbers stay listed.
+    releaser = r.Releaser()
+    for number in (1, 2, 3, 4):
+        releaser.close(0, r.Timeslot(number, bad=True))
+        releaser.settle()
+    for b in (1, 2, 3):
+        releaser.close(b, r.Timeslot(2))
+        releaser.settle()
+    assert releaser.dropped_numbers() == [1, 3, 4]
+    releaser.close(0, r.Timeslot(6, bad=True))
+    releaser.settle()
+    assert releaser.dropped_numbers() == [1, 3, 4, 6]
+
+
 def test_number_wrap_is_not_behind():
     queues = [slots(255, 0), slots(255, 0), slots(0), slots(255, 0)]
     processed, _ = r.schedule(queues)
@@ -683,7 +757,8 @@ def test_noisy_bursts_decode(psk, limit):
 
 CASE_NAMES = ["workload", "config", "markers", "corners", "reset", "boundaries", "ties", "psk_bits",
               "dropped_renamed", "dropped_idle", "dropped_queued", "dropped_ahead", "lost_marker_ahead",
-              "lost_marker_back", "reset_markers", "numbers_differ", "config_behind"]
+              "lost_marker_back", "reset_markers", "numbers_differ", "config_behind", "dropped_fifth_late2",
+              "dropped_fifth_late0"]
 
 
 def load_generator():

@@ -150,8 +150,11 @@ module burst_sequencer
   end
 
   // RELEASE RULES
-  // The dropped numbers are the last four bad numbers, slot 0 the oldest,
-  // each with the partitions that have released it.
+  // The dropped numbers are up to four bad numbers, slot 0 the oldest, each
+  // with the partitions that have released it. A new number enters slot 3,
+  // and the slots from the lowest free one up move one slot down. With all
+  // four slots held, rule 1 waits until every partition holds a complete
+  // timeslot, and slot 0 then leaves the list.
   localparam int SLOTS = 4;
 
   logic [3:0]            head_valid;
@@ -168,6 +171,9 @@ module burst_sequencer
   logic [3:0]            first_bad;
   logic [3:0]            first_late;
   logic [7:0]            bad_number;
+  logic                  list_full;
+  logic [SLOTS-1:0]      list_shift;        // slots that move one down
+  logic                  bad_go;            // rule 1 may release
 
   // Number a is behind b when (b - a) mod 256 lies in 1 to 127
   function automatic logic behind(logic [7:0] a, logic [7:0] b);
@@ -208,6 +214,9 @@ module burst_sequencer
       end
     end
     first_slot = late_slots & (~late_slots + 1'b1);
+    list_full = dropped_valid == '1;
+    list_shift = list_full ? '1 : ~((~dropped_valid & (dropped_valid + 1'b1)) - 1'b1);
+    bad_go = head_bad != '0 && (!list_full || head_valid == '1);
   end
 
   // STEP COUNTS
@@ -309,11 +318,21 @@ module burst_sequencer
               end
             end
             state <= HOLD;
-          end else if (head_bad != '0) begin
+          end else if (bad_go) begin
             release_mask <= first_bad;
-            dropped_valid <= {1'b1, dropped_valid[SLOTS-1:1]};
-            dropped_number <= {bad_number, dropped_number[SLOTS-1:1]};
-            dropped_seen <= {first_bad, dropped_seen[SLOTS-1:1]};
+            for (int slot = 0; slot < SLOTS; slot++) begin
+              if (list_shift[slot]) begin
+                if (slot == SLOTS - 1) begin
+                  dropped_valid[slot] <= 1'b1;
+                  dropped_number[slot] <= bad_number;
+                  dropped_seen[slot] <= first_bad;
+                end else begin
+                  dropped_valid[slot] <= dropped_valid[slot + 1];
+                  dropped_number[slot] <= dropped_number[slot + 1];
+                  dropped_seen[slot] <= dropped_seen[slot + 1];
+                end
+              end
+            end
             state <= HOLD;
           end else if (head_valid == '1 && heads_equal) begin
             dropped_valid <= '0;

@@ -905,6 +905,44 @@ def config_behind():
     return streams, [(n, (False, True)), (n + 1, (False, True))]
 
 
+# FIFTH BAD NUMBER AHEAD
+# Every stream sends D with 148 words, D + 1 to D + 4 with 20 words each, D
+# again and D + 5 with 148 new words each, then the marker D + 6, at one word
+# a cycle. Stream 3's first D has 20 words only, and stream L starts 1,000
+# cycles after the others. Partition 3 closes its first D and D + 1 to D + 4,
+# all bad, before the other partitions complete their first D, so the list
+# holds four numbers that partitions 0 to 2 still owe when D + 4 is bad. D
+# must be released on all four antennas and processed from its second
+# transmission, then D + 5. Codes and bias stay at their reset values.
+
+def dropped_fifth(d, seed):
+    rng = np.random.default_rng(seed)
+    streams = [[] for _ in range(4)]
+    gmsk = [Carrier(False, 0), Carrier(False, 0)]
+    block = without_guard(timeslot(rng, d, gmsk))
+    block[3] = block[3][:1 + 20]
+    append(streams, block)
+    for number in range(d + 1, d + 5):
+        block = without_guard(timeslot(rng, number, gmsk))
+        append(streams, [words[:1 + 20] for words in block])
+    for number in (d, d + 5):
+        append(streams, without_guard(timeslot(rng, number, gmsk)))
+    close(streams, d + 6)
+    return streams, [(d, (False, False)), (d + 5, (False, False))]
+
+
+# Stream 2 starts late.
+
+def dropped_fifth_late2():
+    return dropped_fifth(128, 1020)
+
+
+# Stream 0, which carries the configuration, starts late.
+
+def dropped_fifth_late0():
+    return dropped_fifth(25, 1021)
+
+
 CASES = {
     "workload": workload,
     "config": config,
@@ -923,6 +961,8 @@ CASES = {
     "reset_markers": reset_markers,
     "numbers_differ": numbers_differ,
     "config_behind": config_behind,
+    "dropped_fifth_late2": dropped_fifth_late2,
+    "dropped_fifth_late0": dropped_fifth_late0,
 }
 
 
