@@ -163,8 +163,9 @@ Weaknesses found by reasoning and in that study, not mended:
 * A number that one partition never completes stays listed until a
   timeslot is processed, so a new transmission with that number in that
   partition is released if it comes first.
-* A fifth bad number pushes the oldest out, and a partition that still owes
-  that number keeps its copy for rules 3 and 4.
+* A fifth bad number pushed the oldest out, and a partition that still owed
+  that number kept its copy for rules 3 and 4. Mended in commit 71eb11e
+  (see "Fifth bad number" below).
 * A good timeslot with a number ahead of the others releases every timeslot
   up to it by rule 4, as the interface note states.
 
@@ -184,6 +185,8 @@ b9     list of dropped numbers                             15 of 15 items pass, 
 b10    as b9 with the five new cases                       15 of 15 items pass, 31 s
 b11    as b10 with 6be7a04's sequencer                     12 of 15; three runs fail on the new cases
 b12    as b10 with a0353fa's sequencer                     12 of 15; ``dropped_ahead`` stops at 0 words
+b15    defc584's sequencer with the two fifth-bad cases    both cases fail at soft word 0 (8 errors each)
+b16    71eb11e, the wait in rule 1                         12 of 12 runs pass
 =====  ==================================================  ===========================================
 
 b2 and b3 ran the three cases alone in a scratch copy. The bench allows 12
@@ -195,3 +198,56 @@ second case starts after the first has drained and a reset. Since b10,
 by ``lost_marker_back`` and ``numbers_differ``, and a run stops at its first
 failing case. b6, b11 and b12 ran in scratch copies whose only change from
 b5 or b10 is the sequencer.
+
+Fifth bad number
+----------------
+
+Rule 1 shifted each new bad number into the list of four and slot 0 out,
+whether or not every partition had released slot 0's number, and also when
+a higher slot was free. With stream 3's first D short, D + 1 to D + 4 short
+on every stream and stream L 1,000 cycles late, partition 3 released D and
+D + 1 to D + 4 within about 110 cycles, before partitions 0 and 1 completed
+their first D at about 150. D + 4 pushed D out while only partition 3 had
+released it, the other partitions kept their first D, and rule 3 built D's
+burst from their first transmission and partition 3's second one. Three bad
+timeslots between the two D left the list with room, and D was processed
+from its second transmission on all four.
+
+Commit 71eb11e lets a new number take the lowest free slot, the slots above
+it moving down, and makes rule 1 wait while four numbers are listed until
+all four partitions hold a complete timeslot, as rules 3 and 4 do. Rule 2
+is tried first, so by then every complete timeslot with the oldest number
+has been released, and a partition that still owes it has passed its
+timeslot without completing it where the streams carry their timeslots in
+the same order. In the case above, partition 3's D + 4 waits, partitions 0
+to 2 release their first D by rule 2 as each completes it, and D is
+processed from its second transmission on all four, then D + 5. The model's
+schedule on whole queues gives the same, so the case files come from the
+model as before, and the model test of random arrival order passes on both
+new cases.
+
+The bench cases are ``dropped_fifth_late2`` (D = 128, stream 2 late) and
+``dropped_fifth_late0`` (D = 25, stream 0, which carries the configuration,
+late). The model tests ``test_fifth_bad_number_waits_for_complete_timeslots``
+(the timed close order of both cases), ``test_full_list_makes_room_once_every_partition_holds_a_timeslot``
+and ``test_freed_slot_takes_the_next_number`` fail on the model before the
+mend; the last one shows that the old shift also dropped an owed number
+while a slot was free. b15 and b16 were built with the sign-off bench
+check's Verilator command in a scratch folder: b15 on a copy of the RTL of
+defc584 ran the two new cases alone, b16 on 71eb11e ran all 12 runs of
+``design.json``.
+
+Weaknesses of the mend, found by reasoning and not tested:
+
+* The wait in rule 1 holds the leading stream's bad timeslot, so that
+  stream stops taking words until every partition holds a complete
+  timeslot or the oldest number is released everywhere. A stream that
+  stops for good keeps the leading stream waiting too, as it already did
+  for rule 3.
+* The argument that a number leaving the list is owed only by partitions
+  that have passed its timeslot rests on the streams carrying the same
+  timeslots in the same order. Where a number differs on one stream, or a
+  lost marker merges timeslots, a full list can still let a partition keep
+  a first transmission, as the first weakness above says for repeated
+  numbers.
+
