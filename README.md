@@ -20,8 +20,8 @@ is in `runs/redonda_eq_clock.png`.
 
 Every figure names the run that made it; the runs are described in
 `runs/runs.rst`. The top's RTL changed in commits 8a81add (8PSK soft values
-in the bit labels of 3GPP TS 45.004), 60bce55, a0353fa, 6be7a04 and defc584
-(the release rules), so the top's layouts up to t28 no longer hold the
+in the bit labels of 3GPP TS 45.004), 60bce55, a0353fa, 6be7a04, defc584
+and 71eb11e (the release rules), so the top's layouts up to t28 no longer hold the
 design, and **the block is not signed off**. The last top layout that
 reached the sign-off checks is t28 (s28), of the RTL before 8a81add, and it
 failed them. The top's figures below come from t28 and are marked so. No
@@ -38,9 +38,9 @@ clean).
 |---|---|---|---|
 | 8PSK burst | 1,900 cycles | 1,798 | bench workload, b10 |
 | GMSK burst | 800 cycles | 650 | bench workload, b10 |
-| bench, mutants, coverage, both levels | sign-off limits | pass; top mutants 26 of 30 and 15 of 20 | s31 (partition), m22 (top), CI trial ci11 on 52c3048 (18 min on 8 cores) |
+| bench, mutants, coverage, both levels | sign-off limits | pass; top mutants 26 of 30 and 15 of 20 | s31 (partition), m25 (top, 71eb11e), CI trial ci11 on 52c3048 (18 min on 8 cores) |
 | gate simulation | sign-off limits | partition pass, 22 of 22 runs; top not run on the current RTL (22 of 22 on t28, earlier RTL) | s27, s28 |
-| mutant survivors | a better test or a proof for each | 15 proved equal at their miters' ports (top 96 by `top_path_stale`), 2 killed (top 100 by the deeper `ties` case), 1 open: top 9, out of reach of any input by a bound found by reasoning and recomputed, with no proof or test (`runs/mutants.rst`); the configuration queue's shift with its partition test inverted, a fault outside the drawn set, fails the `config_behind` case (b13); `make formal` passed its 33 proofs in one run on 60bce55's RTL, and the six proofs that read the sequencer passed again on defc584 | m3 to m22, b13 |
+| mutant survivors | a better test or a proof for each | 15 proved equal at their miters' ports (top 96 by `top_path_stale`), 2 killed (top 100 by the deeper `ties` case), 1 open: top 10 (numbered 9 up to m22), out of reach of any input by a bound found by reasoning and recomputed, with no proof or test (`runs/mutants.rst`); the configuration queue's shift with its partition test inverted, a fault outside the drawn set, fails the `config_behind` case (b13); `make formal` passed its 33 proofs in one run on 60bce55's RTL, and the six proofs that read the sequencer passed again on 71eb11e | m3 to m25, b13 |
 | cells, partition | 120,000 | 64,287 | s27 |
 | cells, top | 70,000 | pass on t28 (earlier RTL); 44,067 cells in t35's synthesis | s28, t35 |
 | outline, partition | 1,860,000 um2 | 2,183.04 x 850.50 um, 1,856,676 um2 | s27 |
@@ -93,8 +93,10 @@ with the dropped number. Commits a0353fa and 6be7a04 let rule 2 also
 release, in a partition that had not released the dropped number, an oldest
 timeslot that was behind that number or bad, and commit defc584 replaces
 that clause and the wait by a list of the last four dropped numbers, each
-with the partitions that have released it (`runs/soft_labels_release.rst`,
-`doc/interface.rst`). The outline is a
+with the partitions that have released it. Commit 71eb11e makes rule 1
+wait, while four numbers are listed, until every partition holds a
+complete timeslot, so that a number still owed no longer leaves the list
+(`runs/soft_labels_release.rst`, `doc/interface.rst`). The outline is a
 limit since freeze and the floorplan keeps e8's partition outline, so the
 partition starts at 56.2%, over the requirements' 52%; the floorplan check
 holds it to 52% within 2 points and passes only while `signoff/pending`
@@ -169,11 +171,14 @@ Open, as of the commit that carries this README, each with its row in
   (CI floorplan check, e14 and ci10), since its outline is a limit since
   freeze.
 - The top's DRC was not run after t18.
-- One mutant survivor, top 9, has neither a test nor a proof
+- One mutant survivor, top 10 in m25's numbering, has neither a test nor a proof
   (`runs/mutants.rst`). `make formal` passed its 33 proofs in one run on
-  60bce55's RTL (m12); on a0353fa and defc584 only the six proofs that
-  read the sequencer were run again (m13, m19), with their controls (m15,
-  m20).
+  60bce55's RTL (m12); on a0353fa, defc584 and 71eb11e only the six
+  proofs that read the sequencer were run again (m13, m19, m23), with their
+  controls (m15, m20, m24).
+- The list's shift keeps the numbers below its lowest free slot, and no
+  bench case takes that side (m25's coverage, `runs/mutants.rst`); a model
+  test does.
 
 ## Tools
 
