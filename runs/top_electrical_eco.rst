@@ -132,3 +132,30 @@ in ``u_soft`` are clocked at 1.456 ns at fast, 0.18 ns before the
 partitions' mean that the ports' budget follows. The partitions' port
 registers now arrive 0.45 to 0.47 ns after the top's at slow (plan
 0.15 ns).
+
+t36: the last misses on the rounds' database
+--------------------------------------------
+
+t36 is the top from synthesis of 71eb11e's RTL on e16's views. Its rounds'
+stage (``eco_rounds.odb``, then ``eco.odb`` after the antenna and fill
+stage) left, in its own report (``eco_rounds_timing.rpt``, ``eco_misses.rpt``
+and ``eco_antennas.rpt``):
+
+* setup at slow: four endpoints, ``u_adder/sum_data[178]`` at -0.191 ns and
+  ``u_traceback/write_data[4]``, ``[1]`` and ``[2]`` at -0.07 to -0.02 ns
+  (TNS -0.328 ns). On the ECO's first stage the worst path was the same
+  adder sum: launched at 4.050 ns and captured at 3.640 ns with 0.272 ns of
+  reconvergence pessimism, so its capture register clocks 0.138 ns early
+  net of that pessimism, over 6.5 ns of adder logic and one 0.44 ns wire;
+* hold at slow: four scan inputs of ``u_traceback/path_difference`` (bits
+  14, 17, 18 and 23) at -0.088 to -0.006 ns, each behind the hold delay
+  cell that round 3 gave it; -0.001 ns at fast;
+* fanout: ``wire26633`` drives 19 loads, ``clkbuf_4_3__f_clk_regs`` and
+  ``fanout39246`` 10 each, against 8;
+* antennas: ``u_detector/pair_gmsk[0][36]`` and ``u_detector/pair_psk[0][38]``
+  at cumulative ratios of 279.36 and 270.02 against 200, after two rounds
+  of repair and two of diodes beside the gates (29 nets after the route).
+
+These are left to a closing ECO stage on the routed database, which is
+not yet written. The run was stopped in its final stage for the end of the
+session.
