@@ -30,9 +30,10 @@ The partition's RTL did not change. **The partition `eq_branch` is signed
 off** on e12 (s27, s29), and its rebuilds from synthesis give the same
 final timing (+0.041 ns setup at slow, +0.026 ns hold at fast): e14 on
 commit 60bce55, whose recorded sign-off run s31 gave SIGNOFF PASS and is the
-row in `runs/signoff.csv`, and e15 on commit 708a8fb, whose sign-off run s32
+row in `runs/signoff.csv`, e15 on commit 708a8fb, whose sign-off run s32
 gave SIGNOFF PASS with its figures within 2% of that row (DRC 4,569 s, LVS
-clean).
+clean), and e16 on commit 6ef3b5f, whose sign-off run s33 gave SIGNOFF
+PASS.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -42,7 +43,7 @@ clean).
 | gate simulation | sign-off limits | partition pass, 22 of 22 runs; top not run on the current RTL (22 of 22 on t28, earlier RTL) | s27, s28 |
 | mutant survivors | a better test or a proof for each | 15 proved equal at their miters' ports (top 96 by `top_path_stale`), 2 killed (top 100 by the deeper `ties` case), 1 open: top 10 (numbered 9 up to m22), out of reach of any input by a bound found by reasoning and recomputed, with no proof or test (`runs/mutants.rst`); the configuration queue's shift with its partition test inverted, a fault outside the drawn set, fails the `config_behind` case (b13); `make formal` passed its 33 proofs in one run on 60bce55's RTL, and the six proofs that read the sequencer passed again on 71eb11e | m3 to m25, b13 |
 | cells, partition | 120,000 | 64,287 | s27 |
-| cells, top | 70,000 | pass on t28 (earlier RTL); 44,067 cells in t35's synthesis | s28, t35 |
+| cells, top | 70,000 | pass on t28 (earlier RTL); 44,137 cells in t36's synthesis of the current RTL | s28, t36 |
 | outline, partition | 1,860,000 um2 | 2,183.04 x 850.50 um, 1,856,676 um2 | s27 |
 | outline, block | 9,660,000 um2, 2:1 | 4,395.84 x 2,196.18 um, 9,654,056 um2 | s28 |
 | channel between partitions, starting utilization | 30 um; 52% | 29.76 um; 56.2%, **miss**: the outline is a limit since freeze and the RTL has grown since it was solved (`signoff/pending`, utilization) | `make checks` c28, CI floorplan check ci7 on e14's placement |
@@ -137,23 +138,26 @@ on both levels.
 Open, as of the commit that carries this README, each with its row in
 `signoff/pending` where it is a miss:
 
-- The top has no finished layout of its current RTL. t35 builds it from
-  synthesis of 708a8fb (the top RTL of defc584) on e15's views: 44,067
-  cells, 0.000 ns placed, -0.015 ns after the tree, -0.520 ns at global
-  route with no cell over capacity (+0.051 ns hold after its repair), and a
-  detailed route at 0 violations with 34 antenna nets (route stage 5,745 s).
-  The ECO's first stage took setup from -1.239 ns on the route's extraction
-  to +0.017 ns by sizing and routed every signal wire again to 0 violations
-  (2,830 s), reading -0.472 ns on its new wires. It was stopped in the
-  rounds' stage for the end of the session, with nothing after
-  `eco_routed.odb` written; the rounds, antenna stage, final database,
-  GDS, views and sign-off are still to run. The top's earlier layout t28
-  (s28, RTL before 8a81add) met setup (+0.037 ns at slow) and hold
-  (+0.020 ns at fast) but broke the minimum-area rule at 9,869 places,
-  where the rounds' stage had written its database after an extraction
-  that drops the router's patches, and had 38 antenna nets. The
-  extraction now keeps the wires, and the antenna rounds run in the
-  rounds' stage, neither yet run to a final database.
+- The top has no finished layout of its current RTL. t36 builds it from
+  synthesis of 71eb11e's top RTL (44,137 cells, both mends) on e16's
+  views: -0.139 ns placed, -0.014 ns after the tree, -0.709 ns at global
+  route with no cell over capacity, and a detailed route at 0 violations
+  with 29 antenna nets. The ECO's first stage took setup from -1.294 ns on
+  the route's extraction to -0.360 ns by sizing and routed every signal
+  wire again (-0.555 ns on the new wires), and the rounds' stage ended at
+  -0.191 ns at slow on four endpoints (the metric adder's
+  `sum_data[178]` and three `write_data` bits of the traceback), hold
+  -0.088 ns at slow on four scan inputs, three fanout misses and 2 antenna
+  nets (`runs/top_electrical_eco.rst`, "t36"). A closing ECO stage for
+  these on the routed database is not yet written; the final database,
+  GDS, views, sign-off and flat checks of t36 are still to run. The top's
+  earlier layout t28 (s28, commit 65b75b9, RTL before 8a81add) met setup
+  (+0.037 ns at slow) and hold (+0.020 ns at fast) but broke the
+  minimum-area rule at 9,869 places, where the rounds' stage had written
+  its database after an extraction that drops the router's patches, and
+  had 38 antenna nets. The extraction now keeps the wires, and the antenna
+  rounds run in the rounds' stage; t36 is the first top to run them to
+  `eco.odb`, and its minimum-area count is not yet read.
 - The hand-off tables in `doc/tables` and the clock figures in
   `doc/integration.rst` (Clock) come from earlier layouts (s17, s18 and
   s20 on t17 and t18), not from the layout that will be handed off. They
