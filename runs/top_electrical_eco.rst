@@ -156,6 +156,15 @@ and ``eco_antennas.rpt``):
   at cumulative ratios of 279.36 and 270.02 against 200, after two rounds
   of repair and two of diodes beside the gates (29 nets after the route).
 
-These are left to a closing ECO stage on the routed database, which is
-not yet written. The run was stopped in its final stage for the end of the
-session.
+The final stage wrote them unchanged (setup -0.191 ns, TNS -0.328 ns,
+hold -0.001 ns at fast), with the GDS and views. The sign-off checks run on
+that database (s34: lock, design, routing, antenna, slack and electrical)
+gave the same four setup endpoints (-0.1907 ns), hold misses on
+``u_traceback/path_difference[14]/SCD`` and three more at slow (-0.088 ns),
+typical (-0.049 ns) and fast (-0.001 ns) in both modes, the same 2 antenna
+nets, 19 of 19 electrical items, and no routing rule broken: the minimum-area
+and spacing violations of t28 are gone now that each extraction keeps the
+wires. The three fanout misses of the flow's own count are not sign-off
+failures. These are left to a closing ECO stage on the routed database,
+which is not yet written; DRC, LVS, gate simulation and the other sign-off
+checks were not run on t36.
