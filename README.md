@@ -49,16 +49,16 @@ PASS.
 | channel between partitions, starting utilization | 30 um; 52% | 29.76 um; 56.2%, **miss**: the outline is a limit since freeze and the RTL has grown since it was solved (`signoff/pending`, utilization) | `make checks` c28, CI floorplan check ci7 on e14's placement |
 | setup, slow, extracted, partition | 0 ns | met (+0.041 ns) | s27, s31 |
 | hold, all corners and modes, partition | 0 ns | met (+0.026 ns at fast) | s27, s31 |
-| setup, slow, extracted, top | 0 ns | met (+0.037 ns, 21,191 endpoints) on t28, earlier RTL | s28 |
-| hold, all corners and modes, top | 0 ns | met (+0.020 ns at fast) on t28, earlier RTL | s28 |
+| setup, slow, extracted, top | 0 ns | -0.191 ns on 4 endpoints on t36 (current RTL), **miss**; met (+0.037 ns) on t28, earlier RTL | s34, s28 |
+| hold, all corners and modes, top | 0 ns | -0.088 ns at slow, -0.049 at typical, -0.001 at fast on four scan inputs of the traceback on t36, **miss**; met (+0.020 ns at fast) on t28, earlier RTL | s34, s28 |
 | clock slew, partition | 150 ps at typical | 85.08 ps | s27 |
 | slew, top | kit and SRAM limits | pass on t28, earlier RTL | s28 |
 | equivalence, structure, crossings, constraints, grid, both levels | clean | pass (top on t28, earlier RTL) | s27, s28 |
-| routing rules, antennas, top | clean | 9,869 minimum-area and 3 Metal2 spacing violations, 38 antenna nets on t28 (earlier RTL), **open** | s28 |
+| routing rules, antennas, top | clean | routing rules clean on t36; 2 antenna nets, **open** (9,869 minimum-area and 3 spacing violations, 38 antenna nets on t28) | s34, s28 |
 | DRC, LVS, power, IR drop and RTL match, partition | clean, drop 1.5% | pass; 25.46 mW at typical on the workload, drop 0.05% | s27 |
 | LVS, top | clean | pass on t28, earlier RTL | s30 |
 | DRC, top | clean | pass on t18 (8,700 s, partitions as black boxes), **open** on t19 | s21 |
-| route, top | no overflow, no violations | 0 cells over capacity, 0 router violations, 38 antenna nets on t28, earlier RTL | t28 final report |
+| route, top | no overflow, no violations | 0 cells over capacity, 0 router violations, 2 antenna nets on t36 | t36 final report |
 | skew in the partition tree | 0.35 ns | 0.410 ns at slow extracted, 0.293 ns after the tree, **open** | e12 final report, s27 |
 | skew in the top tree | 0.35 ns | 0.490 ns at slow extracted, 0.281 ns at fast on t28 (earlier RTL), **open** | t28 final report |
 | hold buffers | 8% of standard-cell area | partition 0.50% named hold, 1.33% counting every buffer added since the tree (e13), top 0.02% (12 hold buffers) on t28 | `checks/hold_area.py` on e13, `make checks` c28 on t28, earlier RTL |
@@ -148,16 +148,20 @@ Open, as of the commit that carries this README, each with its row in
   -0.191 ns at slow on four endpoints (the metric adder's
   `sum_data[178]` and three `write_data` bits of the traceback), hold
   -0.088 ns at slow on four scan inputs, three fanout misses and 2 antenna
-  nets (`runs/top_electrical_eco.rst`, "t36"). A closing ECO stage for
-  these on the routed database is not yet written; the final database,
-  GDS, views, sign-off and flat checks of t36 are still to run. The top's
+  nets (`runs/top_electrical_eco.rst`, "t36"). Its final database, GDS
+  and views carry these unchanged, and the sign-off checks s34 (routing,
+  antenna, slack and electrical only) read the same setup and hold misses
+  and 2 antenna nets, electrical clean and no routing rule broken. A
+  closing ECO stage for these on the routed database is not yet written;
+  the full sign-off run (DRC, LVS and gate simulation among its checks) and
+  the flat checks of t36 were not run. The top's
   earlier layout t28 (s28, commit 65b75b9, RTL before 8a81add) met setup
   (+0.037 ns at slow) and hold (+0.020 ns at fast) but broke the
   minimum-area rule at 9,869 places, where the rounds' stage had written
   its database after an extraction that drops the router's patches, and
   had 38 antenna nets. The extraction now keeps the wires, and the antenna
-  rounds run in the rounds' stage; t36 is the first top to run them to
-  `eco.odb`, and its minimum-area count is not yet read.
+  rounds run in the rounds' stage; on t36 the routing check finds no
+  minimum-area or spacing violation (s34).
 - The hand-off tables in `doc/tables` and the clock figures in
   `doc/integration.rst` (Clock) come from earlier layouts (s17, s18 and
   s20 on t17 and t18), not from the layout that will be handed off. They
