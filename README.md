@@ -24,8 +24,10 @@ in the bit labels of 3GPP TS 45.004), 60bce55, a0353fa, 6be7a04, defc584
 and 71eb11e (the release rules), so the top's layouts up to t28 no longer hold the
 design, and **the block is not signed off**. The last top layout that
 reached the sign-off checks is t28 (s28), of the RTL before 8a81add, and it
-failed them. The top's figures below come from t28 and are marked so. No
-finished layout of the current top RTL exists yet (see Open below).
+failed them. The top's layout of the current RTL, t36, reached its final
+database, GDS and views, and misses setup, hold and two antenna nets in the
+sign-off checks run on it (s34); the top's figures below name t36 where it
+was measured and t28 otherwise (see Open below).
 The partition's RTL did not change. **The partition `eq_branch` is signed
 off** on e12 (s27, s29), and its rebuilds from synthesis give the same
 final timing (+0.041 ns setup at slow, +0.026 ns hold at fast): e14 on
