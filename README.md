@@ -120,13 +120,13 @@ budgets and adds cells where they are off (`flow/redonda_eq/eco_rules.tcl`).
 minimum-area patches, so each extraction in the ECO keeps a copy of each
 wire and puts it back (`flow/corner_rc.tcl`). The partition routes every
 signal net again after the ECO's first repair. At the top the ECO runs as
-three stages, each with its own database: the first repair, with only the
-nets that it touched routed again (`eco_routed.odb`, commit 8dbf4be), the
+three stages, each with its own database: the first repair, with every
+signal wire routed again (`eco_routed.odb`), the
 electrical rounds with the antenna rounds at their end (`eco_rounds.odb`)
 and the antenna count with fill (`eco.odb`). The top's route stage ends
 after its detailed route, and its antenna nets are repaired in the rounds'
-stage. None of these top stages has yet been run to a final database on
-the current scripts. The top's placement holds
+stage. t36 ran these stages to its final database, which misses sign-off
+(Open, below). The top's placement holds
 each east stream slice beside its partition's rx pins
 (`flow/redonda_eq/place.tcl`).
 `make signoff` builds both levels to GDS and runs the sign-off command and
