@@ -120,25 +120,25 @@ lowest-numbered partition first.
 The top keeps the numbers of up to four bad timeslots as dropped numbers,
 oldest first, each with the partitions that have released it. A dropped
 number leaves the list when all four partitions have released it, when rule
-1 makes room for a new number, or when a timeslot is processed. After reset
-the list is empty.
+1 makes room for a new number, or when a timeslot is processed. A partition
+holds its two oldest complete timeslots. When a number leaves the list by
+rule 1 or rule 3, every complete timeslot with that number that a partition
+holds and has not released is flagged for release, so no partition then
+holds a complete timeslot that still owes a number no longer listed. After
+reset the list is empty.
 
 1. A partition's oldest complete timeslot is bad: it is released, and its
    number joins the list as released in that partition only. While the list
    holds four numbers, this rule waits until all four partitions hold a
-   complete timeslot; the oldest number then leaves the list. Rule 2 has
-   then released every complete timeslot with that number, so where the
-   streams carry their timeslots in the same order, a partition that still
-   owes the number has passed its timeslot without completing it, and no
-   timeslot is processed from two transmissions of a number that left the
-   list.
-2. A partition's oldest complete timeslot has a dropped number that the
-   partition has not released: it is released, and the partition is marked
-   as having released that number. A timeslot that completes later with that
-   number is released the same way, so a bad timeslot's number is released
-   in all four partitions, whenever each completes it, as long as the
-   number is listed. Where a number is listed twice, the older entry is
-   marked first.
+   complete timeslot, and the oldest number then leaves the list.
+2. A partition's oldest complete timeslot is flagged for release, or has a
+   dropped number that the partition has not released: it is released. In
+   the second case the partition is marked as having released that number.
+   A timeslot that completes later with that number is released the same
+   way, so a bad timeslot's number is released in all four partitions,
+   whenever each completes it, as long as the number is listed. Where a
+   number is listed twice, the older entry is marked first. A flagged
+   timeslot marks no entry.
 3. All four partitions hold a complete timeslot, and the four numbers are
    equal: the timeslot is processed, carrier 0 first, and released after its
    carrier 1 has finished its trellis. The list is cleared.
@@ -150,11 +150,11 @@ the list is empty.
 No rule waits for a partition that may never complete a dropped number, such
 as one that lost the number's marker or took it before a reset: rule 1 waits
 only for every partition to hold a complete timeslot, whatever its number,
-as rules 3 and 4 do. No
-timeslot is released because its number is behind a dropped one. A number
-that one partition never completes stays listed until a timeslot is
-processed, so a new transmission with that number in that partition is
-released too if it comes before then.
+as rules 3 and 4 do. No timeslot is released because its number is behind a
+dropped one. A number that one partition never completes stays listed until
+it leaves the list as said above, so a new transmission with that number in
+that partition is released too if it comes before then. A timeslot that
+completes after its number has left the list is not flagged.
 
 A timeslot that is released without processing gives no soft output. The
 working copies of ``code0``, ``code1`` and ``bias`` are loaded from stream 0's

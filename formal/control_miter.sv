@@ -133,6 +133,7 @@ module control_miter
         end
 `endif
         `SAME(g_sequencer.u_sequencer.queue_count[b]);
+        `SAME(g_sequencer.u_sequencer.queue_marked[b]);
         for (int e = 0; e < 2; e++) begin
           `SAME(g_sequencer.u_sequencer.queue_number[b][e]);
           `SAME(g_sequencer.u_sequencer.queue_bad[b][e]);

@@ -391,6 +391,8 @@ class Timeslot:
     bad: bool = False
     samples: list = field(default_factory=list)  # (c0 I, c0 Q, c1 I, c1 Q)
     config: tuple = RESET_CONFIG
+    opened: int = 0  # stream word index of its marker
+    closed: int = 0  # stream word index on which it closed
 
 
 def intake(words, takes_config):
@@ -398,15 +400,16 @@ def intake(words, takes_config):
     closed = []
     config = list(RESET_CONFIG)
     current = None
-    for word in words:
+    for index, word in enumerate(words):
         if word & 0xFF == CONTROL_BYTE:
             kind = (word >> 8) & 0xFF
             if kind == KIND_MARKER:
                 if current is not None:
                     current.bad = len(current.samples) < MIN_TIMESLOT_WORDS
                     current.config = tuple(config)
+                    current.closed = index
                     closed.append(current)
-                current = Timeslot((word >> 16) & 0xFF)
+                current = Timeslot((word >> 16) & 0xFF, opened=index)
             elif kind == KIND_CONFIG and takes_config:
                 address, value = (word >> 16) & 0xFF, (word >> 24) & 0xFF
                 if address in (0, 1):
@@ -422,6 +425,7 @@ def intake(words, takes_config):
         if len(current.samples) == MAX_TIMESLOT_WORDS:
             current.bad = True
             current.config = tuple(config)
+            current.closed = index
             closed.append(current)
             current = None
     return closed
@@ -434,6 +438,7 @@ def behind(a, b):
 
 
 DROPPED_SLOTS = 4
+HELD_TIMESLOTS = 2
 
 
 class Releaser:
@@ -444,12 +449,17 @@ class Releaser:
     and among partitions that meet the same rule the lowest goes first. A
     timeslot with a number that is dropped twice marks the oldest slot.
     With four numbers listed, rule 1 waits until every partition holds a
-    complete timeslot, and the oldest number then leaves the list.
+    complete timeslot, and the oldest number then leaves the list. When a
+    number leaves the list by rule 1 or 3, each complete timeslot with that
+    number that a partition holds and has not released is marked, and rule 2
+    releases a marked timeslot as it does a listed number. A partition holds
+    its two oldest complete timeslots.
     """
 
     def __init__(self):
         self.queues = [[] for _ in range(4)]
         self.dropped = [None] * DROPPED_SLOTS
+        self.marked = set()  # ids of timeslots to release
         self.processed = []
         self.log = []
 
@@ -463,6 +473,14 @@ class Releaser:
     def dropped_numbers(self):
         return [slot[0] for slot in self.dropped if slot]
 
+    def mark(self, slot):
+        number, released = slot
+        for b, queue in enumerate(self.queues):
+            if b not in released:
+                for timeslot in queue[:HELD_TIMESLOTS]:
+                    if timeslot.number == number:
+                        self.marked.add(id(timeslot))
+
     def apply(self):
         queues = self.queues
         heads = [q[0] if q else None for q in queues]
@@ -470,6 +488,11 @@ class Releaser:
         for b, head in enumerate(heads):
             if head is None:
                 continue
+            if id(head) in self.marked:
+                self.marked.discard(id(head))
+                queues[b].pop(0)
+                self.log.append(("dropped", b, head.number))
+                return True
             for index, slot in enumerate(self.dropped):
                 if slot and slot[0] == head.number and b not in slot[1]:
                     slot[1].add(b)
@@ -484,6 +507,8 @@ class Releaser:
             if head is not None and head.bad:
                 if full and any(h is None for h in heads):
                     break
+                if full:
+                    self.mark(self.dropped[0])
                 del self.dropped[0 if full else self.dropped.index(None)]
                 self.dropped.append((head.number, {b}))
                 queues[b].pop(0)
@@ -495,6 +520,9 @@ class Releaser:
         numbers = [h.number for h in heads]
         if len(set(numbers)) == 1:
             self.processed.append(heads)
+            for slot in self.dropped:
+                if slot:
+                    self.mark(slot)
             self.dropped = [None] * DROPPED_SLOTS
             self.log.append(("processed", None, numbers[0]))
             for q in queues:
@@ -508,28 +536,55 @@ class Releaser:
         return True
 
 
-def schedule(queues):
+def schedule(queues, starts=None):
     """Processed timeslots (one per partition) and the release log.
 
-    The hardware applies the rules to whatever has closed so far, and this
-    model to each stream's whole sequence of closed timeslots. The bench's
-    cases are built so that both process the same timeslots, which
-    test_case_outcome_independent_of_arrival checks for random arrival.
+    The hardware applies the rules to whatever has closed so far. Without
+    starts, this model applies them to each stream's whole sequence of
+    closed timeslots, and the bench's cases are built so that both process
+    the same timeslots, which test_case_outcome_independent_of_arrival
+    checks for random arrival. With starts (the cycle of each stream's
+    first word), timeslots close in the order of their cycles at one word a
+    cycle, and a stream whose partition holds two complete timeslots waits
+    until one is released and then sends the next timeslot whole.
     """
     releaser = Releaser()
-    for b, queue in enumerate(queues):
-        for timeslot in queue:
-            releaser.close(b, timeslot)
-    releaser.settle()
+    if starts is None:
+        for b, queue in enumerate(queues):
+            for timeslot in queue:
+                releaser.close(b, timeslot)
+        releaser.settle()
+        return releaser.processed, releaser.log
+
+    pending = [list(queue) for queue in queues]
+    delay = [0] * 4
+    waiting = [False] * 4
+    now = 0
+    while any(pending):
+        ready = [b for b in range(4) if pending[b] and len(releaser.queues[b]) < HELD_TIMESLOTS]
+        if not ready:
+            raise RuntimeError("every stream waits on a full partition")
+        for b in ready:
+            if waiting[b]:
+                timeslot = pending[b][0]
+                delay[b] = max(delay[b], now + timeslot.closed - timeslot.opened - starts[b] - timeslot.closed)
+                waiting[b] = False
+        b = min(ready, key=lambda b: (starts[b] + pending[b][0].closed + delay[b], b))
+        now = max(now, starts[b] + pending[b][0].closed + delay[b])
+        releaser.close(b, pending[b].pop(0))
+        releaser.settle()
+        for other in range(4):
+            if pending[other] and len(releaser.queues[other]) >= HELD_TIMESLOTS:
+                waiting[other] = True
     return releaser.processed, releaser.log
 
 
 # BLOCK
 
-def run(streams):
+def run(streams, starts=None):
     """Soft words and bursts for four streams of 32-bit words."""
     queues = [intake(words, b == 0) for b, words in enumerate(streams)]
-    processed, log = schedule(queues)
+    processed, log = schedule(queues, starts)
     bursts = []
     for timeslot in processed:
         code0, code1, bias = timeslot[0].config

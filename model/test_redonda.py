@@ -662,6 +662,59 @@ def test_fifth_bad_number_waits_for_complete_timeslots(d, s, late):
         ("bad", s)] + [("dropped", b) for b in range(4) if b != s]
 
 
+def held_behind_queues(a):
+    # Each stream's timeslots with the word index of their marker and of the
+    # word on which they close, at one word a cycle, stream 2 from cycle 0
+    # and the others from cycle 60. Stream 1 loses the marker of its first D
+    # and stream 3 that of its C, so each merges two timeslots into one that
+    # is bad at its 256th word.
+    b_, c, d, e, f = [(a + k) % 256 for k in (1, 4, 5, 6, 20)]
+    plans = [
+        [(a, 20), (b_, 148), (c, 148), (d, 148), (e, 148), (d, 148), (f, 148)],
+        [(b_, 148), (c, 296), (e, 148), (d, 148), (f, 148)],
+        [(d, 20), (e, 20), (d, 148), (f, 148)],
+        [(a, 148), (b_, 296), (d, 148), (e, 148), (d, 148), (f, 148)],
+    ]
+    queues = []
+    for plan in plans:
+        queue = []
+        index = 0
+        for number, words in plan:
+            closed = index + 1 + min(words, r.MAX_TIMESLOT_WORDS) - (words >= r.MAX_TIMESLOT_WORDS)
+            queue.append(r.Timeslot(number, bad=words != 148, opened=index, closed=closed))
+            index += 1 + words
+        queues.append(queue)
+    return queues
+
+
+@pytest.mark.parametrize("a", [179, 115, 137, 32])
+def test_number_leaving_full_list_releases_held_timeslot(a):
+    # When D leaves the full list, partition 0 holds its first D complete
+    # behind its C. That timeslot is released, and D is processed from its
+    # second transmission on all four, then F.
+    queues = held_behind_queues(a)
+    d = (a + 5) % 256
+    processed, log = r.schedule(queues, [60, 60, 0, 60])
+    assert [t[0].number for t in processed] == [d, (a + 20) % 256]
+    second = [queues[0][5], queues[1][3], queues[2][2], queues[3][4]]
+    assert all(t is u for t, u in zip(processed[0], second))
+    assert ("dropped", 0, d) in log
+
+
+def test_number_cleared_by_processing_releases_held_timeslot():
+    # Stream 2 sends a bad L ahead of P, and the others send P, L and L
+    # again. When P is processed, partitions 0, 1 and 3 hold their first L
+    # complete, so those are released and L is processed from its second
+    # transmission.
+    streams = [[r.Timeslot(1), r.Timeslot(2), r.Timeslot(2)] for _ in range(4)]
+    streams[2] = [r.Timeslot(2, bad=True), r.Timeslot(1), r.Timeslot(2)]
+    releaser = r.Releaser()
+    pending = [list(stream) for stream in streams]
+    close_in_order(releaser, pending, [2, 0, 0, 1, 1, 3, 3, 2, 2, 0, 1, 3])
+    assert [t[0].number for t in releaser.processed] == [1, 2]
+    assert all(t is stream[2] for t, stream in zip(releaser.processed[1], streams))
+
+
 def test_full_list_makes_room_once_every_partition_holds_a_timeslot():
     releaser = r.Releaser()
     for number in (1, 2, 3, 4, 5):

@@ -109,6 +109,8 @@ module burst_sequencer
   logic [7:0]  queue_number [4][2];
   logic        queue_bad [4][2];
   logic [13:0] queue_config [2];
+  logic [1:0]  queue_marked [4];       // to release, its number having left the list
+  logic [1:0]  leave_mark [4];
   logic [3:0]  release_mask;
   logic [3:0]  pop;
 
@@ -116,10 +118,12 @@ module burst_sequencer
     if (!rst_n) begin
       for (int b = 0; b < 4; b++) begin
         queue_count[b] <= '0;
+        queue_marked[b] <= '0;
       end
     end else begin
       for (int b = 0; b < 4; b++) begin
         queue_count[b] <= queue_count[b] + 2'(ts_valid[b]) - 2'(pop[b]);
+        queue_marked[b] <= (pop[b] ? {1'b0, queue_marked[b][1]} : queue_marked[b]) | leave_mark[b];
       end
     end
   end
@@ -154,7 +158,9 @@ module burst_sequencer
   // with the partitions that have released it. A new number enters slot 3,
   // and the slots from the lowest free one up move one slot down. With all
   // four slots held, rule 1 waits until every partition holds a complete
-  // timeslot, and slot 0 then leaves the list.
+  // timeslot, and slot 0 then leaves the list. A number that leaves the list
+  // by rule 1 or 3 marks the queue entries that hold it in partitions that
+  // have not released it, and rule 2 releases a marked entry.
   localparam int SLOTS = 4;
 
   logic [3:0]            head_valid;
@@ -166,6 +172,8 @@ module burst_sequencer
   logic [SLOTS-1:0][7:0] dropped_number;
   logic [SLOTS-1:0][3:0] dropped_seen;      // partitions that released it
   logic [SLOTS-1:0]      owed [4];
+  logic [SLOTS-1:0]      held [4][2];      // entry holds a listed number still owed
+  logic                  process_go;       // rule 3 may start
   logic [SLOTS-1:0]      late_slots;
   logic [SLOTS-1:0]      first_slot;
   logic [3:0]            first_bad;
@@ -190,7 +198,13 @@ module burst_sequencer
         owed[b][slot] = head_valid[b] && dropped_valid[slot] && !dropped_seen[slot][b]
                      && queue_number[b][0] == dropped_number[slot];
       end
-      head_late[b] = owed[b] != '0;
+      head_late[b] = owed[b] != '0 || (head_valid[b] && queue_marked[b][0]);
+      for (int e = 0; e < 2; e++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          held[b][e][slot] = int'(queue_count[b]) > e && dropped_valid[slot] && !dropped_seen[slot][b]
+                          && queue_number[b][e] == dropped_number[slot];
+        end
+      end
       head_behind[b] = 1'b0;
       for (int other = 0; other < 4; other++) begin
         if (behind(queue_number[b][0], queue_number[other][0])) begin
@@ -206,7 +220,7 @@ module burst_sequencer
     late_slots = '0;
     bad_number = '0;
     for (int b = 0; b < 4; b++) begin
-      if (first_late[b]) begin
+      if (first_late[b] && !queue_marked[b][0]) begin
         late_slots = owed[b];
       end
       if (first_bad[b]) begin
@@ -217,6 +231,21 @@ module burst_sequencer
     list_full = dropped_valid == '1;
     list_shift = list_full ? '1 : ~((~dropped_valid & (dropped_valid + 1'b1)) - 1'b1);
     bad_go = head_bad != '0 && (!list_full || head_valid == '1);
+    process_go = head_valid == '1 && heads_equal;
+
+    // Marks only in IDLE, where no release is in flight.
+    for (int b = 0; b < 4; b++) begin
+      for (int e = 0; e < 2; e++) begin
+        leave_mark[b][e] = 1'b0;
+        if (state == IDLE && head_late == '0) begin
+          if (bad_go) begin
+            leave_mark[b][e] = list_full && held[b][e][0];
+          end else if (process_go) begin
+            leave_mark[b][e] = held[b][e] != '0;
+          end
+        end
+      end
+    end
   end
 
   // STEP COUNTS
@@ -334,7 +363,7 @@ module burst_sequencer
               end
             end
             state <= HOLD;
-          end else if (head_valid == '1 && heads_equal) begin
+          end else if (process_go) begin
             dropped_valid <= '0;
             carrier <= 1'b0;
             burst_number <= queue_number[0][0];
@@ -489,6 +518,8 @@ module burst_sequencer
           else $error("burst_sequencer: timeslot queue %0d overflows", b);
         assert (!(pop[b] && queue_count[b] == 2'd0))
           else $error("burst_sequencer: release of partition %0d with no timeslot", b);
+        assert (!(pop[b] && leave_mark[b] != '0))
+          else $error("burst_sequencer: queue entry of partition %0d marked during a release", b);
       end
     end
   end

@@ -27,6 +27,7 @@ module redonda_eq_tb;
   localparam int LOST_MARKER_WORD = 149;     // stream 1 idles where marker D would follow P's 148 words
   localparam int BEHIND_IDLE = 1000;         // streams 1 to 3 idle before their first word of config_behind
   localparam int LATE_IDLE = 1000;           // the late stream idles before its first word of dropped_fifth_*
+  localparam int HELD_IDLE = 60;             // streams 0, 1 and 3 idle before their first word of dropped_held
   localparam logic [23:0] RESET_MARKER = 24'h15_0080;  // marker 21, the reset point of reset_markers
   localparam int SOFT_READY_PERIOD = 21;
   localparam int SOFT_READY_HIGH = 14;
@@ -244,7 +245,7 @@ module redonda_eq_tb;
       "ties": found = MODE_TIES;
       "psk_bits": found = MODE_PSK_BITS;
       "dropped_renamed", "dropped_idle", "dropped_queued", "dropped_ahead", "lost_marker_ahead", "lost_marker_back",
-      "numbers_differ", "config_behind", "dropped_fifth_late2", "dropped_fifth_late0": found = MODE_DROPPED;
+      "numbers_differ", "config_behind", "dropped_fifth_late2", "dropped_fifth_late0", "dropped_held": found = MODE_DROPPED;
       "reset_markers": found = MODE_RESET_MARKERS;
       default: return 1'b0;
     endcase
@@ -270,6 +271,7 @@ module redonda_eq_tb;
       "config_behind": return stream != 0 && index == 0 ? BEHIND_IDLE : 0;
       "dropped_fifth_late2": return stream == 2 && index == 0 ? LATE_IDLE : 0;
       "dropped_fifth_late0": return stream == 0 && index == 0 ? LATE_IDLE : 0;
+      "dropped_held": return stream != 2 && index == 0 ? HELD_IDLE : 0;
       default: return 0;
     endcase
   endfunction
@@ -749,7 +751,7 @@ module redonda_eq_tb;
         load_case(0, "psk_bits");
       end
       "dropped_renamed", "dropped_idle", "dropped_queued", "dropped_ahead", "lost_marker_ahead", "lost_marker_back",
-      "numbers_differ", "config_behind", "dropped_fifth_late2", "dropped_fifth_late0": begin
+      "numbers_differ", "config_behind", "dropped_fifth_late2", "dropped_fifth_late0", "dropped_held": begin
         mode = MODE_DROPPED;
         load_case(0, test_name);
       end

@@ -943,6 +943,49 @@ def dropped_fifth_late0():
     return dropped_fifth(25, 1021)
 
 
+# DROPPED NUMBER HELD BEHIND ANOTHER TIMESLOT
+# Numbers are A = 179, B = A + 1, C = A + 4, D = A + 5, E = A + 6 and
+# F = A + 20. Stream 2 sends D and E with 20 words each, then D again and F
+# in full, from the first cycle. Streams 0, 1 and 3 start 60 cycles later.
+# Stream 0 sends A with 20 words, then B, C, D, E, D and F in full. Stream 1
+# sends B, C, E, D and F and loses marker D, so its C takes D's words and
+# turns bad at its 256th word. Stream 3 sends A, B, D, E, D and F and loses
+# marker C the same way. D leaves the full list of dropped numbers while
+# partition 0 holds its first D complete behind its C, and that D must be
+# released too. D is then processed from its second transmission on all
+# four antennas, then F. Codes and bias stay at their reset values. The
+# outcome follows the order in which the timeslots close: on whole queues
+# A joins the list ahead of D, and D is released on all four instead, so
+# the expected words come from the model with each stream's start cycle.
+
+def dropped_held():
+    rng = np.random.default_rng(1022)
+    streams = [[] for _ in range(4)]
+    gmsk = [Carrier(False, 0), Carrier(False, 0)]
+    a = 179
+    b, c, d, e, f = ((a + k) % 256 for k in (1, 4, 5, 6, 20))
+    blocks = {number: without_guard(timeslot(rng, number, gmsk)) for number in (a, b, c, d, e)}
+    second = without_guard(timeslot(rng, d, gmsk))
+    last = without_guard(timeslot(rng, f, gmsk))
+
+    streams[0] += blocks[a][0][:1 + 20]
+    for block in (blocks[b], blocks[c], blocks[d], blocks[e], second, last):
+        streams[0] += block[0]
+
+    streams[1] += blocks[b][1] + blocks[c][1] + blocks[d][1][1:]
+    for block in (blocks[e], second, last):
+        streams[1] += block[1]
+
+    streams[2] += blocks[d][2][:1 + 20] + blocks[e][2][:1 + 20] + second[2] + last[2]
+
+    streams[3] += blocks[a][3] + blocks[b][3] + blocks[c][3][1:]
+    for block in (blocks[d], blocks[e], second, last):
+        streams[3] += block[3]
+
+    close(streams, f + 1)
+    return streams, [(d, (False, False)), (f, (False, False))]
+
+
 CASES = {
     "workload": workload,
     "config": config,
@@ -963,6 +1006,12 @@ CASES = {
     "config_behind": config_behind,
     "dropped_fifth_late2": dropped_fifth_late2,
     "dropped_fifth_late0": dropped_fifth_late0,
+    "dropped_held": dropped_held,
+}
+
+# First cycle of each stream, for cases whose outcome follows arrival
+STARTS = {
+    "dropped_held": [60, 60, 0, 60],
 }
 
 
@@ -973,7 +1022,7 @@ def build(name):
     RESUME.clear()
     streams, expected = CASES[name]()
     judged = [stream[start:] for stream, start in zip(streams, RESUME)] if RESUME else streams
-    words, bursts, log = model.run(judged)
+    words, bursts, log = model.run(judged, STARTS.get(name))
     found = []
     for burst in bursts:
         if burst.carrier == 0:
