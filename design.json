@@ -53,7 +53,7 @@
       "+test=config +seed=1",
       "+test=markers +next=dropped_ahead,lost_marker_ahead,dropped_fifth_late0",
       "+test=corners +next=dropped_queued,reset_markers",
-      "+test=boundaries +next=lost_marker_back,numbers_differ",
+      "+test=boundaries +next=lost_marker_back,numbers_differ,processed_clears_list",
       "+test=ties +next=dropped_idle,config_behind,dropped_held",
       "+test=psk_bits +next=dropped_renamed,dropped_fifth_late2",
       "+test=reset +seed=3",

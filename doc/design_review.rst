@@ -107,8 +107,8 @@ was written. The plan in doc/plan.rst and doc/interface.rst carries every fix.
      - Branch 2's timeslot N is bad, and the other three hold N and N+1 and refuse samples for a whole timeslot.
      - A bad timeslot's number is released in all four partitions, including one that completes it later.
      - bench runs ``markers``, ``dropped_renamed``, ``dropped_idle``, ``dropped_queued``, ``dropped_ahead``,
-       ``lost_marker_ahead``, ``lost_marker_back``, ``reset_markers``, ``numbers_differ``, ``dropped_fifth_late2`` and
-       ``dropped_fifth_late0``, model unit tests
+       ``lost_marker_ahead``, ``lost_marker_back``, ``reset_markers``, ``numbers_differ``, ``dropped_fifth_late2``,
+       ``dropped_fifth_late0``, ``dropped_held`` and ``processed_clears_list``, model unit tests
 
 What the covering tests show so far
 -----------------------------------

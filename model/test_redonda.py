@@ -811,7 +811,10 @@ def test_noisy_bursts_decode(psk, limit):
 CASE_NAMES = ["workload", "config", "markers", "corners", "reset", "boundaries", "ties", "psk_bits",
               "dropped_renamed", "dropped_idle", "dropped_queued", "dropped_ahead", "lost_marker_ahead",
               "lost_marker_back", "reset_markers", "numbers_differ", "config_behind", "dropped_fifth_late2",
-              "dropped_fifth_late0"]
+              "dropped_fifth_late0", "processed_clears_list"]
+# Cases whose outcome follows the order in which timeslots close, built from
+# each stream's start cycle, so the random-arrival test leaves them out
+TIMED_CASE_NAMES = ["dropped_held"]
 
 
 def load_generator():
@@ -821,7 +824,7 @@ def load_generator():
     return module
 
 
-@pytest.mark.parametrize("name", CASE_NAMES)
+@pytest.mark.parametrize("name", CASE_NAMES + TIMED_CASE_NAMES)
 def test_case_files_are_current(name):
     generate = load_generator()
     streams, words, _, _ = generate.build(name)

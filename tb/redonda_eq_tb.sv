@@ -245,7 +245,8 @@ module redonda_eq_tb;
       "ties": found = MODE_TIES;
       "psk_bits": found = MODE_PSK_BITS;
       "dropped_renamed", "dropped_idle", "dropped_queued", "dropped_ahead", "lost_marker_ahead", "lost_marker_back",
-      "numbers_differ", "config_behind", "dropped_fifth_late2", "dropped_fifth_late0", "dropped_held": found = MODE_DROPPED;
+      "numbers_differ", "config_behind", "dropped_fifth_late2", "dropped_fifth_late0", "dropped_held",
+      "processed_clears_list": found = MODE_DROPPED;
       "reset_markers": found = MODE_RESET_MARKERS;
       default: return 1'b0;
     endcase
@@ -751,7 +752,8 @@ module redonda_eq_tb;
         load_case(0, "psk_bits");
       end
       "dropped_renamed", "dropped_idle", "dropped_queued", "dropped_ahead", "lost_marker_ahead", "lost_marker_back",
-      "numbers_differ", "config_behind", "dropped_fifth_late2", "dropped_fifth_late0", "dropped_held": begin
+      "numbers_differ", "config_behind", "dropped_fifth_late2", "dropped_fifth_late0", "dropped_held",
+      "processed_clears_list": begin
         mode = MODE_DROPPED;
         load_case(0, test_name);
       end

@@ -986,6 +986,32 @@ def dropped_held():
     return streams, [(d, (False, False)), (f, (False, False))]
 
 
+# DROPPED NUMBER CLEARED BY A PROCESSED TIMESLOT
+# Stream 0 sends X with 20 words, stream 1 sends no X, and streams 2 and 3
+# send X in full. Every stream then sends P = X + 1, Q = X + 2 and X again
+# in full, then the marker X + 3, from the first cycle at one word a cycle.
+# Codes and bias stay at their reset values. X is listed as released in
+# partitions 0, 2 and 3 and stays listed, since partition 1 never completes
+# it. P is processed and clears the list. P, Q and the second X must then
+# be processed on all four antennas, and partition 1 must not release that X.
+# Q keeps partition 1 from completing the second X before P is processed,
+# so that X is never flagged.
+
+def processed_clears_list():
+    rng = np.random.default_rng(1023)
+    streams = [[] for _ in range(4)]
+    gmsk = [Carrier(False, 0), Carrier(False, 0)]
+    x, p, q = 0x9C, 0x9D, 0x9E
+    block = without_guard(timeslot(rng, x, gmsk))
+    block[0] = block[0][:1 + 20]
+    block[1] = []
+    append(streams, block)
+    for number in (p, q, x):
+        append(streams, without_guard(timeslot(rng, number, gmsk)))
+    close(streams, x + 3)
+    return streams, [(number, (False, False)) for number in (p, q, x)]
+
+
 CASES = {
     "workload": workload,
     "config": config,
@@ -1007,6 +1033,7 @@ CASES = {
     "dropped_fifth_late2": dropped_fifth_late2,
     "dropped_fifth_late0": dropped_fifth_late0,
     "dropped_held": dropped_held,
+    "processed_clears_list": processed_clears_list,
 }
 
 # First cycle of each stream, for cases whose outcome follows arrival
