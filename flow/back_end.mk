@@ -70,7 +70,8 @@ endef
 # A level that lists nets in flow/LEVEL/drc_eco.tcl has them routed again on
 # the ECO stage's database, and is finished from that.
 drc_eco_list = $(wildcard flow/$(1)/drc_eco.tcl)
-final_source = $(if $(drc_eco_list),build/$(1)/drc_eco.odb.hash,build/$(1)/eco.odb.hash)
+eco_close_list = $(wildcard flow/$(1)/eco_close.tcl)
+final_source = $(if $(drc_eco_list),build/$(1)/drc_eco.odb.hash,$(if $(eco_close_list),build/$(1)/eco_closed.odb.hash,build/$(1)/eco.odb.hash))
 # $(call back_end_drc_eco,LEVEL)
 define back_end_drc_eco
 	$(if $(drc_eco_list),$(call stage,build/$(1)/drc_eco.odb,\
@@ -125,9 +126,11 @@ cts-redonda_eq: place-redonda_eq views-eq_branch
 route-redonda_eq: cts-redonda_eq
 	$(call back_end_route,redonda_eq)
 
-# The top's ECO runs as three stages, each with its own database: the
+# The top's ECO runs as four stages, each with its own database: the
 # repairs on the route stage's wires with every signal wire routed again,
-# the electrical rounds, and the antenna rounds with fill. On t33 the first
+# the electrical rounds, the antenna count with fill, and the closing repairs
+# of the last setup, hold and antenna misses with only their nets routed
+# again. On t33 the first
 # stage's route of only the touched nets restarted the whole design in its
 # first iteration (23,971 violations) and still held 122 after nine, where
 # the route stage's full route had reached 0 after nine in 71 minutes.
@@ -140,13 +143,18 @@ eco-redonda_eq: route-redonda_eq
 	  flow/redonda_eq/route_layers.tcl $(BACK_END_SCRIPTS) constraints/redonda_eq.sdc,\
 	  $(call back_end_tcl,redonda_eq,flow/eco.tcl))
 	$(call stage,build/redonda_eq/eco_rounds.odb,\
-	  build/redonda_eq/eco_routed.odb.hash flow/redonda_eq/eco_rounds.tcl $(eco_rules_redonda_eq) flow/corner_rc.tcl \
-	  flow/redonda_eq/route_layers.tcl $(BACK_END_SCRIPTS) constraints/redonda_eq.sdc,\
+	  build/redonda_eq/eco_routed.odb.hash flow/redonda_eq/eco_rounds.tcl flow/redonda_eq/diodes.tcl \
+	  $(eco_rules_redonda_eq) flow/corner_rc.tcl flow/redonda_eq/route_layers.tcl $(BACK_END_SCRIPTS) \
+	  constraints/redonda_eq.sdc,\
 	  $(call back_end_tcl,redonda_eq,flow/redonda_eq/eco_rounds.tcl))
 	$(call stage,build/redonda_eq/eco.odb,\
 	  build/redonda_eq/eco_rounds.odb.hash flow/redonda_eq/eco_antennas.tcl flow/redonda_eq/route_layers.tcl \
 	  $(BACK_END_SCRIPTS),\
 	  $(call back_end_tcl,redonda_eq,flow/redonda_eq/eco_antennas.tcl))
+	$(call stage,build/redonda_eq/eco_closed.odb,\
+	  build/redonda_eq/eco.odb.hash flow/redonda_eq/eco_close.tcl flow/redonda_eq/diodes.tcl flow/electrical.tcl \
+	  flow/corner_rc.tcl flow/redonda_eq/route_layers.tcl $(BACK_END_SCRIPTS) constraints/redonda_eq.sdc,\
+	  $(call back_end_tcl,redonda_eq,flow/redonda_eq/eco_close.tcl))
 
 final-redonda_eq: eco-redonda_eq final-eq_branch
 	$(call back_end_drc_eco,redonda_eq)

@@ -2,9 +2,12 @@ source flow/util.tcl
 source flow/back_end.tcl
 source flow/corner_rc.tcl
 
-# A level with a DRC ECO list is finished from that stage's database.
+# A level with a DRC ECO list or a closing ECO is finished from that
+# stage's database.
 if {[file exists flow/$::env(DESIGN_NAME)/drc_eco.tcl]} {
   read_back_end drc_eco
+} elseif {[file exists flow/$::env(DESIGN_NAME)/eco_close.tcl]} {
+  read_back_end eco_closed
 } else {
   read_back_end eco
 }

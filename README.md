@@ -98,8 +98,10 @@ timeslot that was behind that number or bad, and commit defc584 replaces
 that clause and the wait by a list of the last four dropped numbers, each
 with the partitions that have released it. Commit 71eb11e makes rule 1
 wait, while four numbers are listed, until every partition holds a
-complete timeslot, so that a number still owed no longer leaves the list
-(`runs/soft_labels_release.rst`, `doc/interface.rst`). The outline is a
+complete timeslot, and commit 3271e20 flags, when a number leaves the
+list, the complete timeslots that a partition holds with it and has not
+released, which rule 2 then releases (`runs/soft_labels_release.rst`,
+`doc/interface.rst`). The outline is a
 limit since freeze and the floorplan keeps e8's partition outline, so the
 partition starts at 56.2%, over the requirements' 52%; the floorplan check
 holds it to 52% within 2 points and passes only while `signoff/pending`
@@ -120,13 +122,17 @@ budgets and adds cells where they are off (`flow/redonda_eq/eco_rules.tcl`).
 minimum-area patches, so each extraction in the ECO keeps a copy of each
 wire and puts it back (`flow/corner_rc.tcl`). The partition routes every
 signal net again after the ECO's first repair. At the top the ECO runs as
-three stages, each with its own database: the first repair, with every
+four stages, each with its own database: the first repair, with every
 signal wire routed again (`eco_routed.odb`), the
-electrical rounds with the antenna rounds at their end (`eco_rounds.odb`)
-and the antenna count with fill (`eco.odb`). The top's route stage ends
-after its detailed route, and its antenna nets are repaired in the rounds'
-stage. t36 ran these stages to its final database, which misses sign-off
-(Open, below). The top's placement holds
+electrical rounds with the antenna rounds at their end (`eco_rounds.odb`),
+the antenna count with fill (`eco.odb`), and a closing stage
+(`eco_closed.odb`, `flow/redonda_eq/eco_close.tcl`) that sizes once more for
+setup, gives a register that still misses setup a short buffer chain on
+its own clock pin where its hold and launch slack allow, adds delay cells
+for the last hold misses and diodes beside the gates still over the
+antenna ratio, and routes only the nets that it touched. The top's route
+stage ends after its detailed route, and its antenna nets are repaired in
+the rounds' stage. The top's placement holds
 each east stream slice beside its partition's rx pins
 (`flow/redonda_eq/place.tcl`).
 `make signoff` builds both levels to GDS and runs the sign-off command and
