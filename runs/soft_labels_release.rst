@@ -187,6 +187,9 @@ b11    as b10 with 6be7a04's sequencer                     12 of 15; three runs 
 b12    as b10 with a0353fa's sequencer                     12 of 15; ``dropped_ahead`` stops at 0 words
 b15    defc584's sequencer with the two fifth-bad cases    both cases fail at soft word 0 (8 errors each)
 b16    71eb11e, the wait in rule 1                         12 of 12 runs pass
+b17    3271e20's sequencer, cases as on b16                15 of 15 items pass
+b18    3271e20, with ``dropped_held``                      15 of 15 items pass, 78 s
+b19    71eb11e's RTL with ``dropped_held``                 ``dropped_held`` fails at soft word 0
 =====  ==================================================  ===========================================
 
 b2 and b3 ran the three cases alone in a scratch copy. The bench allows 12
@@ -250,4 +253,61 @@ Weaknesses of the mend, found by reasoning and not tested:
   lost marker merges timeslots, a full list can still let a partition keep
   a first transmission, as the first weakness above says for repeated
   numbers.
+
+Held timeslot behind the oldest
+-------------------------------
+
+Rule 2 read only each partition's oldest timeslot. With four numbers
+listed, rule 1 took slot 0's number out once every partition held a
+complete timeslot, and rule 3 cleared the list, so a complete timeslot with
+that number queued behind the oldest one, in a partition that had not
+released it, was kept. In ``dropped_held`` (A = 179, D = 184, E = 185,
+F = 199) stream 2 sends a short D and E 60 cycles ahead of the others,
+stream 1 loses its first D's marker and stream 3 its C's. When partition
+3's second D completes, the list holds D, E, A and B, partition 1's bad C
+is released by rule 1 and D leaves the list, while partition 0 holds its
+first D complete behind its C. Rule 3 then built D's burst from partition
+0's first D and partitions 1 to 3's second D (b19: soft word 0 is
+``10003b`` where ``100035`` was expected, 10 of 464 words before the
+error limit).
+
+Commit 3271e20 flags, when a number leaves the list by rule 1 or rule 3,
+every queue entry that holds it in a partition that has not released it
+(``queue_marked``), and rule 2 releases a flagged oldest timeslot without
+marking the list. In the case above, partition 0's first D is released
+after its C, and D is processed from its second transmission on all four,
+then F. The flag looks at the two timeslots that a partition holds, so no
+rule waits for more.
+
+The outcome of this input follows the order in which the timeslots close.
+On whole queues partition 0's A joins the list ahead of partition 2's D
+and E, the fifth bad number pushes A out instead of D, and D is released
+on all four. The interface note allows both outcomes, since neither builds
+a burst from two transmissions, but the bench compares words exactly, so
+the model's schedule now also closes timeslots in the order of their
+cycles from each stream's start cycle, with a stream waiting while its
+partition holds two, and the case files of ``dropped_held`` come from that
+schedule. The random-arrival model test does not include the case: 19 of
+its 50 interleavings process D and 31 release it. The model tests
+``test_number_leaving_full_list_releases_held_timeslot`` (A = 179, 115,
+137 and 32) and ``test_number_cleared_by_processing_releases_held_timeslot``
+fail with the flag disabled in the model.
+
+b18 and b19 are the sign-off bench check (``signoff run --only
+lock,design,bench``): b19 in a scratch checkout of the head before
+3271e20 with only the testbench, ``design.json`` and case files of
+3271e20. The six proofs that read the sequencer pass on 3271e20 with the
+new register compared in the control miter (m26) and their controls fail
+(m28).
+
+Weaknesses, found by reasoning and not tested:
+
+* A partition that has not yet completed a number when it leaves the list
+  is not waited for, and its timeslot is not flagged when it completes.
+  Where the streams carry their timeslots in the same order it has passed
+  the number without completing it, but a stream several timeslots behind
+  with a lost marker or a differing number can still complete a first
+  transmission after its number left the list.
+* The wait in rule 1 still holds the leading stream's bad timeslot until
+  every partition holds a complete timeslot.
 
