@@ -68,14 +68,23 @@ proc worst_setup_endpoints {} {
   return $found
 }
 
+# Setup at the endpoint, the worst hold at any data or scan input of the
+# register, and the worst setup of the paths that it launches.
 proc register_slacks {inst term} {
-  set hold [get_property [sta_pin $term] slack_min]
+  set hold 1e9
   set launch 1e9
-  foreach output [$inst getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-    set slack [get_property [sta_pin $output] slack_max]
-    if {[string is double -strict $slack]} {
-      set launch [expr {min($launch, $slack)}]
+  foreach pin [$inst getITerms] {
+    if {[$pin getNet] eq "NULL" || [[$pin getMTerm] getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$pin isOutputSignal]} {
+      set slack [get_property [sta_pin $pin] slack_max]
+      if {[string is double -strict $slack]} {
+        set launch [expr {min($launch, $slack)}]
+      }
+    } elseif {[$pin isInputSignal]} {
+      set slack [get_property [sta_pin $pin] slack_min]
+      if {[string is double -strict $slack]} {
+        set hold [expr {min($hold, $slack)}]
+      }
     }
   }
   return [list [get_property [sta_pin $term] slack_max] $hold $launch]
@@ -127,6 +136,7 @@ proc repair_setup_skew {} {
       continue
     }
     lassign [register_slacks $inst $term] setup hold launch
+    if {$setup >= 0} continue
     set kept 0
     for {set count 1} {$count <= 3 && !$kept} {incr count} {
       set name [unique_cell skew_${::skew_cells}]
@@ -197,8 +207,21 @@ edit_note [format "close: %d new cells, %d resized, %d routed nets to route agai
 
 set route_args [list -output_drc $reports/eco_drc.rpt -output_maze $::env(BUILD_DIR)/eco_close_maze.log \
   -drc_report_iter_step 5 -verbose 1]
-route_signal_nets {*}$route_args
-puts "eco close: [detailed_route_num_drvs] router violations after the repairs"
+# Until this stage routes, the router violations are those that the antenna
+# stage counted on eco.odb.
+set misses_file $::env(BUILD_DIR)/reports/eco_misses.rpt
+if {![file exists $misses_file]} {
+  error "eco close: no $misses_file"
+}
+set violations 0
+set channel [open $misses_file]
+regexp -line {^(\d+) router violations$} [read $channel] -> violations
+close $channel
+if {$new_cells > $cells_before || $resized > 0} {
+  route_signal_nets {*}$route_args
+  set violations [detailed_route_num_drvs]
+  puts "eco close: $violations router violations after the repairs"
+}
 
 # ANTENNAS
 # Two rounds of diodes beside the gates that are still over the ratio.
@@ -206,9 +229,9 @@ set antenna_nets [check_antennas -report_file $reports/eco_antennas.rpt]
 for {set round 1} {$antenna_nets > 0 && $round <= 2} {incr round} {
   if {![gate_diodes $reports/eco_antennas.rpt]} break
   route_signal_nets {*}$route_args
+  set violations [detailed_route_num_drvs]
   set antenna_nets [check_antennas -report_file $reports/eco_antennas.rpt]
 }
-set violations [detailed_route_num_drvs]
 puts "eco close: $violations router violations, $antenna_nets antenna nets"
 
 electrical_misses
