@@ -168,3 +168,42 @@ wires. The three fanout misses of the flow's own count are not sign-off
 failures. These are left to a closing ECO stage on the routed database,
 which is not yet written; DRC, LVS, gate simulation and the other sign-off
 checks were not run on t36.
+
+Closing stage
+-------------
+
+t36's rounds' stage left four setup endpoints, four scan inputs under
+hold, each behind the delay cell that round 3 gave it, and 2 antenna nets,
+and no later stage repaired anything, so the final stage wrote them
+unchanged. A closing stage now runs on ``eco.odb`` (commits f7baf85 and
+343309e, ``flow/redonda_eq/eco_close.tcl``, database ``eco_closed.odb``,
+which the final stage reads). On extracted wires it sizes once more for
+setup, gives a register that still misses setup a chain of one to three
+``sg13g2_buf_1`` on its own clock pin, runs the slew, fanout and hold
+rules once more, routes only the nets that it touched, and places diodes
+beside the gates still over the antenna ratio in two rounds. A chain is
+kept only where the register's setup then passes and its hold slack at
+every data and scan input, and the setup slack of the paths that it
+launches, stay over 0.05 ns. The worst endpoint of t36 had its capture
+clock 0.138 ns before its launch clock, net of reconvergence pessimism.
+
+It has not run on a top yet. Two trials on a copy of e17's partition
+``eco.odb`` (3 threads):
+
+* the stage itself: +0.041 ns setup and +0.026 ns hold on the input, no
+  edit, 0 antenna nets, ``eco_closed.odb`` written. Its first version began
+  a detailed route with nothing to route, and now routes only after an
+  edit and otherwise keeps the router violations that the antenna stage
+  counted on ``eco.odb``;
+* a probe of the useful-skew procedures on that database with 0.35 ns of
+  setup uncertainty added (worst setup -0.109 ns): 195 chains kept, one
+  ``sg13g2_buf_1`` giving about 0.085 ns at slow and two 0.165 ns, and 16
+  registers left as misses whose launch or hold slack could not give the
+  delay. With hold read at the D pin alone, the first probe kept 199 chains
+  and left 14 misses. One of its chains, two buffers (0.165 ns) on
+  ``g_unit[2].u_metric_unit/g_lane[0].term[21]``, sat on a register whose
+  other input had only 0.12 ns of hold, so every input is read now.
+
+Not yet tried: the stage's routes after real edits on a top, its diode
+rounds, and the hold and setup repairs on a top's misses.
+

@@ -20,13 +20,14 @@ is in `runs/redonda_eq_clock.png`.
 
 Every figure names the run that made it; the runs are described in
 `runs/runs.rst`. The top's RTL changed in commits 8a81add (8PSK soft values
-in the bit labels of 3GPP TS 45.004), 60bce55, a0353fa, 6be7a04, defc584
-and 71eb11e (the release rules), so the top's layouts up to t28 no longer hold the
-design, and **the block is not signed off**. The last top layout that
-reached the sign-off checks is t28 (s28), of the RTL before 8a81add, and it
-failed them. The top's layout of the current RTL, t36, reached its final
+in the bit labels of 3GPP TS 45.004), 60bce55, a0353fa, 6be7a04, defc584,
+71eb11e and 3271e20 (the release rules), so the top's layouts up to t28 no
+longer hold the design, and **the block is not signed off**. The last top
+layout that reached the sign-off checks is t28 (s28), of the RTL before
+8a81add, and it failed them. The last finished top layout is t36 (commit
+6ef3b5f, the top RTL of 71eb11e, before 3271e20): it reached its final
 database, GDS and views, and misses setup, hold and two antenna nets in the
-sign-off checks run on it (s34); the top's figures below name t36 where it
+sign-off checks run on it (s34). The top's figures below name t36 where it
 was measured and t28 otherwise (see Open below).
 The partition's RTL did not change. **The partition `eq_branch` is signed
 off** on e12 (s27, s29), and its rebuilds from synthesis give the same
@@ -34,18 +35,18 @@ final timing (+0.041 ns setup at slow, +0.026 ns hold at fast): e14 on
 commit 60bce55, whose recorded sign-off run s31 gave SIGNOFF PASS and is the
 row in `runs/signoff.csv`, e15 on commit 708a8fb, whose sign-off run s32
 gave SIGNOFF PASS with its figures within 2% of that row (DRC 4,569 s, LVS
-clean), and e16 on commit 6ef3b5f, whose sign-off run s33 gave SIGNOFF
-PASS.
+clean), e16 on commit 6ef3b5f, whose sign-off run s33 gave SIGNOFF
+PASS, and e17 on commit 0cd0342.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | 8PSK burst | 1,900 cycles | 1,798 | bench workload, b10 |
 | GMSK burst | 800 cycles | 650 | bench workload, b10 |
-| bench, mutants, coverage, both levels | sign-off limits | pass; top mutants 26 of 30 and 15 of 20 | s31 (partition), m25 (top, 71eb11e), CI trial ci11 on 52c3048 (18 min on 8 cores) |
+| bench, mutants, coverage, both levels | sign-off limits | pass; top mutants 26 of 30 and 15 of 20 | s31 (partition), m29 (top, 0cd0342), CI trial ci14 on 59059fd (24 min on 7 cores) |
 | gate simulation | sign-off limits | partition pass, 22 of 22 runs; top not run on the current RTL (22 of 22 on t28, earlier RTL) | s27, s28 |
-| mutant survivors | a better test or a proof for each | 15 proved equal at their miters' ports (top 96 by `top_path_stale`), 2 killed (top 100 by the deeper `ties` case), 1 open: top 10 (numbered 9 up to m22), out of reach of any input by a bound found by reasoning and recomputed, with no proof or test (`runs/mutants.rst`); the configuration queue's shift with its partition test inverted, a fault outside the drawn set, fails the `config_behind` case (b13); `make formal` passed its 33 proofs in one run on 60bce55's RTL, and the six proofs that read the sequencer passed again on 71eb11e | m3 to m25, b13 |
+| mutant survivors | a better test or a proof for each | 15 proved equal at their miters' ports (top 96 by `top_path_stale`), 3 killed (top 100 by the deeper `ties` case, and m27's control mutant 100 by `processed_clears_list`), 1 open: top 10 (numbered 9 up to m22), out of reach of any input by a bound found by reasoning and recomputed, with no proof or test (`runs/mutants.rst`); the configuration queue's shift with its partition test inverted, a fault outside the drawn set, fails the `config_behind` case (b13); `make formal` passed its 33 proofs in one run on 60bce55's RTL, and the six proofs that read the sequencer passed again on 3271e20 | m3 to m29, b13 |
 | cells, partition | 120,000 | 64,287 | s27 |
-| cells, top | 70,000 | pass on t28 (earlier RTL); 44,137 cells in t36's synthesis of the current RTL | s28, t36 |
+| cells, top | 70,000 | pass on t28 (earlier RTL); 45,116 cell instances in the netlist of t37's synthesis of the current RTL | s28, t37 |
 | outline, partition | 1,860,000 um2 | 2,183.04 x 850.50 um, 1,856,676 um2 | s27 |
 | outline, block | 9,660,000 um2, 2:1 | 4,395.84 x 2,196.18 um, 9,654,056 um2 | s28 |
 | channel between partitions, starting utilization | 30 um; 52% | 29.76 um; 56.2%, **miss**: the outline is a limit since freeze and the RTL has grown since it was solved (`signoff/pending`, utilization) | `make checks` c28, CI floorplan check ci7 on e14's placement |
@@ -146,30 +147,34 @@ on both levels.
 Open, as of the commit that carries this README, each with its row in
 `signoff/pending` where it is a miss:
 
-- The top has no finished layout of its current RTL. t36 builds it from
-  synthesis of 71eb11e's top RTL (44,137 cells, both mends) on e16's
-  views: -0.139 ns placed, -0.014 ns after the tree, -0.709 ns at global
+- The top has no finished layout of its current RTL. t37 builds it from
+  synthesis of 3271e20's top RTL on e17's views (12 threads): -0.075 ns
+  placed, -0.047 ns and hold +0.038 ns after the tree, -0.606 ns at global
   route with no cell over capacity, and a detailed route at 0 violations
-  with 29 antenna nets. The ECO's first stage took setup from -1.294 ns on
-  the route's extraction to -0.360 ns by sizing and routed every signal
-  wire again (-0.555 ns on the new wires), and the rounds' stage ended at
-  -0.191 ns at slow on four endpoints (the metric adder's
-  `sum_data[178]` and three `write_data` bits of the traceback), hold
-  -0.088 ns at slow on four scan inputs, three fanout misses and 2 antenna
-  nets (`runs/top_electrical_eco.rst`, "t36"). Its final database, GDS
-  and views carry these unchanged, and the sign-off checks s34 (routing,
-  antenna, slack and electrical only) read the same setup and hold misses
-  and 2 antenna nets, electrical clean and no routing rule broken. A
-  closing ECO stage for these on the routed database is not yet written;
-  the full sign-off run (DRC, LVS and gate simulation among its checks) and
-  the flat checks of t36 were not run. The top's
-  earlier layout t28 (s28, commit 65b75b9, RTL before 8a81add) met setup
-  (+0.037 ns at slow) and hold (+0.020 ns at fast) but broke the
-  minimum-area rule at 9,869 places, where the rounds' stage had written
-  its database after an extraction that drops the router's patches, and
-  had 38 antenna nets. The extraction now keeps the wires, and the antenna
-  rounds run in the rounds' stage; on t36 the routing check finds no
-  minimum-area or spacing violation (s34).
+  with 31 antenna nets. Its ECO's first stage took setup from -1.396 ns on
+  the route's extraction to -0.191 ns by sizing and was routing every
+  signal wire again when this README was written; the rounds' stage, the
+  closing stage, the final database and the sign-off checks have not run
+  on it. The closing stage (`flow/redonda_eq/eco_close.tcl`) has run only on
+  a copy of the partition's `eco.odb` of e17, where it found nothing to
+  repair, and its useful-skew step only in a probe on that database with
+  0.35 ns of added setup uncertainty (`runs/top_electrical_eco.rst`,
+  "Closing stage").
+- The last finished top layout, t36 (commit 6ef3b5f, the top RTL of
+  71eb11e, before 3271e20), misses sign-off. It reached its final database,
+  GDS and views at -0.191 ns setup at slow on four endpoints (the metric
+  adder's `sum_data[178]` and three `write_data` bits of the traceback),
+  hold -0.088 ns at slow on four scan inputs, and 2 antenna nets
+  (`runs/top_electrical_eco.rst`, "t36"). The sign-off checks s34
+  (routing, antenna, slack and electrical only) read the same setup and
+  hold misses and 2 antenna nets, electrical clean and no routing rule
+  broken; its full sign-off run (DRC, LVS and gate simulation among its
+  checks) and its flat checks were not run. The top's earlier layout t28
+  (s28, commit 65b75b9, RTL before 8a81add) met setup (+0.037 ns at slow)
+  and hold (+0.020 ns at fast) but broke the minimum-area rule at 9,869
+  places and had 38 antenna nets; the extraction now keeps the wires, and
+  on t36 the routing check finds no minimum-area or spacing violation
+  (s34).
 - The hand-off tables in `doc/tables` and the clock figures in
   `doc/integration.rst` (Clock) come from earlier layouts (s17, s18 and
   s20 on t17 and t18), not from the layout that will be handed off. They
@@ -187,14 +192,19 @@ Open, as of the commit that carries this README, each with its row in
   (CI floorplan check, e14 and ci10), since its outline is a limit since
   freeze.
 - The top's DRC was not run after t18.
-- One mutant survivor, top 10 in m25's numbering, has neither a test nor a proof
+- One mutant survivor, top 10 in m29's numbering, has neither a test nor a proof
   (`runs/mutants.rst`). `make formal` passed its 33 proofs in one run on
-  60bce55's RTL (m12); on a0353fa, defc584 and 71eb11e only the six
-  proofs that read the sequencer were run again (m13, m19, m23), with their
-  controls (m15, m20, m24).
+  60bce55's RTL (m12); on a0353fa, defc584, 71eb11e and 3271e20 only the
+  six proofs that read the sequencer were run again (m13, m19, m23, m26),
+  with their controls (m15, m20, m24, m28).
 - The list's shift keeps the numbers below its lowest free slot, and no
-  bench case takes that side (m25's coverage, `runs/mutants.rst`); a model
+  bench case takes that side (m29's coverage, `runs/mutants.rst`); a model
   test does.
+- A partition that has not yet completed a number when it leaves the list
+  is not waited for, and its timeslot is not flagged when it completes, so
+  a stream several timeslots behind with a lost marker or a differing
+  number can still complete a first transmission after its number left the
+  list (found by reasoning, not tested; `runs/soft_labels_release.rst`).
 
 ## Tools
 
