@@ -36,7 +36,8 @@ commit 60bce55, whose recorded sign-off run s31 gave SIGNOFF PASS and is the
 row in `runs/signoff.csv`, e15 on commit 708a8fb, whose sign-off run s32
 gave SIGNOFF PASS with its figures within 2% of that row (DRC 4,569 s, LVS
 clean), e16 on commit 6ef3b5f, whose sign-off run s33 gave SIGNOFF
-PASS, and e17 on commit 0cd0342.
+PASS, and e17, with the partition files of e16, whose sign-off run s35
+gave SIGNOFF PASS (DRC 8,180 s on 3 jobs).
 
 | target | limit | measured | run |
 |---|---|---|---|
